@@ -1,0 +1,393 @@
+=====================================================
+perseus-l1t Track-Multiplicity Trigger: Specification
+=====================================================
+
+1. Function
+===========
+
+The perseus-l1t image runs on an LFE5U-85F, speed grade 7, CABGA554. It
+receives one fast-OR bit per strip chip per 31.75 MHz frame from 400 chips in
+five layers over 30 LVDS links, maps the bits into a grid of 160 phi columns by
+34 curvature rows of roads for tracks from the beam line, and sends one
+decision per frame to the global trigger on four LVDS output lanes. A decision
+holds a multiplicity, a saturating multiplicity and up to three road words.
+
+The decision for input frame N leaves the output pins in board frame N + L,
+with L = 16 frames (section 9). L is the same after every reset, retrain and
+reference loss. A register bus loads tables and thresholds while the board
+runs, and accepted frames are read out over gigabit Ethernet.
+
+2. Detector Model and Road Grid
+===============================
+
+2.1 Geometry
+------------
+
+The detector model is held in one file, ``geometry/detector.toml``. The table
+generator, the RTL parameter generator, the reference model and the event
+generator all read it. Its nominal values are listed below.
+
+=========================  ===============================================
+Quantity                   Nominal value
+=========================  ===============================================
+Layers                     5
+Chips per layer            80 (a ring of positions 0 to 79)
+Chip width in phi          4.5 degrees
+Layer radii                0.100, 0.175, 0.250, 0.325, 0.400 m
+Layer phi offsets          0.0, 0.9, 1.8, 2.7, 3.6 degrees
+Solenoid field             1.5 T
+Curvature range            -1.5 to +1.5 per metre (34 equal rows)
+Phi columns                160 of 2.25 degrees
+=========================  ===============================================
+
+Ring position p of layer l covers phi from offset(l) + 4.5 p to
+offset(l) + 4.5 (p + 1) degrees, modulo 360. A track from the beam line with
+initial direction phi0 and signed curvature kappa crosses layer l at
+phi0 - asin(r(l) kappa / 2).
+
+2.2 Roads
+---------
+
+Road (c, k) has column c in 0 to 159 and row k in 0 to 33. It covers phi0 from
+2.25 c to 2.25 (c + 1) degrees and kappa from -1.5 + k d to -1.5 + (k + 1) d,
+where d = 3 / 34 per metre. The shadow of a road in layer l is the set of ring
+positions crossed by any track of the road. It is contiguous, and the table
+generator refuses a geometry in which a shadow spans more than two positions.
+
+A chip spans two columns, so the mapping repeats when c advances by two. The
+chip column of road c is j = floor(c / 2) and its parity is q = c mod 2.
+
+2.3 Units, Bands and Windows
+----------------------------
+
+The grid is processed by 8 units in phi and 3 bands in curvature. Unit u covers
+columns 20 u to 20 u + 19, so chip columns 10 u to 10 u + 9. Band b covers rows
+12 b to 12 b + 11, and rows 34 and 35 of band 2 do not exist (their votes are
+forced to 0). Within a unit and band a road is addressed by its band row kr
+(0 to 11) and unit column cc (0 to 19), so k = 12 b + kr and c = 20 u + cc.
+
+Each road reads three candidate ring positions per layer. For road (c, k) in
+layer l the candidates are
+
+    P(i) = (j + NOMINAL(l, b, kr, q) + r(u, l, b) + i) mod 80,  i = 0, 1, 2
+
+where NOMINAL(l, b, kr, q) = BAND_SHIFT(l, b) + REL_OFFSET(l, kr, q) is fixed in
+the RTL by the generated package ``road_geometry_pkg``, and r(u, l, b) is the
+loadable fine shift (section 5). REL_OFFSET is shared by all three bands, which
+is what lets the same slot logic serve every band. The window of unit u, layer
+l and band b is
+
+    W(i) = ring(l, (10 u + BAND_SHIFT(l, b) + r(u, l, b) + i) mod 80),
+    i = 0 to WINDOW_WIDTH(l) - 1
+
+and road (cc, kr) reads W at floor(cc / 2) + REL_OFFSET(l, kr, q) + {0, 1, 2}.
+The generator chooses BAND_SHIFT and REL_OFFSET so that, for every road, the
+shadow lies inside its three candidates when r = 0, and refuses a geometry
+where it cannot. It derives WINDOW_WIDTH(l) = 12 + max REL_OFFSET(l, kr, q),
+with min REL_OFFSET(l, kr, q) = 0 for every layer.
+
+3. Input Links
+==============
+
+3.1 Word Format
+---------------
+
+Every LVDS lane carries one 16-bit word per frame at 508 Mb/s, most
+significant bit first. The format below is shared by data links, timing
+words and output lanes.
+
+=====  ==============================================================
+Bits   Field
+=====  ==============================================================
+15     check(1) = f(1) xor parity of payload bits 6:0
+14     check(0) = f(0) xor parity of payload bits 13:7
+13:0   payload
+=====  ==============================================================
+
+Here f = frame number mod 4 and parity is the XOR of the bits. The groups are
+crossed on purpose. With bit 15 covering bits 13:7, a constant payload (the
+all-zero one included) can lock at an 8-bit offset (section 13).
+
+3.2 Lock, Loss and Retrain
+--------------------------
+
+A receiver decodes f from every word. It is locked after 32 consecutive words
+whose f values count up by one modulo 4 at the same bit offset. A locked
+receiver counts a check error for every word whose f is not the previous f
+plus one. A locked link is declared lost when
+
+- 4 of any 8 consecutive words have check errors, or
+- its lane shows no transition for 2 frames (32 bit times).
+
+A lost link retrains alone: delay-tap scan, bit alignment and lock. It is
+locked again within 1,000 frames of the loss (design target 700) when its lane
+carries valid words. A retrain never touches the edge clocks, dividers or
+PLLs. While a link is not locked, its 14 chip bits are forced to 0 and the
+"links masked" flag of every decision that uses them is set.
+
+3.3 Link Assignment
+-------------------
+
+Data link n (0 to 29) serves layer floor(n / 6). Link i = n mod 6 of a layer
+carries chips 14 i to 14 i + 13 on payload bits 0 to 13 (bit b is chip
+14 i + b). Link 5 of a layer carries chips 70 to 79 on bits 0 to 9, and its
+bits 10 to 13 are unused. The links are split by side as below.
+
+======  =====================================================
+Side    Data links
+======  =====================================================
+left    0-2, 6-8, 12-14, 18-20, 24 (13 links)
+right   3-5, 9-11, 15-17, 21-23, 25-29 (17 links)
+======  =====================================================
+
+3.4 Slot Buffers
+----------------
+
+Each receiver writes the payload of the word for frame n into slot n mod 4
+of its own 4-entry buffer, where n mod 4 is the decoded f. The core reads the
+slot of frame n at core frame n + 3 (section 8). A data word for frame n must
+complete deserialization between 0.5 frame before and 1.5 frames after the
+timing word of frame n completes on the left side. This is the cable-skew
+allowance of the board (2 frames wide).
+
+4. Ring Assembly
+================
+
+The slot read stage builds the five 80-bit rings of frame n from the slots in
+the order below. Every step uses the tables active for frame n.
+
+1. A receiver that is not locked contributes 14 zero bits.
+2. Link map. Logical link n takes the payload of physical receiver
+   LINK_MAP(n), chosen among the receivers of the same layer and side. The
+   entry is the index within that group in ascending order. Default: identity.
+3. Bit permutation. Ring bit b of logical link n is its payload bit
+   PERMUTATION(n, b) (0 to 13). Values 14 and 15 give 0. Default: identity.
+4. Nominal placement. Ring position p of layer l takes ring bit p mod 14 of
+   logical link 6 l + floor(p / 14).
+5. Ring address table. Position p takes the bit placed at p (entry 0), at
+   p - 1 (entry 1) or at p + 1 (entry 2), modulo 80. Entry 3 acts as 0.
+6. Chip mask. A position whose CHIP_MASK bit is 1 reads 0.
+
+The "links masked" flag of frame n is set when any of the 30 physical data
+receivers was not locked at the slot read of frame n.
+
+5. Road Votes and Strength
+==========================
+
+Road (c, k) votes in layer l when, for any i in 0 to 2, ring(l, P(i)) is 1 and
+bit i of the window mask M(u, l, k, q) is 1. A road votes once per layer
+whatever the number of its hit candidates, so one noisy layer can never give
+more than one vote.
+
+The vote count n(c, k) is 0 to 5. The strength is s = 0 for n < 3 and
+s = n - 2 otherwise. The road fires when n >= T, where the threshold T is 3, 4
+or 5 (default 4).
+
+The fine shift r(u, l, b) is 2 bits: 00 = 0, 01 = +1, 11 = -1. The value 10
+is refused by the register bus. The default window masks M are made by the
+table generator from the shadows: bit i is set when candidate P(i) with r = 0
+lies in the shadow.
+
+6. Peak Finding
+===============
+
+A fired road is a peak unless one of its eight neighbours beats it. Neighbour
+(c', k') beats (c, k) when s' > s, or when s' = s and (k', c') comes first in
+scan order, which is lower row first, then lower column. Columns wrap (159 is
+next to 0) and, in scan order, column 0 still comes before column 159. Rows do
+not wrap. Non-fired roads are compared by their strength in the same way,
+which gives the same result because firing is monotonic in s.
+
+Any two roads of a block of two rows by two columns (rows 2 i and 2 i + 1,
+columns 2 m and 2 m + 1) are neighbours, so a block holds at most one peak.
+
+7. Candidates and Resolution
+============================
+
+7.1 Collection
+--------------
+
+Each unit collects at most 2 candidates per frame. It visits its blocks in the
+order band, row pair, column pair, and takes the peaks of the first two blocks
+that hold one. A third peak in the same unit and frame sets the overflow flag
+and is dropped. The candidate list of a frame has 16 fixed places, place
+2 u + e for the e-th candidate of unit u. The collection order is the order of
+places.
+
+For each candidate the unit records its column, row and, per layer, the first
+candidate position P(0) and the three hit bits h(l, i) = ring(l, P(i)) AND
+M(u, l, k, q)(i), all with the tables that decided the frame. The candidate's
+strength follows from its votes (section 5).
+
+7.2 Duplicates
+--------------
+
+Two candidates share a chip in layer l when a hit bit of each points at the
+same ring position. They are duplicates when they share a chip in at least S
+layers. S is 2 to 5 (default 2). Only candidates of the same unit or of
+neighbouring units (u and u + 1 mod 8) are compared. The table generator shows
+that roads two or more units apart share chips in at most one layer for the
+geometry in use, so this restriction changes no result for S >= 2, and it
+refuses a geometry where that does not hold.
+
+7.3 Resolution Order
+--------------------
+
+Candidates are ranked by strength, higher first, then by place. In rank
+order a candidate is kept unless it is a duplicate of a candidate kept before
+it. The multiplicity is the number kept (0 to 16). The saturating multiplicity
+is 3 when the overflow flag is set and min(multiplicity, 3) otherwise. The road
+words are the first three kept candidates in rank order.
+
+8. Clocks and Crossings
+=======================
+
+8.1 Clocks
+----------
+
+The clocks are listed below. Both main PLLs run their VCO at 762 MHz, six
+times the 127 MHz reference.
+
+===============  ===========  ==========================  ======================
+Clock            Frequency    Source                      Use
+===============  ===========  ==========================  ======================
+reference        127 MHz      timing pair 1               PLL input
+edge (per side)  254 MHz      PLL CLKOP, ECLKSYNCB        IDDRX2F, ODDRX2F
+capture          127 MHz      CLKDIVF per side            receivers, lanes
+core             95.25 MHz    left PLL CLKOS (VCO / 8)    rings to decisions
+control          63.5 MHz     left PLL CLKOS2 (VCO / 12)  register bus, tables
+ethernet         125 MHz      PHY receive clock           MAC, reference monitor
+===============  ===========  ==========================  ======================
+
+A frame is four capture cycles and three core cycles. The core cycle within a
+frame is the band (0, 1, 2).
+
+8.2 Frame Numbers
+-----------------
+
+The board frame counter is a 32-bit count in the left capture domain, stepped
+once per frame at the boundary of the timing word. A resync command in the
+timing word of a frame sets the counter to 0 for the next frame. Later
+frame-zero markers are only compared with the counter (section 10).
+
+The core keeps its own frame counter. After a core reset it samples the
+Gray-coded board frame counter through a two-stage synchronizer, waits for it
+to step, and starts core frame n + 1 with band 0 on the third core edge after
+it sees the step to n. From then on it counts by itself, three core cycles per
+frame, since both clocks come from one PLL. Core frame n therefore begins
+between 0.1 and 1.0 frame after board frame n, whatever phase the PLL dividers
+lock in. No signal crosses from capture to core on a fixed edge pair, so the
+latency does not depend on that phase.
+
+8.3 Slots
+---------
+
+Data crosses clock domains through frame-numbered slots. The core reads the
+input slots of frame n during core frame n + 3, which is at least one frame
+after the latest allowed write and before the earliest overwrite (frame
+n + 4). The core writes the decision for frame n into output slot
+(n + L) mod 8 no later than core frame n + L - 3. The left output lanes load
+output slot m mod 8 in the last capture cycle of board frame m - 1 and send it
+during board frame m.
+
+9. Latency
+==========
+
+The latency L is counted in frames from the first bit of frame N on the timing
+pair to the first bit of the decision for frame N on the output pins. It is
+fixed at L = 16. The budget is below.
+
+======================================  =======
+Stage                                   Frames
+======================================  =======
+serial arrival and deserialization      1
+cable skew absorbed by the slot buffer  up to 2
+slot read margin                        1
+core frame offset                       1
+mapper, votes, peaks                    2
+collection and resolution               5
+output slot margin                      3
+serialization                           1
+Total                                   16
+======================================  =======
+
+10. Timing and Accept Words
+===========================
+
+Timing pair 2 carries the machine timing word and timing pair 3 the accept
+word, both in the word format of section 3.1.
+
+=============  =====  ====================================================
+Word           Bit    Meaning
+=============  =====  ====================================================
+timing         13     frame-zero marker
+timing         12     resync (the next frame is number 0)
+timing         11     board reset request (core and capture domains)
+timing         10     retrain all data links
+timing         9:0    0
+accept         13     accept
+accept         12:10  trigger type
+accept         9:0    accepted frame number mod 1024
+=============  =====  ====================================================
+
+A frame-zero marker arriving in a frame whose number differs from the
+previous marker's by other than ORBIT_LENGTH frames (register, default 1,282)
+increments the marker error counter. The first marker after a resync is only
+recorded.
+
+11. Output Lanes
+================
+
+Each output lane sends one word per frame in the format of section 3.1, with
+f taken from the board frame number in which it is sent.
+
+======  ===========================================================
+Lane    Payload bits 13:0
+======  ===========================================================
+0       multiplicity (13:9), saturating multiplicity (8:7),
+        overflow (6), links masked (5), readout busy (4),
+        decision valid (3), road word count (2:0)
+1 to 3  road word: column (13:6), row (5:0); 14'h3FFF when empty
+======  ===========================================================
+
+The no-decision word is 14'h0000 on lane 0 and 14'h3FFF on lanes 1 to 3. It
+is sent for every frame whose decision is not valid: while the core or the
+left capture domain is in reset, until the first frame read after a core
+reset has passed the whole pipeline, and while the reference is lost.
+
+12. Tables and Commit
+=====================
+
+The loadable tables are listed below. Each has a shadow copy in the control
+domain, written by the register bus, and an active copy in each stage that
+uses it.
+
+================  ===========================  =======  ===================
+Table             Size                         Reset    Active in stage
+================  ===========================  =======  ===================
+LINK_MAP          30 x 3 bits                  0..      slot read
+PERMUTATION       30 x 14 x 4 bits             identity slot read
+RING_ADDRESS      5 x 80 x 2 bits              0        slot read
+CHIP_MASK         5 x 80 x 1 bit               0        slot read
+WINDOW_MASK M     8 x 5 x 34 x 2 x 3 bits      shadows  mapper
+FINE_SHIFT r      8 x 5 x 3 x 2 bits           0        mapper
+THRESHOLD T       2 bits (3 to 5)              4        threshold
+SHARING S         3 bits (2 to 5)              2        resolver
+================  ===========================  =======  ===================
+
+A commit names the first frame F that uses the shadow contents. Each stage
+loads its active copies from the shadow when frame F reaches it, and the
+shadow keeps its contents, so a later commit after a small edit applies all
+edits made so far. From the commit until every stage, the resolver included,
+has loaded frame F's tables, table writes and further commits are refused with
+an error. F must lie 8 to 1,048,576 frames after the board frame at which the
+commit is received, or the commit is refused.
+
+13. Checks at Design Time
+=========================
+
+An exhaustive run over every constant payload at every wrong bit offset (1 to
+15), plus sparse random payloads, shows that the lock rule of section 3.2 never
+locks at a wrong offset with the crossed parity groups. The same run finds
+8,192 falsely locking payloads at offset 8 with the uncrossed grouping, which
+shows the check can fail.
