@@ -84,7 +84,26 @@ and road (cc, kr) reads W at floor(cc / 2) + REL_OFFSET(l, kr, q) + {0, 1, 2}.
 The generator chooses BAND_SHIFT and REL_OFFSET so that, for every road, the
 shadow lies inside its three candidates when r = 0, and refuses a geometry
 where it cannot. It derives WINDOW_WIDTH(l) = 12 + max REL_OFFSET(l, kr, q),
-with min REL_OFFSET(l, kr, q) = 0 for every layer.
+with min REL_OFFSET(l, kr, q) = 0 for every layer. Among the choices that
+fit, it takes the narrowest window, then the one that centres each shadow
+best in its three candidates.
+
+The values generated for the nominal geometry are listed below. The
+outer-layer bend reaches 3.88 chips at the largest curvature.
+
+=======  ================  ============
+Layer    BAND_SHIFT(b)     WINDOW_WIDTH
+=======  ================  ============
+0        0, -1, -2         12
+1        0, -1, -2         12
+2        0, -2, -4         13
+3        0, -2, -4         13
+4        0, -3, -6         14
+=======  ================  ============
+
+The shadow of a road is computed with half-open phi0 and curvature ranges,
+so the first position is floor(lo) and the last is ceil(hi) - 1 in units of
+the chip width.
 
 3. Input Links
 ==============
@@ -112,7 +131,8 @@ all-zero one included) can lock at an 8-bit offset (section 13).
 --------------------------
 
 A receiver decodes f from every word. It is locked after 32 consecutive words
-whose f values count up by one modulo 4 at the same bit offset. A locked
+at the same bit offset whose f is each one above the f of the word before,
+modulo 4. A locked
 receiver counts a check error for every word whose f is not the previous f
 plus one. A locked link is declared lost when
 
@@ -160,6 +180,7 @@ the order below. Every step uses the tables active for frame n.
 2. Link map. Logical link n takes the payload of physical receiver
    LINK_MAP(n), chosen among the receivers of the same layer and side. The
    entry is the index within that group in ascending order. Default: identity.
+   The register bus refuses an entry beyond the size of its group.
 3. Bit permutation. Ring bit b of logical link n is its payload bit
    PERMUTATION(n, b) (0 to 13). Values 14 and 15 give 0. Default: identity.
 4. Nominal placement. Ring position p of layer l takes ring bit p mod 14 of
@@ -207,12 +228,16 @@ columns 2 m and 2 m + 1) are neighbours, so a block holds at most one peak.
 7.1 Collection
 --------------
 
-Each unit collects at most 2 candidates per frame. It visits its blocks in the
-order band, row pair, column pair, and takes the peaks of the first two blocks
-that hold one. A third peak in the same unit and frame sets the overflow flag
-and is dropped. The candidate list of a frame has 16 fixed places, place
-2 u + e for the e-th candidate of unit u. The collection order is the order of
-places.
+Each unit keeps at most 2 candidates per frame, its two strongest peaks. Of
+two peaks of equal strength the one that comes first in the unit's block order
+is taken, the order being band, row pair, then column pair. Every further peak
+of the unit in that frame is dropped and sets the overflow flag. The
+candidate list of a frame has 16 fixed places, place 2 u + e for unit u, with
+e = 0 for the better of its two candidates.
+
+One track gives a ridge of 5-vote roads about 7 to 13 rows long, and a halo
+of 4-vote roads around it that can hold peaks of its own. Taking the strongest
+peaks first keeps the ridge peak when the halo peaks exceed the quota.
 
 For each candidate the unit records its column, row and, per layer, the first
 candidate position P(0) and the three hit bits h(l, i) = ring(l, P(i)) AND
@@ -236,7 +261,9 @@ refuses a geometry where that does not hold.
 Candidates are ranked by strength, higher first, then by place. In rank
 order a candidate is kept unless it is a duplicate of a candidate kept before
 it. The multiplicity is the number kept (0 to 16). The saturating multiplicity
-is 3 when the overflow flag is set and min(multiplicity, 3) otherwise. The road
+is min(multiplicity, 3). The overflow flag is sent in its own bit and does not
+change either count, because halo peaks of a single track are dropped by the
+quota often enough to make a forced count of 3 a false trigger. The road
 words are the first three kept candidates in rank order.
 
 8. Clocks and Crossings
@@ -371,7 +398,7 @@ RING_ADDRESS      5 x 80 x 2 bits              0        slot read
 CHIP_MASK         5 x 80 x 1 bit               0        slot read
 WINDOW_MASK M     8 x 5 x 34 x 2 x 3 bits      shadows  mapper
 FINE_SHIFT r      8 x 5 x 3 x 2 bits           0        mapper
-THRESHOLD T       2 bits (3 to 5)              4        threshold
+THRESHOLD T       3 bits (3 to 5)              4        threshold
 SHARING S         3 bits (2 to 5)              2        resolver
 ================  ===========================  =======  ===================
 
@@ -383,7 +410,69 @@ has loaded frame F's tables, table writes and further commits are refused with
 an error. F must lie 8 to 1,048,576 frames after the board frame at which the
 commit is received, or the commit is refused.
 
-13. Checks at Design Time
+13. Resets
+==========
+
+Each clock domain has its own reset, asserted asynchronously and released
+on its own clock. A domain is reset at power-up until its PLL locks, by a
+register request (the register bus chapter), and, for the core and both
+capture domains, by the board reset bit of the timing word. The effect of a
+reset of one domain alone is listed below.
+
+===============  ==========================================================
+Domain           Effect of its reset alone
+===============  ==========================================================
+capture left     Left data receivers and the timing and accept receivers
+                 retrain. The board frame counter keeps counting. The
+                 output lanes send no-decision words until the timing
+                 receiver is locked again.
+capture right    Right data receivers retrain. Their chips are masked.
+core             The pipeline is flushed. Every active table copy is loaded
+                 from its shadow as the reset ends, and a pending commit
+                 is completed by that load. The output lanes send
+                 no-decision words until the first frame read after the
+                 reset has passed the whole pipeline.
+control          Register bus, session state and commit state are cleared.
+                 The shadows and the active tables keep their contents.
+ethernet         The Ethernet receiver and transmitter restart. The
+                 reference-loss monitor restarts and declares no loss
+                 until it has counted for 16 frames.
+===============  ==========================================================
+
+A port whose logic is in reset refuses transfers. A register access to a
+domain in reset returns an error. The first access after the reset ends is
+served normally.
+
+14. Reference Loss
+==================
+
+The reference-loss monitor counts the reference divided by 8 in the Ethernet
+domain and declares the reference lost when no edge of the divided clock
+arrives for 32 Ethernet cycles (256 ns, four periods of the divided clock),
+which is within 16 frames of the loss. On loss the output slot read sends the
+no-decision word, the reference leg of the PLL input switch is forced low
+after its gate, and then the standby gate opens. The standby clock is
+127.000 MHz made by a third PLL from the PHY receive clock. The PLL output
+enables stay set, so the lanes keep sending framed no-decision words and the
+register bus stays reachable. When the reference has been present for 1,024
+frames the switch returns to it, and the board resynchronizes as after a
+capture and core reset.
+
+15. Readout
+===========
+
+The accept ring keeps a 576-bit record of each of the last 256 frames: the
+420 link payload bits (33 links for the later change), the link flags and the
+56-bit decision. An accept for frame A copies the records of frames A - 2 to
+A + 2 into the event FIFO, which is sized in whole events. An event is a
+16-byte header plus 5 records of 72 bytes, 376 bytes. At 30 kHz this is
+11.3 MB/s, about 9 % of the gigabit link. When the event FIFO is full, whole
+events are dropped, counted and flagged in the next event's header. The
+readout busy bit of lane 0 is set while fewer than 4 events of space remain.
+
+.. include:: register_bus.rst
+
+17. Checks at Design Time
 =========================
 
 An exhaustive run over every constant payload at every wrong bit offset (1 to
