@@ -125,7 +125,7 @@ Bits   Field
 
 Here f = frame number mod 4 and parity is the XOR of the bits. The groups are
 crossed on purpose. With bit 15 covering bits 13:7, a constant payload (the
-all-zero one included) can lock at an 8-bit offset (section 13).
+all-zero one included) can lock at an 8-bit offset (section 17).
 
 3.2 Lock, Loss and Retrain
 --------------------------
@@ -133,11 +133,14 @@ all-zero one included) can lock at an 8-bit offset (section 13).
 A receiver decodes f from every word. It is locked after 32 consecutive words
 at the same bit offset whose f is each one above the f of the word before,
 modulo 4. A locked
-receiver counts a check error for every word whose f is not the previous f
-plus one. A locked link is declared lost when
+receiver expects f to step by one per word. A word whose f differs from the
+expected value is a check error. Its payload is written as 14 zero bits into
+the slot of the expected f, and the expected value steps on as usual, so one
+bit error costs one check error and the chips of one frame. A locked link is declared lost when
 
 - 4 of any 8 consecutive words have check errors, or
-- its lane shows no transition for 2 frames (32 bit times).
+- its lane shows no transition for 48 bit times (3 frames). The longest run
+  of equal bits on a live lane is 38 bit times over every payload and f.
 
 A lost link retrains alone: delay-tap scan, bit alignment and lock. It is
 locked again within 1,000 frames of the loss (design target 700) when its lane
@@ -164,8 +167,8 @@ right   3-5, 9-11, 15-17, 21-23, 25-29 (17 links)
 ----------------
 
 Each receiver writes the payload of the word for frame n into slot n mod 4
-of its own 4-entry buffer, where n mod 4 is the decoded f. The core reads the
-slot of frame n at core frame n + 3 (section 8). A data word for frame n must
+of its own 4-entry buffer, where n mod 4 is the expected f of section 3.2. The core reads the
+slot of frame n in core frame n + 2 (section 8). A data word for frame n must
 complete deserialization between 0.5 frame before and 1.5 frames after the
 timing word of frame n completes on the left side. This is the cable-skew
 allowance of the board (2 frames wide).
@@ -174,7 +177,7 @@ allowance of the board (2 frames wide).
 ================
 
 The slot read stage builds the five 80-bit rings of frame n from the slots in
-the order below. Every step uses the tables active for frame n.
+the order below. It reads the slots of frame n in core frame n + 2. Every step uses the tables active for frame n.
 
 1. A receiver that is not locked contributes 14 zero bits.
 2. Link map. Logical link n takes the payload of physical receiver
@@ -292,27 +295,36 @@ frame is the band (0, 1, 2).
 8.2 Frame Numbers
 -----------------
 
-The board frame counter is a 32-bit count in the left capture domain, stepped
-once per frame at the boundary of the timing word. A resync command in the
-timing word of a frame sets the counter to 0 for the next frame. Later
-frame-zero markers are only compared with the counter (section 10).
+The board frame counter is a 32-bit count in the left capture domain. Board
+frame n begins in the capture cycle in which the timing word of frame n has
+been completely received. When the timing receiver locks, bits 1:0 of the
+counter are loaded from the f of the timing word, and from then on the counter
+steps once per timing word. Before the timing receiver is locked the counter
+steps every four capture cycles on its own, so the output lanes keep their
+framing. A resync command in the timing word of a frame sets the counter to 0
+for the next frame. Later frame-zero markers are only compared with the
+counter (section 10). A resync while running renumbers every frame in flight,
+so the output lanes send no-decision words for the next L frames.
 
 The core keeps its own frame counter. After a core reset it samples the
 Gray-coded board frame counter through a two-stage synchronizer, waits for it
-to step, and starts core frame n + 1 with band 0 on the third core edge after
-it sees the step to n. From then on it counts by itself, three core cycles per
-frame, since both clocks come from one PLL. Core frame n therefore begins
-between 0.1 and 1.0 frame after board frame n, whatever phase the PLL dividers
-lock in. No signal crosses from capture to core on a fixed edge pair, so the
-latency does not depend on that phase.
+to step, and starts its own frames so that core frame n begins between 1/3
+and 1 frame after board frame n, whatever phase the PLL dividers lock in.
+From then on it counts by itself, three core cycles per frame, since both
+clocks come from one PLL, and takes the count again from the board counter
+whenever the two disagree (after a resync). No signal crosses from capture to
+core on a fixed edge pair, so the latency does not depend on that phase.
 
 8.3 Slots
 ---------
 
-Data crosses clock domains through frame-numbered slots. The core reads the
-input slots of frame n during core frame n + 3, which is at least one frame
-after the latest allowed write and before the earliest overwrite (frame
-n + 4). The core writes the decision for frame n into output slot
+Data crosses clock domains through frame-numbered slots. The core reads all
+input slots of frame n in band 0 of core frame n + 2. With the skew allowance
+of section 3.4 the latest write of frame n ends 1.5 frames after board frame
+n begins and the earliest overwrite (frame n + 4) 3.5 frames after it, while
+the read falls between 2.33 and 3.0 frames after it. The read therefore
+trails the latest write by at least 0.83 frame (26 ns) and leads the earliest
+overwrite by at least 0.5 frame (15.7 ns). The core writes the decision for frame n into output slot
 (n + L) mod 8 no later than core frame n + L - 3. The left output lanes load
 output slot m mod 8 in the last capture cycle of board frame m - 1 and send it
 during board frame m.
@@ -320,23 +332,27 @@ during board frame m.
 9. Latency
 ==========
 
-The latency L is counted in frames from the first bit of frame N on the timing
-pair to the first bit of the decision for frame N on the output pins. It is
-fixed at L = 16. The budget is below.
+The latency L is counted in frames from the start of board frame N to the
+start of the output word carrying the decision for frame N, which is sent in
+board frame N + L. It is fixed at L = 16. At the pins this is 16 frames plus
+the fixed difference between the timing receiver's and the output lanes'
+serial delays, which the top-level testbench measures and which must be the
+same after every reset. The budget is below.
 
 ======================================  =======
-Stage                                   Frames
+Stage, from the start of board frame N  Frames
 ======================================  =======
-serial arrival and deserialization      1
-cable skew absorbed by the slot buffer  up to 2
-slot read margin                        1
-core frame offset                       1
-mapper, votes, peaks                    2
+skew allowance and slot read margin     2
+ring assembly, mapper, votes, peaks     2
 collection and resolution               5
-output slot margin                      3
-serialization                           1
+output slot margin                      7
 Total                                   16
 ======================================  =======
+
+The deserialization of frame N ends before board frame N begins, by the
+definition of section 8.2, and the serialization of the decision fills board
+frame N + 16. The output slot margin takes any later growth of the pipeline
+without a change of L.
 
 10. Timing and Accept Words
 ===========================
@@ -415,7 +431,7 @@ commit is received, or the commit is refused.
 
 Each clock domain has its own reset, asserted asynchronously and released
 on its own clock. A domain is reset at power-up until its PLL locks, by a
-register request (the register bus chapter), and, for the core and both
+register request (Register Bus, section 14.6), and, for the core and both
 capture domains, by the board reset bit of the timing word. The effect of a
 reset of one domain alone is listed below.
 
@@ -427,23 +443,28 @@ capture left     Left data receivers and the timing and accept receivers
                  output lanes send no-decision words until the timing
                  receiver is locked again.
 capture right    Right data receivers retrain. Their chips are masked.
-core             The pipeline is flushed. Every active table copy is loaded
-                 from its shadow as the reset ends, and a pending commit
-                 is completed by that load. The output lanes send
-                 no-decision words until the first frame read after the
-                 reset has passed the whole pipeline.
-control          Register bus, session state and commit state are cleared.
-                 The shadows and the active tables keep their contents.
+core             The pipeline is flushed. The active tables, the commit
+                 synchronizer and the per-stage commit state are outside
+                 the core reset, so a pending commit completes at the first
+                 frame at or after F that the core processes after the
+                 reset. The output lanes send no-decision words until the
+                 first frame read after the reset has passed the whole
+                 pipeline.
+control          The session is closed and the stored reply discarded. The
+                 shadows, the commit frame and the commit state are kept.
 ethernet         The Ethernet receiver and transmitter restart. The
-                 reference-loss monitor restarts and declares no loss
-                 until it has counted for 16 frames.
+                 reference-loss monitor restarts. The reference switch
+                 keeps its state.
 ===============  ==========================================================
 
 A port whose logic is in reset refuses transfers. A register access to a
-domain in reset returns an error. The first access after the reset ends is
-served normally.
+domain in reset returns an error (status IN_RESET). The domain state seen by
+the control domain lags the reset by one to two control cycles at both ends,
+and an access in that window gets the state before the change.
 
-14. Reference Loss
+.. include:: register_bus.rst
+
+15. Reference Loss
 ==================
 
 The reference-loss monitor counts the reference divided by 8 in the Ethernet
@@ -456,9 +477,10 @@ after its gate, and then the standby gate opens. The standby clock is
 enables stay set, so the lanes keep sending framed no-decision words and the
 register bus stays reachable. When the reference has been present for 1,024
 frames the switch returns to it, and the board resynchronizes as after a
-capture and core reset.
+capture and core reset. The switch state is reset only at configuration, so an
+Ethernet reset while the board runs on the standby clock keeps it there.
 
-15. Readout
+16. Readout
 ===========
 
 The accept ring keeps a 576-bit record of each of the last 256 frames: the
@@ -467,10 +489,10 @@ The accept ring keeps a 576-bit record of each of the last 256 frames: the
 A + 2 into the event FIFO, which is sized in whole events. An event is a
 16-byte header plus 5 records of 72 bytes, 376 bytes. At 30 kHz this is
 11.3 MB/s, about 9 % of the gigabit link. When the event FIFO is full, whole
-events are dropped, counted and flagged in the next event's header. The
-readout busy bit of lane 0 is set while fewer than 4 events of space remain.
-
-.. include:: register_bus.rst
+events are dropped, counted and flagged in the next event's header. An accept
+naming a frame that is no longer or not yet in the ring is ignored and
+counted. The readout busy bit of lane 0 is set while fewer than 4 events of
+space remain. The no-decision word carries busy as 0.
 
 17. Checks at Design Time
 =========================

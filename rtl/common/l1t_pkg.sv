@@ -22,7 +22,7 @@ package l1t_pkg;
   localparam int CANDIDATES        = 16;
   localparam int UNIT_QUOTA        = 2;
   localparam int LATENCY_FRAMES    = 16;
-  localparam int SLOT_READ_DELAY   = 3;
+  localparam int SLOT_READ_DELAY   = 2;
 
   // ---------------------------------------------------------------- words
   localparam logic [13:0] NO_DECISION_LANE0 = 14'h0000;
