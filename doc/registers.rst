@@ -1,0 +1,93 @@
+The registers are 32-bit words at 16-bit word addresses, reached through the
+register bus of the specification (Register Bus, sections 14.1 to 14.5). Bits
+not listed read 0 and must be written 0. The control and status words are
+listed below. The source domain is the clock domain whose reset makes an access
+fail with status IN_RESET (8'h13). A dash means the word is served in every
+state.
+
+======  ===============  =====  ======  ============  ================  =============================================
+Addr    Name             Width  Access  Reset         Source domain     Contents
+======  ===============  =====  ======  ============  ================  =============================================
+0x0000  ID               32     R       0x4C315400    (constant)        image identifier
+0x0001  VERSION          32     R       0x00010000    (constant)        register map version 1.0
+0x0002  RESET_REQUEST    5      W       0             control           write 1 to request a reset: capture left
+                                                                        (0), capture right (1), core (2),
+                                                                        ethernet (3), control (4); reads 0
+0x0003  DOMAIN_STATE     4      R       (live)        control           domains seen in reset: capture left (0),
+                                                                        capture right (1), core (2), ethernet (3)
+0x0010  CLOCK_STATUS     8      R       (live)        none              left PLL lock (0), right PLL lock (1),
+                                                                        standby PLL lock (2), reference lost (3),
+                                                                        left divider phase (5:4)
+0x0011  MARKER_ERRORS    16     R       0             capture left      frame-zero marker error count
+0x0012  BOARD_FRAME      32     R       (live)        capture left      board frame number as held by the control
+                                                                        domain (up to one frame behind)
+0x0013  DECISION_FRAME   32     R       (live)        core              frame number stamped on the outgoing decision
+0x0014  LATENCY          16     R       0             core              latency status (measured latency in
+                                                                        frames, 7:0; decision valid, 8)
+0x0020  ORBIT_LENGTH     32     RW      1,282         control           frames between frame-zero markers; 0 is
+                                                                        refused
+0x0021  THRESHOLD        3      RW      4             control           shadow of T, 3 to 5, refused while a
+                                                                        commit is pending
+0x0022  SHARING          3      RW      2             control           shadow of S, 2 to 5, refused while a
+                                                                        commit is pending
+0x0030  COMMIT_FRAME     32     RW      0             core, capt. left  write F to commit; reads the last accepted F
+0x0031  COMMIT_STATUS    5      R       0             control           pending (0), last result (3:1), core reset
+                                                                        seen during the last accepted commit (4)
+======  ===============  =====  ======  ============  ================  =============================================
+
+The commit result field of COMMIT_STATUS takes the values below.
+
+=====  ======================================================
+Value  Meaning
+=====  ======================================================
+0      no commit since configuration
+1      accepted, pending
+2      loaded by every stage
+3      refused, a commit was pending
+4      refused, frame outside 8 to 1,048,576 frames ahead
+5      refused, core or left capture domain in reset
+=====  ======================================================
+
+Each data link n (0 to 29) has four status words at 0x0100 + 4 n, all read
+only. Their source domain is the capture domain of the link's side
+(specification, section 3.3).
+
+==============  =================  =====  =====  ========================================
+Addr            Name               Width  Reset  Contents
+==============  =================  =====  =====  ========================================
+0x0100 + 4 n    LINK_STATE(n)      3      0      locked (0), slot age at the read (2:1)
+0x0101 + 4 n    CHECK_ERRORS(n)    16     0      check error count, saturating
+0x0102 + 4 n    LOSS_COUNT(n)      8      0      number of times the link was declared lost
+0x0103 + 4 n    RETRAIN_COUNT(n)   8      0      number of retrains
+==============  =================  =====  =====  ========================================
+
+The table windows hold one table entry per word, in the low bits. A write is
+refused with PENDING while a commit is pending and with VALUE when the entry is
+out of range. The source domain of every window is the control domain, so
+table writes and reads are served during a core reset. The windows are listed
+below, with the entry index inside each window.
+
+==============  =======  =====  ===========================  ===========================  ==============
+Window          Entries  Width  Entry index                  Values                       Reset
+==============  =======  =====  ===========================  ===========================  ==============
+0x1000-0x1A9F   2,720    3      ((u 5 + l) 34 + k) 2 + q     WINDOW_MASK M(u, l, k, q)    generated
+0x2000-0x2077   120      2      (u 5 + l) 3 + b              FINE_SHIFT r(u, l, b),       0
+                                                             2'b10 refused
+0x2100-0x211D   30       3      logical link n               LINK_MAP, below the size     identity
+                                                             of the link's group
+0x2200-0x23A3   420      4      14 n + b                     PERMUTATION(n, b), 0 to 15   identity
+0x2400-0x258F   400      2      80 l + p                     RING_ADDRESS(l, p)           0
+0x2600-0x278F   400      1      80 l + p                     CHIP_MASK(l, p)              0
+==============  =======  =====  ===========================  ===========================  ==============
+
+Any address outside the words above is refused with ADDRESS (8'h10). A read
+of a status word returns the value after two successive samples agree, and
+UNSTABLE (8'h16) when they do not within 16 control cycles.
+
+The control domain sees other domains' resets through a two-flop synchronizer.
+An access at the register port during the one to two control cycles after a
+domain's reset begins still reads its last values. In the one to two cycles
+after the reset ends it is still refused with IN_RESET, and after that it
+returns the domain's reset values listed above. A datagram that arrives in the
+first control cycle after a reset ends reaches the register port one cycle
+later. A control reset leaves every RW word and every table unchanged.

@@ -1,0 +1,71 @@
+// ============================================================================
+// control_block.sv  Register datagrams to control registers and tables
+// ============================================================================
+
+module control_block
+  import ctrl_pkg::*;
+#(
+  parameter logic [WINDOW_MASK_ENTRIES*3-1:0] WINDOW_MASK_DEFAULT = '1
+) (
+  input  logic         clk_control,
+  input  logic         rst_control,
+
+  // ---------------------------------------------------------------- datagrams
+  input  logic         request_valid,
+  output logic         request_ready,
+  input  datagram_t    request,
+  output logic         reply_valid,
+  input  logic         reply_ready,
+  output datagram_t    reply,
+
+  // ---------------------------------------------------------------- domains
+  input  logic [3:0]   domain_in_reset,
+  output logic [4:0]   reset_request,
+
+  // ---------------------------------------------------------------- status sources
+  input  logic [31:0]  board_frame_gray,
+  input  logic [7:0]   clock_status,
+  input  logic [15:0]  marker_error_count,
+  input  logic [31:0]  decision_frame,
+  input  logic [15:0]  latency_status,
+  input  logic [29:0]  link_locked,
+  input  logic [29:0][1:0]  link_slot_age,
+  input  logic [29:0][15:0] link_check_errors,
+  input  logic [29:0][7:0]  link_loss_count,
+  input  logic [29:0][7:0]  link_retrain_count,
+
+  // ---------------------------------------------------------------- tables
+  output logic [31:0]  orbit_length,
+  output logic [WINDOW_MASK_ENTRIES*3-1:0]  shadow_window_mask,
+  output logic [FINE_SHIFT_ENTRIES*2-1:0]   shadow_fine_shift,
+  output logic [LINK_MAP_ENTRIES*3-1:0]     shadow_link_map,
+  output logic [PERMUTATION_ENTRIES*4-1:0]  shadow_permutation,
+  output logic [RING_ADDRESS_ENTRIES*2-1:0] shadow_ring_address,
+  output logic [CHIP_MASK_ENTRIES-1:0]      shadow_chip_mask,
+  output logic [2:0]   shadow_threshold,
+  output logic [2:0]   shadow_sharing,
+
+  // ---------------------------------------------------------------- commit
+  output logic         commit_toggle,
+  output logic [31:0]  commit_frame,
+  input  logic         commit_done_toggle,
+  output logic         commit_pending,
+
+  output logic         session_open,
+  output logic [15:0]  session_current
+);
+
+  logic        reg_request_valid;
+  logic        reg_request_ready;
+  logic        reg_request_write;
+  logic [15:0] reg_request_address;
+  logic [31:0] reg_request_wdata;
+  logic        reg_response_valid;
+  logic [31:0] reg_response_rdata;
+  logic        reg_response_error;
+
+  request_sequencer sequencer (.*);
+
+  register_file #(.WINDOW_MASK_DEFAULT(WINDOW_MASK_DEFAULT)) registers (.*);
+
+endmodule

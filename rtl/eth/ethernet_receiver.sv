@@ -1,0 +1,125 @@
+// ============================================================================
+// ethernet_receiver.sv  Register datagrams out of Ethernet, IPv4 and UDP
+// ============================================================================
+
+module ethernet_receiver
+  import eth_pkg::*;
+  import ctrl_pkg::*;
+#(
+  parameter logic [47:0] BOARD_MAC     = BOARD_MAC_DEFAULT,
+  parameter logic [31:0] BOARD_IP      = BOARD_IP_DEFAULT,
+  parameter logic [15:0] REGISTER_PORT = REGISTER_PORT_DEFAULT
+) (
+  input  logic       clk_ethernet,
+  input  logic       rst_ethernet,
+
+  input  logic       byte_valid,
+  input  logic       byte_error,
+  input  logic [7:0] byte_data,
+
+  output logic       datagram_valid,
+  input  logic       datagram_ready,
+  output datagram_t  datagram,
+  output endpoint_t  sender,
+
+  output logic [15:0] dropped_count
+);
+
+  typedef enum logic [1:0] { IDLE, PREAMBLE, FRAME, DROP } state_t;
+
+  state_t      state;
+  logic [6:0]  index;
+  logic [31:0] crc;
+  logic [15:0] header_sum;
+  logic [7:0]  high_byte;
+  logic        header_ok;
+  logic        errored;
+  logic [7:0]  payload [PAYLOAD_BYTES];
+  endpoint_t   source;
+  logic [47:0] destination_mac;
+  logic [31:0] destination_ip;
+
+  // ---------------------------------------------------------------- field checks
+  // Each header byte is compared as it arrives. header_ok falls at the first
+  // mismatch, and the frame is dropped at its end.
+  function automatic logic byte_expected(input logic [6:0] position, input logic [7:0] value);
+    case (position)
+      7'd12: return value == ETHERTYPE_IPV4[15:8];
+      7'd13: return value == ETHERTYPE_IPV4[7:0];
+      7'd14: return value == 8'h45;
+      7'd16: return value == IP_LENGTH[15:8];
+      7'd17: return value == IP_LENGTH[7:0];
+      7'd20: return value[5:0] == 6'h00;
+      7'd21: return value == 8'h00;
+      7'd23: return value == PROTOCOL_UDP;
+      7'd36: return value == REGISTER_PORT[15:8];
+      7'd37: return value == REGISTER_PORT[7:0];
+      7'd38: return value == UDP_LENGTH[15:8];
+      7'd39: return value == UDP_LENGTH[7:0];
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------- frame
+  always_ff @(posedge clk_ethernet) begin
+    if (rst_ethernet) begin
+      state          <= IDLE;
+      datagram_valid <= 1'b0;
+      dropped_count  <= 16'h0;
+    end else begin
+      if (datagram_valid && datagram_ready) datagram_valid <= 1'b0;
+
+      case (state)
+        IDLE:
+          if (byte_valid && byte_data == PREAMBLE_BYTE) state <= PREAMBLE;
+          else if (byte_valid) state <= DROP;
+
+        PREAMBLE:
+          if (!byte_valid) state <= IDLE;
+          else if (byte_data == SFD_BYTE) begin
+            state      <= FRAME;
+            index      <= 7'd0;
+            crc        <= 32'hFFFF_FFFF;
+            header_sum <= 16'h0000;
+            header_ok  <= 1'b1;
+            errored    <= 1'b0;
+          end else if (byte_data != PREAMBLE_BYTE) state <= DROP;
+
+        FRAME:
+          if (byte_valid) begin
+            crc       <= crc32_byte(crc, byte_data);
+            high_byte <= byte_data;
+            if (index != 7'h7F) index <= index + 7'd1;
+            if (byte_error) errored <= 1'b1;
+            if (!byte_expected(index, byte_data)) header_ok <= 1'b0;
+            if (index >= 7'd14 && index < 7'd34 && index[0])
+              header_sum <= ones_complement_add(header_sum, {high_byte, byte_data});
+
+            if (index < 7'd6)        destination_mac <= {destination_mac[39:0], byte_data};
+            else if (index < 7'd12)  source.mac      <= {source.mac[39:0], byte_data};
+            else if (index >= 7'd26 && index < 7'd30) source.ip <= {source.ip[23:0], byte_data};
+            else if (index >= 7'd30 && index < 7'd34) destination_ip <= {destination_ip[23:0], byte_data};
+            else if (index >= 7'd34 && index < 7'd36) source.port <= {source.port[7:0], byte_data};
+            else if (index >= 7'(PAYLOAD_START) && index < 7'(PAYLOAD_START + PAYLOAD_BYTES))
+              payload[4'(index - 7'(PAYLOAD_START))] <= byte_data;
+          end else begin
+            state <= IDLE;
+            if (header_ok && !errored && crc == CRC_RESIDUE && index >= 7'(FRAME_BYTES)
+                && header_sum == 16'hFFFF && destination_mac == BOARD_MAC
+                && destination_ip == BOARD_IP && !datagram_valid) begin
+              datagram_valid <= 1'b1;
+              sender         <= source;
+              for (int i = 0; i < PAYLOAD_BYTES; i++)
+                datagram[(PAYLOAD_BYTES - 1 - i) * 8 +: 8] <= payload[i];
+            end else
+              dropped_count <= dropped_count + 16'd1;
+          end
+
+        DROP: if (!byte_valid) state <= IDLE;
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,248 @@
+// ============================================================================
+// eth_dev_tb.sv  Register frames through RGMII pins and the control block
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module eth_dev_tb;
+  import ctrl_pkg::*;
+  import eth_pkg::*;
+
+  // ---------------------------------------------------------------- clocks
+  logic clk_ethernet = 1'b0;
+  logic clk_control  = 1'b0;
+  logic rst_ethernet = 1'b1;
+  logic rst_control  = 1'b1;
+
+  always #4     clk_ethernet = ~clk_ethernet;
+  always #7.874 clk_control  = ~clk_control;
+
+  // ---------------------------------------------------------------- device
+  logic        rgmii_rx_ctl = 1'b0;
+  logic [3:0]  rgmii_rxd    = 4'h0;
+  logic        rgmii_txc, rgmii_tx_ctl;
+  logic [3:0]  rgmii_txd;
+  logic        request_valid, request_ready, reply_valid, reply_ready;
+  datagram_t   request, reply;
+  logic [15:0] dropped_count;
+
+  register_link link (.*);
+
+  logic [WINDOW_MASK_ENTRIES*3-1:0]  shadow_window_mask;
+  logic [FINE_SHIFT_ENTRIES*2-1:0]   shadow_fine_shift;
+  logic [LINK_MAP_ENTRIES*3-1:0]     shadow_link_map;
+  logic [PERMUTATION_ENTRIES*4-1:0]  shadow_permutation;
+  logic [RING_ADDRESS_ENTRIES*2-1:0] shadow_ring_address;
+  logic [CHIP_MASK_ENTRIES-1:0]      shadow_chip_mask;
+  logic [2:0]  shadow_threshold, shadow_sharing;
+  logic [31:0] orbit_length, commit_frame;
+  logic [4:0]  reset_request;
+  logic        commit_toggle, commit_pending, session_open;
+  logic [15:0] session_current;
+
+  control_block control (
+    .clk_control, .rst_control,
+    .request_valid, .request_ready, .request,
+    .reply_valid, .reply_ready, .reply,
+    .domain_in_reset (4'h0), .reset_request,
+    .board_frame_gray (32'h0), .clock_status (8'h0), .marker_error_count (16'h0),
+    .decision_frame (32'h0), .latency_status (16'h0),
+    .link_locked ('0), .link_slot_age ('0), .link_check_errors ('0),
+    .link_loss_count ('0), .link_retrain_count ('0),
+    .orbit_length, .shadow_window_mask, .shadow_fine_shift, .shadow_link_map,
+    .shadow_permutation, .shadow_ring_address, .shadow_chip_mask,
+    .shadow_threshold, .shadow_sharing,
+    .commit_toggle, .commit_frame, .commit_done_toggle (1'b0), .commit_pending,
+    .session_open, .session_current
+  );
+
+  // ---------------------------------------------------------------- host
+  localparam logic [47:0] HOST_MAC  = 48'h02_00_00_00_00_01;
+  localparam logic [31:0] HOST_IP   = 32'hC0_A8_01_0A;
+  localparam logic [15:0] HOST_PORT = 16'd40000;
+
+  int passed = 0;
+  int failed = 0;
+  logic [7:0] frame [$];
+  logic [7:0] seen [$];
+
+  task automatic check(input string what, input logic [63:0] value, input logic [63:0] expected);
+    if (value === expected) passed++;
+    else begin
+      failed++;
+      $display("FAIL %s: %h, expected %h", what, value, expected);
+    end
+  endtask
+
+  function automatic void push_bytes(input logic [127:0] value, input int count);
+    // value holds count bytes in its low bits, first byte highest
+    for (int i = count - 1; i >= 0; i--) frame.push_back(value[i*8 +: 8]);
+  endfunction
+
+  task automatic build_frame(input datagram_t datagram, input logic [15:0] port, input logic corrupt);
+    logic [15:0] sum;
+    logic [31:0] crc;
+    frame.delete();
+    push_bytes(128'(BOARD_MAC_DEFAULT), 6);
+    push_bytes(128'(HOST_MAC), 6);
+    push_bytes(128'(ETHERTYPE_IPV4), 2);
+    sum = 16'h4500;
+    sum = ones_complement_add(sum, IP_LENGTH);
+    sum = ones_complement_add(sum, 16'h4011);
+    sum = ones_complement_add(sum, HOST_IP[31:16]);
+    sum = ones_complement_add(sum, HOST_IP[15:0]);
+    sum = ones_complement_add(sum, BOARD_IP_DEFAULT[31:16]);
+    sum = ones_complement_add(sum, BOARD_IP_DEFAULT[15:0]);
+    push_bytes(128'({8'h45, 8'h00, IP_LENGTH, 16'h0000, 16'h0000, 8'h40, 8'h11, ~sum}), 12);
+    push_bytes(128'(HOST_IP), 4);
+    push_bytes(128'(BOARD_IP_DEFAULT), 4);
+    push_bytes(128'({HOST_PORT, port, UDP_LENGTH, 16'h0000}), 8);
+    push_bytes(datagram, 16);
+    push_bytes(128'(16'h0000), 2);
+    crc = 32'hFFFF_FFFF;
+    foreach (frame[i]) crc = crc32_byte(crc, frame[i]);
+    crc = ~crc;
+    if (corrupt) crc[0] = ~crc[0];
+    for (int i = 0; i < 4; i++) frame.push_back(crc[i*8 +: 8]);
+  endtask
+
+  task automatic send_frame();
+    logic [7:0] wire_bytes [$];
+    logic [7:0] value;
+    wire_bytes = frame;
+    for (int i = 0; i < 7; i++) wire_bytes.push_front(PREAMBLE_BYTE);
+    wire_bytes.insert(7, SFD_BYTE);
+    foreach (wire_bytes[i]) begin
+      value = wire_bytes[i];
+      @(negedge clk_ethernet);
+      #2;
+      rgmii_rx_ctl = 1'b1;
+      rgmii_rxd    = value[3:0];
+      @(posedge clk_ethernet);
+      #2;
+      rgmii_rxd    = value[7:4];
+    end
+    @(negedge clk_ethernet);
+    #2;
+    rgmii_rx_ctl = 1'b0;
+    rgmii_rxd    = 4'h0;
+  endtask
+
+  // Replies are decoded from the pins: low nibble in the high phase of TXC,
+  // high nibble in the low phase.
+  task automatic receive_frame(output logic received);
+    int idle;
+    logic [7:0] value;
+    seen.delete();
+    idle = 0;
+    received = 1'b0;
+    while (idle < 400) begin
+      @(posedge clk_ethernet);
+      #2;
+      if (rgmii_tx_ctl) begin
+        value[3:0] = rgmii_txd;
+        @(negedge clk_ethernet);
+        #2;
+        value[7:4] = rgmii_txd;
+        seen.push_back(value);
+        received = 1'b1;
+        idle = 0;
+      end else if (received) break;
+      else idle++;
+    end
+  endtask
+
+  task automatic exchange(input string name, input datagram_t sent, input logic [15:0] port,
+                          input logic corrupt, input logic reply_expected, input datagram_t expected);
+    logic received;
+    logic [31:0] crc;
+    datagram_t payload;
+    build_frame(sent, port, corrupt);
+    fork
+      send_frame();
+      receive_frame(received);
+    join
+    if (!reply_expected) begin
+      check({name, " no reply"}, {63'h0, received}, 64'h0);
+      return;
+    end
+    check({name, " reply seen"}, {63'h0, received}, 64'h1);
+    if (!received) return;
+    check({name, " reply length"}, 64'(seen.size()), 64'(8 + FRAME_BYTES));
+    if (seen.size() != 8 + FRAME_BYTES) return;
+    check({name, " preamble"}, 64'({seen[0], seen[7]}), 64'({PREAMBLE_BYTE, SFD_BYTE}));
+    crc = 32'hFFFF_FFFF;
+    for (int i = 8; i < 8 + FRAME_BYTES; i++) crc = crc32_byte(crc, seen[i]);
+    check({name, " frame check sequence"}, 64'(crc), 64'(CRC_RESIDUE));
+    check({name, " destination MAC"}, 64'({seen[8], seen[9], seen[10], seen[11], seen[12], seen[13]}), 64'(HOST_MAC));
+    check({name, " destination IP"}, 64'({seen[8+30], seen[8+31], seen[8+32], seen[8+33]}), 64'(HOST_IP));
+    check({name, " destination port"}, 64'({seen[8+36], seen[8+37]}), 64'(HOST_PORT));
+    for (int i = 0; i < 16; i++) payload[(15 - i) * 8 +: 8] = seen[8 + PAYLOAD_START + i];
+    check({name, " reply upper"}, payload[127:64], expected[127:64]);
+    check({name, " reply lower"}, payload[63:0], expected[63:0]);
+  endtask
+
+  function automatic datagram_t make(input logic [7:0] opcode, input logic [7:0] status,
+                                     input logic [15:0] session, input logic [31:0] number,
+                                     input logic [15:0] address, input logic [31:0] data);
+    datagram_t d;
+    d = '0;
+    d.opcode = opcode;
+    d.status = status;
+    d.session = session;
+    d.sequence_number = number;
+    d.address = address;
+    d.data = data;
+    return d;
+  endfunction
+
+  // ---------------------------------------------------------------- cases
+  initial begin
+    logic [15:0] dropped_before;
+    logic [31:0] crc;
+    logic [15:0] sum;
+    logic [15:0] header [10];
+
+    // Known vectors, so that a fault shared by the device and this bench shows
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < 9; i++) crc = crc32_byte(crc, 8'h31 + 8'(i));
+    check("crc of 123456789", {32'h0, ~crc}, 64'hCBF43926);
+    header = '{16'h4500, 16'h0073, 16'h0000, 16'h4000, 16'h4011, 16'h0000, 16'hC0A8, 16'h0001, 16'hC0A8, 16'h00C7};
+    sum = 16'h0000;
+    foreach (header[i]) sum = ones_complement_add(sum, header[i]);
+    check("ipv4 header checksum", {48'h0, ~sum}, 64'hB861);
+
+    repeat (10) @(posedge clk_control);
+    rst_control = 1'b0;
+    @(posedge clk_ethernet) rst_ethernet = 1'b0;
+    repeat (10) @(posedge clk_control);
+
+    exchange("open", make(8'h01, 8'h00, 16'h0, 32'd0, 16'h0, 32'h1234), REGISTER_PORT_DEFAULT, 1'b0, 1'b1,
+             make(8'h81, 8'h00, 16'h1, 32'd0, 16'h0, 32'h1234));
+    exchange("read id", make(8'h02, 8'h00, 16'h1, 32'd1, ADDRESS_ID, 32'h0), REGISTER_PORT_DEFAULT, 1'b0, 1'b1,
+             make(8'h82, 8'h00, 16'h1, 32'd1, ADDRESS_ID, ID_VALUE));
+
+    dropped_before = dropped_count;
+    exchange("bad crc", make(8'h03, 8'h00, 16'h1, 32'd2, ADDRESS_THRESHOLD, 32'd5), REGISTER_PORT_DEFAULT, 1'b1, 1'b0, '0);
+    check("bad crc dropped", 64'(dropped_count - dropped_before), 64'd1);
+    exchange("wrong port", make(8'h03, 8'h00, 16'h1, 32'd2, ADDRESS_THRESHOLD, 32'd5), 16'd50002, 1'b0, 1'b0, '0);
+
+    exchange("write", make(8'h03, 8'h00, 16'h1, 32'd2, ADDRESS_THRESHOLD, 32'd5), REGISTER_PORT_DEFAULT, 1'b0, 1'b1,
+             make(8'h83, 8'h00, 16'h1, 32'd2, ADDRESS_THRESHOLD, 32'd0));
+    exchange("read back", make(8'h02, 8'h00, 16'h1, 32'd3, ADDRESS_THRESHOLD, 32'h0), REGISTER_PORT_DEFAULT, 1'b0, 1'b1,
+             make(8'h82, 8'h00, 16'h1, 32'd3, ADDRESS_THRESHOLD, 32'd5));
+    exchange("repeat", make(8'h02, 8'h00, 16'h1, 32'd3, ADDRESS_THRESHOLD, 32'h0), REGISTER_PORT_DEFAULT, 1'b0, 1'b1,
+             make(8'h82, 8'h00, 16'h1, 32'd3, ADDRESS_THRESHOLD, 32'd5));
+    check("threshold", 64'(shadow_threshold), 64'd5);
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "eth_dev_tb failed");
+    $finish;
+  end
+
+  initial begin
+    #2ms;
+    $fatal(1, "eth_dev_tb timed out");
+  end
+
+endmodule
