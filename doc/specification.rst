@@ -408,7 +408,7 @@ uses it.
 ================  ===========================  =======  ===================
 Table             Size                         Reset    Active in stage
 ================  ===========================  =======  ===================
-LINK_MAP          30 x 3 bits                  0..      slot read
+LINK_MAP          30 x 3 bits                  identity slot read
 PERMUTATION       30 x 14 x 4 bits             identity slot read
 RING_ADDRESS      5 x 80 x 2 bits              0        slot read
 CHIP_MASK         5 x 80 x 1 bit               0        slot read
@@ -419,19 +419,22 @@ SHARING S         3 bits (2 to 5)              2        resolver
 ================  ===========================  =======  ===================
 
 A commit names the first frame F that uses the shadow contents. Each stage
-loads its active copies from the shadow when frame F reaches it, and the
-shadow keeps its contents, so a later commit after a small edit applies all
-edits made so far. From the commit until every stage, the resolver included,
-has loaded frame F's tables, table writes and further commits are refused with
-an error. F must lie 8 to 1,048,576 frames after the board frame at which the
-commit is received, or the commit is refused.
+loads its active copies from the shadow at the first frame it processes that
+is F or later in serial order, so a stage held in reset over frame F still
+loads. The shadow keeps its contents, so a later commit after a small edit
+applies all edits made so far. From the commit until every stage, the
+resolver included, has loaded its tables, table writes and further commits
+are refused with an error. F must lie 8 to 1,048,576 frames after the control
+domain's copy of the board frame counter, which trails the counter by up to
+one frame, or the commit is refused. The register bus chapter (section 14.7)
+gives the full rules.
 
 13. Resets
 ==========
 
 Each clock domain has its own reset, asserted asynchronously and released
 on its own clock. A domain is reset at power-up until its PLL locks, by a
-register request (Register Bus, section 14.6), and, for the core and both
+register request (register map, RESET_REQUEST), and, for the core and both
 capture domains, by the board reset bit of the timing word. The effect of a
 reset of one domain alone is listed below.
 
