@@ -1,0 +1,73 @@
+# ============================================================================
+# link.mk  Lint, simulation and out-of-context runs of the link block
+# ============================================================================
+
+BUILD       ?= build
+LINK_BUILD  := $(BUILD)/link
+YOSYS_DATA  := $(shell yosys-config --datdir 2>/dev/null)
+
+LINK_PACKAGES := rtl/common/l1t_pkg.sv rtl/cdc/cdc_gray_pkg.sv
+LINK_CDC      := rtl/cdc/cdc_sync.sv rtl/cdc/cdc_reset_sync.sv rtl/cdc/cdc_gray_sync.sv rtl/cdc/cdc_pulse.sv
+LINK_RTL      := rtl/link/link_receiver_logic.sv rtl/link/link_receiver.sv rtl/link/frame_counter.sv \
+                 rtl/link/output_slot_buffer.sv rtl/link/output_lane.sv
+LINK_MODELS   := $(wildcard sim/prims/*.sv)
+LINK_SOURCES  := $(LINK_PACKAGES) $(LINK_CDC) $(LINK_MODELS) $(LINK_RTL)
+
+LINK_SEEDS    ?= 1 2 3 4 5 6 7 8
+LINK_PLUSARGS ?= +pll_lock_ns=2000
+
+VERILATOR_SIM := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
+VERILATOR_LINT := verilator --lint-only -Wall --timing --timescale 1ns/1ps tb/link/link_lint.vlt
+
+.PHONY: link-lint link-sim link-sim-icarus link-synth link-timing
+
+# ---------------------------------------------------------------- lint
+link-lint:
+	$(VERILATOR_LINT) $(LINK_SOURCES) --top-module link_receiver
+	$(VERILATOR_LINT) $(LINK_SOURCES) --top-module link_receiver_logic -GTIMING_LANE=1
+	$(VERILATOR_LINT) $(LINK_SOURCES) --top-module frame_counter
+	$(VERILATOR_LINT) $(LINK_SOURCES) --top-module output_slot_buffer
+	$(VERILATOR_LINT) $(LINK_SOURCES) --top-module output_lane
+	$(VERILATOR_LINT) $(LINK_SOURCES) --top-module cdc_pulse
+	$(VERILATOR_LINT) $(LINK_SOURCES) --top-module cdc_gray_sync
+	$(VERILATOR_LINT) $(LINK_SOURCES) --top-module cdc_reset_sync
+
+# ---------------------------------------------------------------- simulation
+$(LINK_BUILD)/%/run: tb/link/%.sv $(LINK_SOURCES)
+	@mkdir -p $(@D)
+	$(VERILATOR_SIM) $(LINK_SOURCES) $< --top-module $* -Mdir $(@D) -o run
+
+link-sim: $(LINK_BUILD)/link_receiver_tb/run $(LINK_BUILD)/output_path_tb/run $(LINK_BUILD)/clock_models_tb/run
+	for phase in 0 3 5 7; do $(LINK_BUILD)/clock_models_tb/run $(LINK_PLUSARGS) +pll_phase=$$phase || exit 1; done
+	for phase in 0 1; do $(LINK_BUILD)/output_path_tb/run $(LINK_PLUSARGS) +clkdivf_phase=$$phase || exit 1; done
+	for seed in $(LINK_SEEDS); do $(LINK_BUILD)/link_receiver_tb/run $(LINK_PLUSARGS) +seed=$$seed +clkdivf_seed=$$seed +pll_phase_seed=$$seed || exit 1; done
+
+link-sim-icarus:
+	@mkdir -p $(LINK_BUILD)
+	iverilog -g2012 -s clock_models_tb -o $(LINK_BUILD)/clock_models_tb.vvp $(LINK_MODELS) tb/link/clock_models_tb.sv
+	vvp -n $(LINK_BUILD)/clock_models_tb.vvp $(LINK_PLUSARGS) +pll_phase=3
+	iverilog -g2012 -s output_path_tb -o $(LINK_BUILD)/output_path_tb.vvp $(LINK_SOURCES) tb/link/output_path_tb.sv
+	vvp -n $(LINK_BUILD)/output_path_tb.vvp $(LINK_PLUSARGS)
+	iverilog -g2012 -s link_receiver_tb -o $(LINK_BUILD)/link_receiver_tb.vvp $(LINK_SOURCES) tb/link/link_receiver_tb.sv
+	vvp -n $(LINK_BUILD)/link_receiver_tb.vvp $(LINK_PLUSARGS) +seed=1
+
+# ---------------------------------------------------------------- synthesis
+# read_slang needs the cell library to know the pad cell parameters.
+link-synth:
+	@mkdir -p $(LINK_BUILD)
+	test -n "$(YOSYS_DATA)"
+	yosys -q -l $(LINK_BUILD)/link_receiver_synth.log \
+	  -p "read_slang $(YOSYS_DATA)/ecp5/cells_bb.v $(LINK_PACKAGES) rtl/link/link_receiver_logic.sv rtl/link/link_receiver.sv --top link_receiver" \
+	  -p "synth_ecp5 -top link_receiver" \
+	  -p "tee -o $(LINK_BUILD)/link_receiver.stat stat"
+	yosys -q -l $(LINK_BUILD)/link_capture_ooc_synth.log \
+	  -p "read_slang $(LINK_PACKAGES) rtl/link/link_receiver_logic.sv rtl/link/frame_counter.sv rtl/link/output_slot_buffer.sv tb/link/link_capture_ooc.sv --top link_capture_ooc" \
+	  -p "synth_ecp5 -top link_capture_ooc -json $(LINK_BUILD)/link_capture_ooc.json" \
+	  -p "tee -o $(LINK_BUILD)/link_capture_ooc.stat stat"
+	! grep -q "MULT18X18D" $(LINK_BUILD)/link_capture_ooc.stat
+
+# ---------------------------------------------------------------- timing
+link-timing: link-synth
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1 \
+	  --json $(LINK_BUILD)/link_capture_ooc.json --pre-pack tb/link/link_capture_clocks.py \
+	  --report $(LINK_BUILD)/link_capture_ooc_report.json -l $(LINK_BUILD)/link_capture_ooc_pnr.log

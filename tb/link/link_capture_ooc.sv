@@ -1,0 +1,146 @@
+// ============================================================================
+// link_capture_ooc.sv  Capture-side fabric of one board for out-of-context timing
+// ============================================================================
+
+module link_capture_ooc
+  import l1t_pkg::*;
+#(
+  parameter int DATA_LANES = 30
+) (
+  input  logic                        clk_capture,
+  input  logic                        rst_capture,
+  input  logic                        clk_core,
+  input  logic                        rst_core,
+
+  input  logic [DATA_LANES-1:0][3:0]  data_sample,
+  input  logic [DATA_LANES-1:0]       data_retrain,
+  input  logic [1:0][3:0]             timing_sample,
+  output logic [DATA_LANES-1:0]       data_locked,
+  output logic [DATA_LANES-1:0][3:0][13:0] data_slot,
+  output logic [DATA_LANES-1:0][1:0]  data_slot_gray,
+  output logic [DATA_LANES-1:0][2:0]  data_delay_control,
+  output logic [1:0][2:0]             timing_delay_control,
+  output logic [DATA_LANES-1:0][15:0] data_check_errors,
+
+  input  logic                        core_write,
+  input  logic [2:0]                  core_index,
+  input  logic [31:0]                 core_frame,
+  input  logic [3:0][13:0]            core_payload,
+  input  logic [31:0]                 orbit_length,
+  input  logic                        force_idle,
+
+  output logic [31:0]                 frame_gray,
+  output logic [15:0]                 marker_errors,
+  output logic [2:0]                  commands,
+  output logic [13:0]                 accept,
+  output logic [3:0][3:0]             lane_nibble
+);
+
+  // ==========================================================================
+  // Receivers
+  // ==========================================================================
+
+  for (genvar n = 0; n < DATA_LANES; n++) begin : data_link
+    link_receiver_logic #(.TIMING_LANE (1'b0)) receiver (
+      .clk_capture       (clk_capture),
+      .rst_capture       (rst_capture),
+      .sample            (data_sample[n]),
+      .retrain_request   (data_retrain[n]),
+      .delay_loadn       (data_delay_control[n][0]),
+      .delay_move        (data_delay_control[n][1]),
+      .delay_direction   (data_delay_control[n][2]),
+      .locked            (data_locked[n]),
+      .slot_payload      (data_slot[n]),
+      .last_slot_gray    (data_slot_gray[n]),
+      .word_valid        (),
+      .word              (),
+      .word_frame        (),
+      .check_error_count (data_check_errors[n]),
+      .loss_count        (),
+      .retrain_count     (),
+      .delay_tap         (),
+      .bit_offset        ()
+    );
+  end
+
+  logic [1:0]       timing_locked;
+  logic [1:0]       timing_valid;
+  logic [1:0][15:0] timing_word;
+
+  for (genvar t = 0; t < 2; t++) begin : timing_link
+    link_receiver_logic #(.TIMING_LANE (1'b1)) receiver (
+      .clk_capture       (clk_capture),
+      .rst_capture       (rst_capture),
+      .sample            (timing_sample[t]),
+      .retrain_request   (1'b0),
+      .delay_loadn       (timing_delay_control[t][0]),
+      .delay_move        (timing_delay_control[t][1]),
+      .delay_direction   (timing_delay_control[t][2]),
+      .locked            (timing_locked[t]),
+      .slot_payload      (),
+      .last_slot_gray    (),
+      .word_valid        (timing_valid[t]),
+      .word              (timing_word[t]),
+      .word_frame        (),
+      .check_error_count (),
+      .loss_count        (),
+      .retrain_count     (),
+      .delay_tap         (),
+      .bit_offset        ()
+    );
+  end
+
+  // ==========================================================================
+  // Frame counter and output lanes
+  // ==========================================================================
+
+  logic [31:0] frame_number;
+  logic [1:0]  frame_cycle;
+  logic        frame_last;
+  logic [3:0][13:0] lane_payload;
+
+  frame_counter counter (
+    .clk_capture         (clk_capture),
+    .rst_capture         (rst_capture),
+    .timing_locked       (timing_locked[0]),
+    .timing_word_valid   (timing_valid[0]),
+    .timing_word         (timing_word[0]),
+    .accept_word_valid   (timing_valid[1]),
+    .accept_word         (timing_word[1]),
+    .orbit_length        (orbit_length),
+    .frame_number        (frame_number),
+    .frame_gray          (frame_gray),
+    .frame_cycle         (frame_cycle),
+    .frame_last          (frame_last),
+    .marker_error_count  (marker_errors),
+    .board_reset_request (commands[0]),
+    .retrain_all_request (commands[1]),
+    .accept_valid        (commands[2]),
+    .accept_type         (accept[12:10]),
+    .accept_frame        (accept[9:0])
+  );
+
+  assign accept[13] = 1'b0;
+
+  output_slot_buffer slots (
+    .clk_core           (clk_core),
+    .rst_core           (rst_core),
+    .write_enable       (core_write),
+    .write_index        (core_index),
+    .write_output_frame (core_frame),
+    .write_payload      (core_payload),
+    .clk_capture        (clk_capture),
+    .rst_capture        (rst_capture),
+    .read_enable        (frame_last),
+    .read_output_frame  (frame_number + 32'd1),
+    .force_idle         (force_idle),
+    .read_payload       (lane_payload)
+  );
+
+  // The pad cells need real pins, so the nibbles stop at registers here.
+  always_ff @(posedge clk_capture) begin
+    for (int l = 0; l < 4; l++)
+      lane_nibble[l] <= make_word(lane_payload[l], frame_number[1:0])[15 - 4 * frame_cycle -: 4];
+  end
+
+endmodule

@@ -1,0 +1,357 @@
+// ============================================================================
+// link_receiver_tb.sv  One link receiver against a 508 Mb/s serial source
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module link_receiver_tb;
+
+  import l1t_pkg::*;
+
+  localparam real REFERENCE_PERIOD = 7.874;
+  localparam real BIT_TIME         = REFERENCE_PERIOD / 4.0;
+  localparam real FRAME_TIME       = 4.0 * REFERENCE_PERIOD;
+  localparam int  RELOCK_LIMIT     = 1000;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic reference = 1'b0;
+  logic clk_vco_edge;
+  logic clk_edge;
+  logic clk_capture;
+  logic pll_lock;
+
+  initial forever #(REFERENCE_PERIOD / 2.0) reference = ~reference;
+
+  EHXPLLL #(
+    .CLKI_DIV      (1),
+    .CLKFB_DIV     (2),
+    .CLKOP_DIV     (3),
+    .CLKOS_DIV     (8),
+    .CLKOS2_DIV    (12),
+    .CLKOS_ENABLE  ("ENABLED"),
+    .CLKOS2_ENABLE ("ENABLED"),
+    .FEEDBK_PATH   ("CLKOP")
+  ) pll (
+    .CLKI (reference), .CLKFB (clk_vco_edge),
+    .PHASESEL1 (1'b0), .PHASESEL0 (1'b0), .PHASEDIR (1'b0), .PHASESTEP (1'b0),
+    .PHASELOADREG (1'b0), .STDBY (1'b0), .PLLWAKESYNC (1'b0), .RST (1'b0),
+    .ENCLKOP (1'b0), .ENCLKOS (1'b0), .ENCLKOS2 (1'b0), .ENCLKOS3 (1'b0),
+    .CLKOP (clk_vco_edge), .CLKOS (), .CLKOS2 (), .CLKOS3 (), .LOCK (pll_lock),
+    .INTLOCK (), .REFCLK (), .CLKINTFB ()
+  );
+
+  ECLKSYNCB edge_sync (.ECLKI (clk_vco_edge), .STOP (1'b0), .ECLKO (clk_edge));
+
+  CLKDIVF #(.DIV ("2.0")) divider (
+    .CLKI (clk_edge), .RST (!pll_lock), .ALIGNWD (1'b0), .CDIVX (clk_capture)
+  );
+
+  logic rst_capture;
+  logic rst_board = 1'b1;
+
+  // Reset is released only after some divided clock edges, so the reset
+  // synchronizers see it asserted while clocked.
+  initial begin
+    wait (pll_lock);
+    repeat (8) @(posedge clk_capture);
+    rst_board = 1'b0;
+  end
+
+  cdc_reset_sync capture_reset (.clk (clk_capture), .rst_async (rst_board), .rst (rst_capture));
+
+  // ==========================================================================
+  // Serial source
+  // ==========================================================================
+
+  typedef enum int {NORMAL, NOISE, STUCK_LOW, STUCK_HIGH, FROZEN} fault_t;
+
+  fault_t      fault          = NORMAL;
+  real         skew           = 0.0;
+  real         drift_amplitude = 0.0;
+  real         drift_period   = 1.0e6;
+  real         bit_error_rate = 0.0;
+  bit          constant_payload = 1'b0;
+  logic        lane           = 1'b0;
+
+  int unsigned source_frame   = 0;
+  logic [15:0] sent_word   [16];
+  bit          sent_damaged [16];
+
+  function automatic real drift_at(input real time_ns);
+    return drift_amplitude * $sin(2.0 * 3.14159265358979 * time_ns / drift_period);
+  endfunction
+
+  function automatic bit chance(input real probability);
+    return real'($urandom % 1000000) < probability * 1.0e6;
+  endfunction
+
+  initial begin : source_process
+    real         start;
+    real         target;
+    logic [13:0] payload;
+    logic [15:0] frozen_word;
+    logic [15:0] line_word;
+    bit          damaged;
+
+    @(posedge reference);
+    start       = $realtime + 4.0 * REFERENCE_PERIOD;
+    frozen_word = '0;
+    forever begin
+      payload = constant_payload ? 14'h0000 : 14'($urandom);
+      sent_word[source_frame % 16] = make_word(payload, 2'(source_frame));
+      if (fault != FROZEN) frozen_word = sent_word[source_frame % 16];
+      line_word = (fault == FROZEN) ? frozen_word : sent_word[source_frame % 16];
+      damaged   = fault != NORMAL;
+
+      for (int i = 15; i >= 0; i--) begin
+        target = start + (16.0 * source_frame + 15 - i) * BIT_TIME + skew + drift_at($realtime);
+        if (target > $realtime) #(target - $realtime);
+        unique case (fault)
+          NOISE:      lane = 1'($urandom);
+          STUCK_LOW:  lane = 1'b0;
+          STUCK_HIGH: lane = 1'b1;
+          default: begin
+            lane = line_word[i];
+            if (bit_error_rate > 0.0 && chance(bit_error_rate)) begin
+              lane    = ~lane;
+              damaged = 1'b1;
+            end
+          end
+        endcase
+      end
+      sent_damaged[source_frame % 16] = damaged;
+      source_frame = source_frame + 1;
+    end
+  end
+
+  // ==========================================================================
+  // Receiver
+  // ==========================================================================
+
+  logic             locked;
+  logic [3:0][13:0] slot_payload;
+  logic [1:0]       last_slot_gray;
+  logic             word_valid;
+  logic [15:0]      word;
+  logic [1:0]       word_frame;
+  logic [15:0]      check_error_count;
+  logic [7:0]       loss_count;
+  logic [7:0]       retrain_count;
+  logic [6:0]       delay_tap;
+  logic [3:0]       bit_offset;
+  logic             retrain_request = 1'b0;
+
+  link_receiver receiver (
+    .clk_edge          (clk_edge),
+    .clk_capture       (clk_capture),
+    .rst_capture       (rst_capture),
+    .lane              (lane),
+    .retrain_request   (retrain_request),
+    .locked            (locked),
+    .slot_payload      (slot_payload),
+    .last_slot_gray    (last_slot_gray),
+    .word_valid        (word_valid),
+    .word              (word),
+    .word_frame        (word_frame),
+    .check_error_count (check_error_count),
+    .loss_count        (loss_count),
+    .retrain_count     (retrain_count),
+    .delay_tap         (delay_tap),
+    .bit_offset        (bit_offset)
+  );
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  int failures     = 0;
+  int words_seen   = 0;
+  int word_misses  = 0;
+  int slot_misses  = 0;
+  real worst_relock = 0.0;
+  bit check_words  = 1'b0;
+
+  task automatic fail(input string message);
+    failures++;
+    $display("FAIL %0.1f us: %s", $realtime / 1000.0, message);
+  endtask
+
+  // Received words must follow the source words frame by frame
+  int unsigned matched_frame;
+  bit          matched = 1'b0;
+
+  always @(posedge clk_capture) begin
+    if (word_valid && check_words) begin
+      words_seen++;
+      if (!matched) begin
+        for (int d = 6; d >= 1; d--) begin
+          int unsigned n;
+          n = source_frame - d;
+          if (sent_word[n % 16] == word && !sent_damaged[n % 16]) begin
+            matched_frame = n;
+            matched       = 1'b1;
+          end
+        end
+      end else begin
+        matched_frame = matched_frame + 1;
+        if (sent_word[matched_frame % 16] != word && !sent_damaged[matched_frame % 16]) begin
+          word_misses++;
+          $display("miss %0.1f us: word %h, frame %0d sent %h", $realtime / 1000.0, word,
+                   matched_frame, sent_word[matched_frame % 16]);
+        end
+      end
+    end
+    if (!check_words) matched = 1'b0;
+  end
+
+  // The slot of the word just taken holds its payload, and the Gray index points at it
+  logic        slot_pending = 1'b0;
+  logic [15:0] slot_word;
+  logic [1:0]  slot_frame;
+
+  always @(posedge clk_capture) begin
+    if (slot_pending) begin
+      if (slot_payload[slot_frame] != slot_word[13:0] ||
+          last_slot_gray != (slot_frame ^ (slot_frame >> 1)))
+        slot_misses++;
+    end
+    slot_pending <= word_valid;
+    slot_word    <= word;
+    slot_frame   <= word_frame;
+  end
+
+  // ---------------------------------------------------------------- helpers
+  task automatic wait_frames(input int frames);
+    #(frames * FRAME_TIME);
+  endtask
+
+  task automatic wait_lock(input string label, input int limit, output real frames);
+    real begun;
+    begun = $realtime;
+    while (!locked && $realtime - begun < limit * FRAME_TIME) @(posedge clk_capture);
+    frames = ($realtime - begun) / FRAME_TIME;
+    if (!locked) fail($sformatf("%s: no lock within %0d frames", label, limit));
+    else $display("%-28s locked after %6.1f frames, tap %3d, offset %2d",
+                  label, frames, delay_tap, bit_offset);
+  endtask
+
+  task automatic wait_loss(input string label, input int limit);
+    real begun;
+    begun = $realtime;
+    while (locked && $realtime - begun < limit * FRAME_TIME) @(posedge clk_capture);
+    if (locked) fail($sformatf("%s: still locked after %0d frames", label, limit));
+    else $display("%-28s lost after   %6.1f frames", label, ($realtime - begun) / FRAME_TIME);
+  endtask
+
+  task automatic stay_masked(input string label, input int frames);
+    real begun;
+    begun = $realtime;
+    while ($realtime - begun < frames * FRAME_TIME) begin
+      @(posedge clk_capture);
+      if (locked) begin
+        fail($sformatf("%s: locked during the fault", label));
+        break;
+      end
+    end
+  endtask
+
+  task automatic fault_case(input string label, input fault_t kind, input int detect_limit);
+    real frames;
+    fault = kind;
+    check_words = 1'b0;
+    wait_loss(label, detect_limit);
+    stay_masked(label, 20 + $urandom % 400);
+    fault = NORMAL;
+    wait_lock({label, " return"}, RELOCK_LIMIT, frames);
+    if (frames > worst_relock) worst_relock = frames;
+    check_words = 1'b1;
+    wait_frames(100);
+  endtask
+
+  // ---------------------------------------------------------------- sequence
+  initial begin : test_sequence
+    int   seed;
+    int   value;
+    real  frames;
+    logic [15:0] errors_before;
+    logic [7:0]  losses_before;
+
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    value = seed;
+    void'($urandom(value));
+    skew = ($urandom % 4000) / 1000.0 * BIT_TIME;
+    if ($value$plusargs("skew_ps=%d", value)) skew = value / 1000.0;
+    $display("seed %0d, static skew %0.3f ns", seed, skew);
+
+    wait (pll_lock);
+    wait (!rst_board);
+    wait (!rst_capture);
+    $display("capture reset released at %0.2f us", $realtime / 1000.0);
+    wait_lock("static skew", RELOCK_LIMIT, frames);
+    check_words = 1'b1;
+    wait_frames(200);
+
+    // Slow drift inside the eye
+    losses_before   = loss_count;
+    drift_amplitude = 0.3 * BIT_TIME;
+    drift_period    = 1500.0 * FRAME_TIME;
+    wait_frames(3000);
+    drift_amplitude = 0.0;
+    if (loss_count != losses_before) fail("drift: link lost");
+    else $display("%-28s no loss over 3000 frames", "drift +-0.3 UI");
+
+    // Random bit errors, counted but not lost
+    errors_before  = check_error_count;
+    losses_before  = loss_count;
+    bit_error_rate = 1.0e-4;
+    wait_frames(4000);
+    bit_error_rate = 0.0;
+    $display("%-28s %0d check errors, %0d losses", "bit errors 1e-4",
+             check_error_count - errors_before, loss_count - losses_before);
+    if (check_error_count == errors_before) fail("bit errors: none counted");
+    if (loss_count != losses_before) fail("bit errors: link lost");
+
+    // Losses and retrains
+    fault_case("dropout", NOISE, 20);
+    fault_case("stuck low", STUCK_LOW, 4);
+    fault_case("stuck high", STUCK_HIGH, 4);
+    fault_case("frozen word", FROZEN, 8);
+
+    // Retrain on request, and a quiet payload
+    retrain_request = 1'b1;
+    wait_frames(2);
+    retrain_request = 1'b0;
+    check_words = 1'b0;
+    wait_lock("retrain request", RELOCK_LIMIT, frames);
+    constant_payload = 1'b1;
+    fault_case("dropout, zero payload", NOISE, 20);
+    constant_payload = 1'b0;
+
+    // A step in cable skew
+    skew = skew + 0.45 * BIT_TIME;
+    check_words = 1'b0;
+    wait_frames(40);
+    if (!locked) wait_lock("skew step", RELOCK_LIMIT, frames);
+    else $display("%-28s still locked", "skew step");
+    check_words = 1'b1;
+    wait_frames(100);
+
+    $display("worst relock after return %0.1f frames", worst_relock);
+    $display("words %0d, word misses %0d, slot misses %0d, check errors %0d, losses %0d, retrains %0d",
+             words_seen, word_misses, slot_misses, check_error_count, loss_count, retrain_count);
+    if (word_misses != 0) fail("received words differ from the source");
+    if (slot_misses != 0) fail("slot contents differ from the words");
+    if (failures != 0) $fatal(1, "link_receiver_tb: %0d failures", failures);
+    $display("link_receiver_tb: pass");
+    $finish;
+  end
+
+  initial begin
+    #(40000.0 * FRAME_TIME);
+    $fatal(1, "link_receiver_tb: time-out");
+  end
+
+endmodule
