@@ -191,7 +191,7 @@ def test_counts_and_lanes_are_consistent(road_geometry, decider):
         multiplicity, saturating = lane0 >> 9, (lane0 >> 7) & 3
         overflow, count = (lane0 >> 6) & 1, lane0 & 7
         assert multiplicity == sum(d.kept) <= 16
-        assert saturating == (3 if overflow else min(multiplicity, 3))
+        assert saturating == min(multiplicity, 3)
         assert count == min(multiplicity, 3)
         assert (lane0 >> 3) & 1
         per_unit = [sum(1 for c in d.candidates if c.unit == u) for u in range(8)]
@@ -242,13 +242,92 @@ def test_dump_round_trip(road_geometry, decider):
     assert [(r["column"], r["row"]) for r in valid] == [(c.column, c.row) for c in d.candidates]
 
 
+def test_frame_line_refuses_places_beyond_sixteen(road_geometry, defaults):
+    decider = model.Model(road_geometry, defaults, quota=4)
+    for n, payload in enumerate(random_frames(road_geometry, 40, 0.05, 20, tracks=4)):
+        d = decider.decide(n, payload)
+        if max(c.place for c in d.candidates) >= 16:
+            with pytest.raises(ValueError):
+                dump.frame_line(n, payload, [True] * 30, d.lanes, d)
+            return
+    pytest.fail("no frame placed a candidate beyond place 15")
+
+
 # ---------------------------------------------------------------- collection
+def block_index(unit):
+    return {road: n for n, road in enumerate(model.block_order(unit))}
+
+
 def test_collection_visits_blocks_before_rows(decider):
     plan = decider.plan_for(0)
     rings = np.zeros((5, 80), dtype=np.uint8)
     peak = np.zeros((34, 160), dtype=bool)
     peak[0, 45] = peak[1, 42] = True
     peak[30, 41] = peak[0, 60] = True
-    candidates, overflow = model.collect(plan, rings, peak)
+    strength = np.where(peak, 2, 0)
+    candidates, overflow = model.collect(plan, rings, peak, strength)
     assert [(c.column, c.row, c.place) for c in candidates] == [(42, 1, 4), (45, 0, 5), (60, 0, 6)]
     assert overflow
+
+
+def test_unit_with_three_peaks_keeps_the_two_strongest(decider):
+    plan = decider.plan_for(0)
+    rings = np.zeros((5, 80), dtype=np.uint8)
+    peak = np.zeros((34, 160), dtype=bool)
+    strength = np.zeros((34, 160), dtype=np.int64)
+    for row, column, s in ((2, 44, 2), (8, 50, 2), (21, 47, 3)):
+        peak[row, column], strength[row, column] = True, s
+
+    candidates, overflow = model.collect(plan, rings, peak, strength)
+    assert [(c.column, c.row, c.place) for c in candidates] == [(47, 21, 4), (44, 2, 5)]
+    assert overflow
+
+    strength[8, 50] = 3
+    candidates, overflow = model.collect(plan, rings, peak, strength)
+    assert [(c.column, c.row, c.place) for c in candidates] == [(50, 8, 4), (47, 21, 5)]
+    assert overflow
+
+    peak[2, 44] = False
+    candidates, overflow = model.collect(plan, rings, peak, strength)
+    assert [(c.column, c.row, c.place) for c in candidates] == [(50, 8, 4), (47, 21, 5)]
+    assert not overflow
+
+
+def test_collection_ranks_every_unit(road_geometry, decider):
+    reordered = 0
+    for n, payload in enumerate(random_frames(road_geometry, 60, 0.05, 18, tracks=5)):
+        d = decider.decide(n, payload)
+        units_over = 0
+        for unit in range(8):
+            order = block_index(unit)
+            peaks = sorted((road for road in order if d.peak[road]), key=lambda road: order[road])
+            best = sorted(peaks, key=lambda road: (-int(d.strength[road]), order[road]))
+            taken = [c for c in d.candidates if c.unit == unit]
+            assert [(c.row, c.column) for c in taken] == best[:2]
+            assert [c.place for c in taken] == [2 * unit + e for e in range(len(taken))]
+            assert all(c.strength == d.strength[c.row, c.column] for c in taken)
+            units_over += len(peaks) > 2
+            reordered += best[:2] != peaks[:2]
+        assert d.overflow == (units_over > 0)
+    assert reordered > 0
+
+
+def test_overflow_leaves_saturating_multiplicity(road_geometry, decider):
+    detector = road_geometry.detector
+    payload = payloads_of(events.track_chips(detector, events.Track(80.0, 0.01)))
+    d = decider.decide(0, payload)
+    lane0 = d.lanes[0]
+    assert d.overflow and (lane0 >> 6) & 1
+    assert d.multiplicity == 1 and lane0 >> 9 == 1
+    assert (lane0 >> 7) & 3 == 1
+    assert lane0 & 7 == 1
+
+
+def test_overflow_never_forces_a_count_of_three(road_geometry, decider):
+    seen = 0
+    for n, payload in enumerate(random_frames(road_geometry, 60, 0.0, 19, tracks=1)):
+        d = decider.decide(n, payload)
+        assert (d.lanes[0] >> 7) & 3 == min(d.multiplicity, 3)
+        seen += d.overflow and d.multiplicity < 3
+    assert seen > 0
+

@@ -66,6 +66,8 @@ def frame_line(frame, payloads, locked, lanes, decision=None, extra=None):
         rings = decision.rings
         places = [None] * PLACES
         for candidate, kept in zip(decision.candidates, decision.kept):
+            if candidate.place >= PLACES:
+                raise ValueError(f"place {candidate.place} is beyond the {PLACES} places of a frame line")
             places[candidate.place] = candidate_record(candidate, kept)
         empty = "0" * RECORD_DIGITS
         fields += [

@@ -179,21 +179,20 @@ def block_order(unit):
                     yield row, UNIT_COLUMNS * unit + column
 
 
-def collect(plan, rings, peak):
+def collect(plan, rings, peak, strength, quota=UNIT_QUOTA):
     candidates, overflow = [], False
     for unit in range(UNITS):
-        taken = 0
-        for row, column in block_order(unit):
-            if not peak[row, column]:
-                continue
-            if taken == UNIT_QUOTA:
-                overflow = True
-                break
+        found = [(row, column) for row, column in block_order(unit) if peak[row, column]]
+
+        # The sort is stable, so peaks of equal strength stay in block order.
+        ranked = sorted(found, key=lambda road: -int(strength[road]))
+        overflow |= len(ranked) > quota
+
+        for e, (row, column) in enumerate(ranked[:quota]):
             first = [int(plan.candidate[l, row, column, 0]) for l in range(LAYERS)]
             hits = [[int(rings[l, plan.candidate[l, row, column, i]] and plan.mask[l, row, column, i])
                      for i in range(CANDIDATES)] for l in range(LAYERS)]
-            candidates.append(Candidate(UNIT_QUOTA * unit + taken, column, row, first, hits))
-            taken += 1
+            candidates.append(Candidate(quota * unit + e, column, row, first, hits))
     return candidates, overflow
 
 
@@ -216,8 +215,9 @@ def resolve(candidates, sharing):
 
 # ---------------------------------------------------------------- model
 class Model:
-    def __init__(self, road_geometry, tables):
+    def __init__(self, road_geometry, tables, quota=UNIT_QUOTA):
         self.geometry = road_geometry
+        self.quota = quota
         self.commits = [(0, Plan(road_geometry, tables))]
 
     def commit(self, first_frame, tables):
@@ -244,7 +244,7 @@ class Model:
         fired = count >= plan.tables.threshold
         peak = find_peaks(strength, fired)
 
-        candidates, overflow = collect(plan, rings, peak)
+        candidates, overflow = collect(plan, rings, peak, strength, self.quota)
         kept = resolve(candidates, plan.tables.sharing)
         kept_places = {c.place for c in kept}
 
@@ -263,7 +263,7 @@ class Model:
             kept=[c.place in kept_places for c in candidates],
         )
         decision.multiplicity = len(kept)
-        decision.saturating = 3 if overflow else min(len(kept), 3)
+        decision.saturating = min(len(kept), 3)
         decision.road_words = [(c.column << 6) | c.row for c in kept[:ROAD_WORDS]]
         return decision
 

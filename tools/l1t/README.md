@@ -2,7 +2,7 @@
 
 ## 1. Model
 
-The reference model computes the decision of one frame from the 30 link payloads, the lock state of the receivers and the tables active for that frame, bit for bit as the specification defines it. It reads the detector file geometry/detector.toml and needs Python 3.11 with numpy. A Model is built from the road geometry and a table set. Model.commit(F, tables) makes a table set active from frame F on, for every stage at once, which is the specification's commit rule seen from the decisions. Model.decide(frame, payloads, locked, readout_busy) returns a Decision with every intermediate result of that frame. The fields are listed below.
+The reference model computes the decision of one frame from the 30 link payloads, the lock state of the receivers and the tables active for that frame, bit for bit as the specification defines it. It reads the detector file geometry/detector.toml and needs Python 3.11 with numpy. A Model is built from the road geometry and a table set. Model.commit(F, tables) makes a table set active from frame F on, for every stage at once, which is the specification's commit rule seen from the decisions. Model.decide(frame, payloads, locked, readout_busy) returns a Decision with every intermediate result of that frame. The optional quota argument of Model sets the number of candidates kept per unit. It exists for performance comparisons only, because the RTL keeps 2 and the lane and dump formats hold 16 places. The fields are listed below.
 
 | Field | Shape | Content |
 |---|---|---|
@@ -12,9 +12,9 @@ The reference model computes the decision of one frame from the 30 link payloads
 | strength     | 34 x 160     | strength 0 to 3 |
 | fired        | 34 x 160     | count at or above T |
 | peak         | 34 x 160     | fired and not beaten by a neighbour |
-| candidates   | up to 16     | place, column, row, P(0) and hit bits per layer |
+| candidates   | up to 16     | the two strongest peaks of each unit, with place, column, row, P(0) and hit bits per layer |
 | kept         | per candidate | kept by the greedy resolution |
-| overflow     | flag         | a third peak in some unit |
+| overflow     | flag         | a peak dropped by the quota of some unit |
 | lanes        | 4            | 14-bit payloads of lanes 0 to 3 |
 
 Model.unit_band(decision, unit, band) returns the per-unit, per-band fields of the RTL bundle (peak, window, origin, mask and links masked). The no-decision payloads are model.NO_DECISION.
@@ -51,7 +51,7 @@ A vector file holds one line per frame. Lines starting with # are comments, and 
 | peaks        | 34 x 40 | per row, a 160-bit peak vector |
 | windows      | 3 x 8 x 5 x 4 | per band, then unit, then layer, the window W with W(i) at bit i |
 | origins      | 3 x 8 x 5 x 2 | per band, then unit, then layer, the window origin (10u + BAND_SHIFT + r) mod 80 |
-| candidates   | 16 x 21 | one record per place, as below |
+| candidates   | 16 x 21 | one record per place 2u + e, as below |
 | overflow     | 1       | overflow flag |
 | lanes        | 4 x 4   | 14-bit payloads of output lanes 0 to 3 |
 | lane_words   | 4 x 4   | output lane words with the check bits of board frame frame + 16 |
