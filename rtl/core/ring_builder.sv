@@ -1,0 +1,181 @@
+// ============================================================================
+// ring_builder.sv  Slot read and layer ring assembly
+// ============================================================================
+
+module ring_builder
+  import l1t_pkg::NUM_LAYERS, l1t_pkg::RING_SIZE, l1t_pkg::NUM_DATA_LINKS;
+  import l1t_pkg::LINKS_PER_LAYER, l1t_pkg::CHIPS_PER_LINK, l1t_pkg::SLOT_READ_DELAY;
+  import default_tables_pkg::DEFAULT_LINK_MAP, default_tables_pkg::DEFAULT_PERMUTATION;
+  import default_tables_pkg::DEFAULT_RING_ADDRESS, default_tables_pkg::DEFAULT_CHIP_MASK;
+(
+  input  logic                        clk_core,
+  input  logic                        rst_core,
+
+  input  logic [31:0]                 frame,
+  input  logic [1:0]                  band,
+  input  logic                        running,
+
+  input  logic [29:0][3:0][13:0]      slot_payload,
+  input  logic [29:0]                 link_locked,
+  input  logic [29:0][1:0]            last_slot_gray,
+
+  input  logic                        commit_toggle,
+  input  logic [31:0]                 commit_frame,
+  input  logic [29:0][2:0]            shadow_link_map,
+  input  logic [29:0][13:0][3:0]      shadow_permutation,
+  input  logic [4:0][79:0][1:0]       shadow_ring_address,
+  input  logic [4:0][79:0]            shadow_chip_mask,
+
+  output logic [4:0][79:0]            ring,
+  output logic [31:0]                 ring_frame,
+  output logic                        ring_valid,
+  output logic                        links_masked,
+  output logic [29:0][1:0]            slot_age
+);
+
+  // ---------------------------------------------------------------- link groups
+  function automatic int group_first(input int link);
+    int layer;
+    layer = link / LINKS_PER_LAYER;
+    if (layer == 4)
+      return (link == 24) ? 24 : 25;
+    return LINKS_PER_LAYER * layer + ((link % LINKS_PER_LAYER < 3) ? 0 : 3);
+  endfunction
+
+  function automatic int group_size(input int link);
+    if (link == 24)
+      return 1;
+    if (link > 24)
+      return 5;
+    return 3;
+  endfunction
+
+  // ---------------------------------------------------------------- synchronizers
+  (* async_reg = "true" *) logic [29:0]      locked_meta;
+  (* async_reg = "true" *) logic [29:0]      locked_sync;
+  (* async_reg = "true" *) logic [29:0][1:0] written_meta;
+  (* async_reg = "true" *) logic [29:0][1:0] written_sync;
+
+  always_ff @(posedge clk_core) begin
+    locked_meta  <= link_locked;
+    locked_sync  <= locked_meta;
+    written_meta <= last_slot_gray;
+    written_sync <= written_meta;
+  end
+
+  // ---------------------------------------------------------------- commit
+  // Tables load in band 2 ahead of the read, also in the timer's first frame
+  // before it runs, so the first frame read after a core reset gets them.
+  logic load_tables;
+
+  commit_tracker commit (
+    .clk_core      (clk_core),
+    .commit_toggle (commit_toggle),
+    .commit_frame  (commit_frame),
+    .frame_start   (band == 2'd2),
+    .frame         (frame + 32'd1 - 32'(SLOT_READ_DELAY)),
+    .load          (load_tables)
+  );
+
+  // ---------------------------------------------------------------- active tables
+  // Active tables are outside the core reset and start from the defaults.
+  logic [29:0][2:0]       link_map;
+  logic [29:0][13:0][3:0] permutation;
+  logic [4:0][79:0][1:0]  ring_address;
+  logic [4:0][79:0]       chip_mask;
+
+  initial begin
+    for (int n = 0; n < NUM_DATA_LINKS; n++) begin
+      link_map[n] = DEFAULT_LINK_MAP[n];
+      for (int b = 0; b < CHIPS_PER_LINK; b++)
+        permutation[n][b] = DEFAULT_PERMUTATION[n][b];
+    end
+    for (int l = 0; l < NUM_LAYERS; l++)
+      for (int p = 0; p < RING_SIZE; p++) begin
+        ring_address[l][p] = DEFAULT_RING_ADDRESS[l][p];
+        chip_mask[l][p]    = DEFAULT_CHIP_MASK[l][p];
+      end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (load_tables) begin
+      link_map     <= shadow_link_map;
+      permutation  <= shadow_permutation;
+      ring_address <= shadow_ring_address;
+      chip_mask    <= shadow_chip_mask;
+    end
+  end
+
+  // ---------------------------------------------------------------- slot read and link map
+  // The slots change in the capture domain, but the one read here was written
+  // at least one frame earlier and is not rewritten before the next frame.
+  // Each receiver's slot is selected once and then shared by the link map.
+  logic [1:0]        read_slot;
+  logic [29:0][13:0] physical;
+  logic [29:0][13:0] logical;
+  logic              logical_masked;
+
+  assign read_slot = 2'(frame - 32'(SLOT_READ_DELAY));
+
+  always_comb
+    for (int n = 0; n < NUM_DATA_LINKS; n++)
+      physical[n] = locked_sync[n] ? slot_payload[n][read_slot] : '0;
+
+  always_ff @(posedge clk_core) begin
+    if (band == 2'd0) begin
+      for (int n = 0; n < NUM_DATA_LINKS; n++) begin
+        logical[n] <= '0;
+        for (int g = 0; g < group_size(n); g++)
+          if (int'(link_map[n]) == g)
+            logical[n] <= physical[group_first(n) + g];
+        slot_age[n] <= {written_sync[n][1], ^written_sync[n]} - read_slot;
+      end
+      logical_masked <= ~&locked_sync;
+    end
+  end
+
+  // ---------------------------------------------------------------- permutation
+  logic [29:0][13:0] permuted;
+  logic              permuted_masked;
+
+  always_ff @(posedge clk_core) begin
+    if (band == 2'd1) begin
+      for (int n = 0; n < NUM_DATA_LINKS; n++)
+        for (int b = 0; b < CHIPS_PER_LINK; b++)
+          permuted[n][b] <= (permutation[n][b] < 4'd14) ? logical[n][permutation[n][b]] : 1'b0;
+      permuted_masked <= logical_masked;
+    end
+  end
+
+  // ---------------------------------------------------------------- placement and ring address
+  logic [4:0][79:0] placed;
+
+  always_comb begin
+    for (int l = 0; l < NUM_LAYERS; l++)
+      for (int p = 0; p < RING_SIZE; p++)
+        placed[l][p] = permuted[LINKS_PER_LAYER * l + p / CHIPS_PER_LINK][p % CHIPS_PER_LINK];
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (band == 2'd2) begin
+      for (int l = 0; l < NUM_LAYERS; l++)
+        for (int p = 0; p < RING_SIZE; p++)
+          case (ring_address[l][p])
+            2'd0:    ring[l][p] <= placed[l][p] & ~chip_mask[l][p];
+            2'd1:    ring[l][p] <= placed[l][(p + RING_SIZE - 1) % RING_SIZE] & ~chip_mask[l][p];
+            2'd2:    ring[l][p] <= placed[l][(p + 1) % RING_SIZE] & ~chip_mask[l][p];
+            default: ring[l][p] <= 1'b0;
+          endcase
+      ring_frame   <= frame - 32'(SLOT_READ_DELAY);
+      links_masked <= permuted_masked;
+    end
+  end
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core)
+      ring_valid <= 1'b0;
+    else
+      ring_valid <= running && band == 2'd2;
+  end
+
+endmodule

@@ -1,0 +1,57 @@
+#!/usr/bin/env python3
+# ============================================================================
+# copy_check.py  Check that replicated core registers stayed apart
+# ============================================================================
+
+import json
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "tools"))
+
+from l1t import geometry  # noqa: E402
+
+UNITS = 8
+ROW_GROUPS = 3
+
+
+def replica_flops(modules, instance_path):
+    count = 0
+    for name, module in modules.items():
+        if name.startswith("replica_register$") and instance_path in name:
+            count += sum(1 for cell in module["cells"].values() if cell["type"] == "TRELLIS_FF")
+    return count
+
+
+def main():
+    netlist = json.loads(Path(sys.argv[1]).read_text())
+    modules = netlist["modules"]
+    road_geometry = geometry.road_geometry()
+    shifts = road_geometry.band_shift
+    widths = road_geometry.window_width
+    failures = []
+
+    tops = [m for m in modules.values() if m.get("attributes", {}).get("top")]
+    if len(tops) != 1:
+        raise SystemExit("netlist has no single top module")
+
+    for u in range(UNITS):
+        unit = f"g_unit[{u}].mapper"
+        ring_expected = sum(max(shifts[l]) - min(shifts[l]) + widths[l] + 2 for l in range(5))
+        checks = {
+            "ring copy flops": (replica_flops(modules, unit + ".g_layer["), ring_expected),
+            "window copy flops": (replica_flops(modules, unit + ".g_row_group["),
+                                  ROW_GROUPS * 5 * road_geometry.max_window_width),
+        }
+        for name, (found, expected) in checks.items():
+            if found != expected:
+                failures.append(f"unit {u}: {name} {found}, expected {expected}")
+        print(f"unit {u}: " + ", ".join(f"{name} {found}" for name, (found, _) in checks.items()))
+
+    for failure in failures:
+        print("FAIL " + failure)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
