@@ -1,0 +1,171 @@
+=========================================
+perseus-l1t Clock and Reset Plan
+=========================================
+
+1. Clocks
+=========
+
+The 127 MHz machine reference enters on timing pair 1 (PCLKT7_1) and feeds
+two PLLs, one per side, through a glitch-free input switch. The left PLL makes
+the left edge clock, the core clock and the control clock, so that the timing
+receivers, the core and the output lanes, which together set the latency at
+the pins, run from one PLL. The right PLL makes only the right edge clock.
+The Ethernet domain runs on the RGMII receive clock, which also feeds a third
+PLL that makes the standby reference.
+
+The clocks are listed below. The PLL sites are those chosen by nextpnr in
+the bring-up run.
+
+=================  ===========  ====================================  ============================
+Clock              Frequency    Source                                Use
+=================  ===========  ====================================  ============================
+reference_clock    127 MHz      timing pair 1                         PLL input, loss monitor
+pll_input          127 MHz      input switch                          left and right PLL CLKI
+left edge          254 MHz      left PLL CLKOP (UL), ECLKSYNCB 7, 6   IDDRX2F, ODDRX2F
+right edge         254 MHz      right PLL CLKOP (LR), ECLKSYNCB 2, 3  IDDRX2F
+clk_capture_left   127 MHz      CLKDIVF on bank 7 edge clock          left receivers, output lanes
+clk_capture_right  127 MHz      CLKDIVF on bank 2 edge clock          right receivers
+clk_core           95.25 MHz    left PLL CLKOS                        rings to decisions
+clk_control        63.5 MHz     left PLL CLKOS2                       register bus, tables
+clk_ethernet       125 MHz      rgmii_rxc (PCLKT1_1)                  MAC, loss monitor, switch
+standby_clock      127.000 MHz  standby PLL CLKOP (UR)                standby PLL input
+=================  ===========  ====================================  ============================
+
+The PLL settings are listed below. Both main PLLs run their VCO at 762 MHz.
+The standby PLL needs a phase detector of at least 3.125 MHz, so it divides
+the 125 MHz input by 25 and takes its feedback from CLKOS divided by 127,
+which gives exactly 127.000 MHz.
+
+=======  ========  =========  ========  =========  =========  ==========  =======
+PLL      CLKI_DIV  CLKFB_DIV  Feedback  CLKOP_DIV  CLKOS_DIV  CLKOS2_DIV  VCO
+=======  ========  =========  ========  =========  =========  ==========  =======
+left     1         2          CLKOP     3          8          12          762 MHz
+right    1         2          CLKOP     3          off        off         762 MHz
+standby  25        1          CLKOS     5          127        off         635 MHz
+=======  ========  =========  ========  =========  =========  ==========  =======
+
+Each bank of a side has its own ECLKSYNCB, and both are fed from the PLL of
+that side. Either PLL of a side can drive both, and no PLL can drive an edge
+clock on the other side. One CLKDIVF per side divides the upper bank's edge
+clock by two, and its output clocks the IDDRX2F and ODDRX2F cells of both
+banks of the side.
+
+2. Start-up
+===========
+
+The edge clocks and dividers are started once after configuration by a
+sequencer in the control domain. It waits for 16 cycles of stable lock, then
+stops the edge clocks, resets the divider, releases it and restarts the edge
+clocks, with 16 control cycles between steps. The divider can still lock in
+either of its two phases. The latency does not depend on that phase, because
+no signal crosses from capture to core on a fixed edge pair.
+
+A later loss of lock restarts nothing. The PLL output enables stay set, so the
+outputs keep running while a PLL follows the step of a reference switch. The
+lock state is reported in the status registers.
+
+3. Reference Loss
+=================
+
+The reference-loss monitor counts the reference divided by 8 in the Ethernet
+domain through a two-stage synchronizer. Its figures are listed below.
+
+===================  =============================  ===================
+Event                Rule                           Time
+===================  =============================  ===================
+loss declared        no divided edge for 32 cycles  256 ns (8.1 frames)
+no loss after reset  first 64 Ethernet cycles       512 ns (16 frames)
+return declared      512 divided edges, no gap      1,024 frames
+===================  =============================  ===================
+
+The input switch has one gate per leg. Each gate is a register clocked on the
+falling edge of its own clock, so a gate opens or closes only while its clock
+is low, and the switched clock is the OR of the two gated legs. A gate opens
+only after the other gate has been seen closed through a two-stage
+synchronizer. On loss the steps below are taken in the Ethernet domain.
+
+1. The reference gate is cleared asynchronously. A reference stopped high has
+   no falling edge to close its gate, and without this step it would hold the
+   PLL input high and block the standby gate.
+2. Once the closed reference gate is seen, the standby leg is selected and its
+   gate opens on a falling edge of the standby clock.
+
+On return the standby gate is closed first. When it is seen closed, the force
+on the reference gate is released. The reference gate then opens on a falling
+edge of the reference, after the released force has passed its own
+synchronizer, so no short pulse reaches the PLLs. A one-cycle return strobe
+resets the capture and core domains, and the board resynchronizes as after
+those resets.
+
+4. Resets
+=========
+
+Every domain has an active-high reset that is asserted asynchronously and
+released on the domain's own clock after four stages. The sources of each
+reset are listed below.
+
+=================  ===========================================================
+Reset              Sources
+=================  ===========================================================
+rst_capture_left   left start-up not done, board reset bit, reference return,
+                   register request
+rst_capture_right  right start-up not done, board reset bit, reference return,
+                   register request
+rst_core           left start-up not done, board reset bit, reference return,
+                   register request
+rst_control        left start-up not done, register request
+rst_ethernet       power-on count (16 cycles from configuration), register
+                   request
+rst_frame_counter  left start-up not done
+=================  ===========================================================
+
+Register requests are retimed by a control-domain register before they
+reach the synchronizers, so a decoded request cannot glitch a reset. The
+board frame counter has its own reset, so it keeps counting through a
+capture reset. The board reset bit of the timing word resets the capture
+domain that decodes it, which clears the request, and the reset then lasts
+four capture cycles after that.
+
+5. Clock Crossings
+==================
+
+Every signal that crosses between clock domains is listed below with its
+synchronizer. The delay column gives the worst routed delay between the two
+clocks in the latest place and route report, which bounds every path of the
+crossing. It was measured on the bring-up image for the clocking crossings and
+is left open for the crossings of blocks that have not yet been placed and
+routed.
+
+=================  =================  ========================  ==================================  ========
+From               To                 Signal                    Synchronizer                        Delay ns
+=================  =================  ========================  ==================================  ========
+reference_clock    clk_ethernet       reference divided by 8    two stages, edge detect             1.06
+clk_ethernet       reference gate     standby select, force     two stages on falling edge          1.36
+clk_ethernet       standby gate       standby select            two stages on falling edge          0.89
+reference gate     standby gate       reference gate open       two stages on falling edge          1.08
+standby gate       reference gate     standby gate open         two stages on falling edge          0.89
+gates              clk_ethernet       gate open                 two stages                          1.09
+clk_ethernet       reference gate     force (clear)             asynchronous clear                  3.67
+clk_ethernet       all but control    reference return          asynchronous assert, four stages    4.26
+clk_control        ECLKSYNCB STOP     edge clock stop           start-up only, clocks stopped       4.34
+clk_control        capture, core      start-up done             asynchronous assert, four stages    3.89
+clk_capture_left   core, capture      board reset bit           asynchronous assert, four stages    open
+clk_capture_left   clk_core           board frame counter       Gray code, two stages               open
+clk_capture_left   clk_core           slot payloads             frame-numbered slots, read a frame  open
+                                                                after the write
+clk_capture_right  clk_core           slot payloads, last slot  frame-numbered slots, Gray index    open
+clk_core           clk_capture_left   output decisions          frame-tagged output slots           open
+clk_control        clk_core           commit toggle             two stages, frame F held stable     open
+clk_core           clk_control        commit done toggle        two stages                          open
+clk_control        clk_core, capture  table shadows             quasi-static while commit pending   open
+clk_ethernet       clk_capture_left   reference lost            two stages                          open
+clk_ethernet       clk_control        register requests         Gray-coded asynchronous FIFO        open
+clk_control        clk_ethernet       register replies          Gray-coded asynchronous FIFO        open
+clk_core           clk_ethernet       readout events            Gray-coded asynchronous FIFO        open
+=================  =================  ========================  ==================================  ========
+
+nextpnr times each clock alone and reports the worst delay between two clocks
+as if they were related. The figures above are therefore upper bounds on
+routed delay, not timing checks, and each synchronizer must tolerate them.
+The capture to core data crossings need a delay below one frame (31.5 ns),
+because the slots are read one frame after they are written.

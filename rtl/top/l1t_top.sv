@@ -1,0 +1,542 @@
+// ============================================================================
+// l1t_top.sv  Track-multiplicity trigger image, every pin
+// ============================================================================
+
+module l1t_top
+  import l1t_pkg::*;
+  import core_pkg::*;
+  import lane_banks_pkg::*;
+  import road_geometry_pkg::MAX_WINDOW_WIDTH;
+  import ctrl_pkg::*;
+(
+  input  logic        reference_clock,
+  input  logic        timing_lane,
+  input  logic        accept_lane,
+  input  logic [29:0] link_lane,
+  input  logic [2:0]  spare_lane,
+  output logic [3:0]  output_lane,
+
+  input  logic        rgmii_rxc,
+  input  logic        rgmii_rx_ctl,
+  input  logic [3:0]  rgmii_rxd,
+  output logic        rgmii_txc,
+  output logic        rgmii_tx_ctl,
+  output logic [3:0]  rgmii_txd,
+  output logic        phy_mdc,
+  inout  wire         phy_mdio,
+  output logic        phy_reset_n
+);
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  logic clk_ethernet;
+  logic standby_clock;
+  logic standby_locked;
+  logic reference_lost;
+  logic pll_input;
+  logic reference_returned;
+
+  logic       left_edge;
+  logic       right_edge;
+  logic       clk_core;
+  logic       clk_control;
+  logic       left_locked;
+  logic       right_locked;
+  logic [1:0] left_bank_edge;
+  logic [1:0] right_bank_edge;
+  logic       clk_capture_left;
+  logic       clk_capture_right;
+  logic       left_ready;
+  logic       right_ready;
+
+  logic rst_frame_counter;
+  logic rst_capture_left;
+  logic rst_capture_right;
+  logic rst_core;
+  logic rst_control;
+  logic rst_ethernet;
+
+  logic board_reset_request;
+  logic request_capture_left;
+  logic request_capture_right;
+  logic request_core;
+  logic request_control;
+  logic request_ethernet;
+
+  assign clk_ethernet = rgmii_rxc;
+
+  // ---------------------------------------------------------------- reference path
+  standby_pll standby (
+    .ethernet_clock (clk_ethernet),
+    .standby_clock  (standby_clock),
+    .locked         (standby_locked)
+  );
+
+  reference_monitor monitor (
+    .reference_clock (reference_clock),
+    .clk_ethernet    (clk_ethernet),
+    .rst_ethernet    (rst_ethernet),
+    .reference_lost  (reference_lost)
+  );
+
+  reference_switch switch (
+    .clk_ethernet    (clk_ethernet),
+    .rst_ethernet    (rst_ethernet),
+    .reference_lost  (reference_lost),
+    .reference_clock (reference_clock),
+    .standby_clock   (standby_clock),
+    .pll_input       (pll_input),
+    .on_standby      (),
+    .returned        (reference_returned)
+  );
+
+  // ---------------------------------------------------------------- PLLs
+  main_pll #(.CORE_OUTPUTS(1'b1)) left_pll (
+    .reference     (pll_input),
+    .edge_clock    (left_edge),
+    .core_clock    (clk_core),
+    .control_clock (clk_control),
+    .locked        (left_locked)
+  );
+
+  main_pll #(.CORE_OUTPUTS(1'b0)) right_pll (
+    .reference     (pll_input),
+    .edge_clock    (right_edge),
+    .core_clock    (),
+    .control_clock (),
+    .locked        (right_locked)
+  );
+
+  // ---------------------------------------------------------------- edge clocks
+  side_clocks left_clocks (
+    .pll_edge_clock (left_edge),
+    .pll_locked     (left_locked),
+    .clk_sequencer  (clk_control),
+    .edge_clock     (left_bank_edge),
+    .capture_clock  (clk_capture_left),
+    .ready          (left_ready)
+  );
+
+  side_clocks right_clocks (
+    .pll_edge_clock (right_edge),
+    .pll_locked     (right_locked),
+    .clk_sequencer  (clk_control),
+    .edge_clock     (right_bank_edge),
+    .capture_clock  (clk_capture_right),
+    .ready          (right_ready)
+  );
+
+  // ---------------------------------------------------------------- resets
+  reset_controller resets (
+    .clk_capture_left      (clk_capture_left),
+    .clk_capture_right     (clk_capture_right),
+    .clk_core              (clk_core),
+    .clk_control           (clk_control),
+    .clk_ethernet          (clk_ethernet),
+    .left_ready            (left_ready),
+    .right_ready           (right_ready),
+    .board_reset           (board_reset_request),
+    .reference_returned    (reference_returned),
+    .request_capture_left  (request_capture_left),
+    .request_capture_right (request_capture_right),
+    .request_core          (request_core),
+    .request_control       (request_control),
+    .request_ethernet      (request_ethernet),
+    .rst_frame_counter     (rst_frame_counter),
+    .rst_capture_left      (rst_capture_left),
+    .rst_capture_right     (rst_capture_right),
+    .rst_core              (rst_core),
+    .rst_control           (rst_control),
+    .rst_ethernet          (rst_ethernet)
+  );
+
+  // ==========================================================================
+  // Timing and accept words
+  // ==========================================================================
+
+  logic        timing_locked;
+  logic        timing_word_valid;
+  logic [15:0] timing_word;
+  logic        accept_locked;
+  logic        accept_word_valid;
+  logic [15:0] accept_word;
+
+  logic [31:0] orbit_length;
+  logic [31:0] frame_number;
+  logic [31:0] frame_gray;
+  logic [1:0]  frame_cycle;
+  logic        frame_last;
+  logic [15:0] marker_error_count;
+  logic        retrain_all_request;
+  logic        accept_valid;
+  logic [2:0]  accept_type;
+  logic [9:0]  accept_frame;
+
+  link_receiver #(.TIMING_LANE(1'b1)) timing_receiver (
+    .clk_edge          (left_bank_edge[TIMING_LOWER_BANK]),
+    .clk_capture       (clk_capture_left),
+    .rst_capture       (rst_capture_left),
+    .lane              (timing_lane),
+    .retrain_request   (1'b0),
+    .locked            (timing_locked),
+    .slot_payload      (),
+    .last_slot_gray    (),
+    .word_valid        (timing_word_valid),
+    .word              (timing_word),
+    .word_frame        (),
+    .check_error_count (),
+    .loss_count        (),
+    .retrain_count     (),
+    .delay_tap         (),
+    .bit_offset        ()
+  );
+
+  link_receiver #(.TIMING_LANE(1'b1)) accept_receiver (
+    .clk_edge          (left_bank_edge[ACCEPT_LOWER_BANK]),
+    .clk_capture       (clk_capture_left),
+    .rst_capture       (rst_capture_left),
+    .lane              (accept_lane),
+    .retrain_request   (1'b0),
+    .locked            (accept_locked),
+    .slot_payload      (),
+    .last_slot_gray    (),
+    .word_valid        (accept_word_valid),
+    .word              (accept_word),
+    .word_frame        (),
+    .check_error_count (),
+    .loss_count        (),
+    .retrain_count     (),
+    .delay_tap         (),
+    .bit_offset        ()
+  );
+
+  // The counter runs on its own reset, so it keeps counting through a
+  // capture reset and the output lanes keep their framing.
+  frame_counter board_frame (
+    .clk_capture         (clk_capture_left),
+    .rst_capture         (rst_frame_counter),
+    .timing_locked       (timing_locked),
+    .timing_word_valid   (timing_word_valid),
+    .timing_word         (timing_word),
+    .accept_word_valid   (accept_word_valid && accept_locked),
+    .accept_word         (accept_word),
+    .orbit_length        (orbit_length),
+    .frame_number        (frame_number),
+    .frame_gray          (frame_gray),
+    .frame_cycle         (frame_cycle),
+    .frame_last          (frame_last),
+    .marker_error_count  (marker_error_count),
+    .board_reset_request (board_reset_request),
+    .retrain_all_request (retrain_all_request),
+    .accept_valid        (accept_valid),
+    .accept_type         (accept_type),
+    .accept_frame        (accept_frame)
+  );
+
+  // ==========================================================================
+  // Data links
+  // ==========================================================================
+
+  logic [29:0][3:0][13:0] slot_payload;
+  logic [29:0][1:0]       last_slot_gray;
+  logic [29:0]            link_locked;
+  logic [29:0][7:0]       check_error_count;
+  logic [29:0][7:0]       loss_count;
+  logic [29:0][7:0]       retrain_count;
+  logic [29:0]            retrain_link;
+  logic                   retrain_right;
+
+  cdc_pulse retrain_all_crossing (
+    .source_clk   (clk_capture_left),
+    .source_rst   (rst_capture_left),
+    .source_pulse (retrain_all_request),
+    .source_busy  (),
+    .target_clk   (clk_capture_right),
+    .target_rst   (rst_capture_right),
+    .target_pulse (retrain_right)
+  );
+
+  for (genvar n = 0; n < NUM_DATA_LINKS; n++) begin : g_link
+    if (LINK_ON_LEFT[n]) begin : g_left
+      link_receiver receiver (
+        .clk_edge          (left_bank_edge[LINK_LOWER_BANK[n]]),
+        .clk_capture       (clk_capture_left),
+        .rst_capture       (rst_capture_left),
+        .lane              (link_lane[n]),
+        .retrain_request   (retrain_all_request || retrain_link[n]),
+        .locked            (link_locked[n]),
+        .slot_payload      (slot_payload[n]),
+        .last_slot_gray    (last_slot_gray[n]),
+        .word_valid        (),
+        .word              (),
+        .word_frame        (),
+        .check_error_count (check_error_count[n]),
+        .loss_count        (loss_count[n]),
+        .retrain_count     (retrain_count[n]),
+        .delay_tap         (),
+        .bit_offset        ()
+      );
+    end else begin : g_right
+      link_receiver receiver (
+        .clk_edge          (right_bank_edge[LINK_LOWER_BANK[n]]),
+        .clk_capture       (clk_capture_right),
+        .rst_capture       (rst_capture_right),
+        .lane              (link_lane[n]),
+        .retrain_request   (retrain_right || retrain_link[n]),
+        .locked            (link_locked[n]),
+        .slot_payload      (slot_payload[n]),
+        .last_slot_gray    (last_slot_gray[n]),
+        .word_valid        (),
+        .word              (),
+        .word_frame        (),
+        .check_error_count (check_error_count[n]),
+        .loss_count        (loss_count[n]),
+        .retrain_count     (retrain_count[n]),
+        .delay_tap         (),
+        .bit_offset        ()
+      );
+    end
+  end
+
+  // ==========================================================================
+  // Core
+  // ==========================================================================
+
+  logic                            commit_toggle;
+  logic [31:0]                     commit_frame;
+  logic [29:0][2:0]                shadow_link_map;
+  logic [29:0][13:0][3:0]          shadow_permutation;
+  logic [4:0][79:0][1:0]           shadow_ring_address;
+  logic [4:0][79:0]                shadow_chip_mask;
+  logic [7:0][4:0][33:0][1:0][2:0] shadow_window_mask;
+  logic [7:0][4:0][2:0][1:0]       shadow_fine_shift;
+  logic [2:0]                      shadow_threshold;
+  logic [2:0]                      shadow_sharing;
+
+  logic [29:0][1:0] slot_age;
+  unit_band_t [7:0] unit_band;
+
+  trigger_core core (
+    .clk_core            (clk_core),
+    .rst_core            (rst_core),
+    .board_frame_gray    (frame_gray),
+    .slot_payload        (slot_payload),
+    .link_locked         (link_locked),
+    .last_slot_gray      (last_slot_gray),
+    .commit_toggle       (commit_toggle),
+    .commit_frame        (commit_frame),
+    .shadow_link_map     (shadow_link_map),
+    .shadow_permutation  (shadow_permutation),
+    .shadow_ring_address (shadow_ring_address),
+    .shadow_chip_mask    (shadow_chip_mask),
+    .shadow_window_mask  (shadow_window_mask),
+    .shadow_fine_shift   (shadow_fine_shift),
+    .shadow_threshold    (shadow_threshold),
+    .core_frame          (),
+    .core_band           (),
+    .core_running        (),
+    .core_renumbered     (),
+    .slot_age            (slot_age),
+    .unit_band           (unit_band)
+  );
+
+  // ==========================================================================
+  // Resolver and output lanes
+  // ==========================================================================
+
+  logic             decision_write;
+  logic [2:0]       decision_index;
+  logic [31:0]      decision_frame;
+  logic [3:0][13:0] decision_payload;
+  logic             commit_done_toggle;
+
+  logic [NUM_UNITS-1:0]                                   bundle_valid;
+  logic [NUM_UNITS-1:0][BAND_ROWS-1:0][UNIT_COLUMNS-1:0]  bundle_peak;
+  logic [NUM_UNITS-1:0][4:0][MAX_WINDOW_WIDTH-1:0]        bundle_window;
+  logic [NUM_UNITS-1:0][4:0][6:0]                         bundle_origin;
+  logic [NUM_UNITS-1:0][4:0][BAND_ROWS-1:0][1:0][2:0]     bundle_mask;
+  logic [NUM_UNITS-1:0]                                   bundle_links_masked;
+  logic                                                   readout_busy;
+
+  for (genvar u = 0; u < NUM_UNITS; u++) begin : g_bundle
+    assign bundle_valid[u]        = unit_band[u].valid;
+    assign bundle_peak[u]         = unit_band[u].peak;
+    assign bundle_window[u]       = unit_band[u].window;
+    assign bundle_origin[u]       = unit_band[u].origin;
+    assign bundle_mask[u]         = unit_band[u].mask;
+    assign bundle_links_masked[u] = unit_band[u].links_masked;
+  end
+
+  resolver resolve (
+    .clk_core            (clk_core),
+    .rst_core            (rst_core),
+    .bundle_valid        (bundle_valid),
+    .bundle_frame        (unit_band[0].frame),
+    .bundle_band         (unit_band[0].band),
+    .bundle_peak         (bundle_peak),
+    .bundle_window       (bundle_window),
+    .bundle_origin       (bundle_origin),
+    .bundle_mask         (bundle_mask),
+    .bundle_links_masked (bundle_links_masked),
+    .readout_busy        (readout_busy),
+    .commit_toggle       (commit_toggle),
+    .commit_frame        (commit_frame),
+    .shadow_sharing      (shadow_sharing),
+    .commit_done_toggle  (commit_done_toggle),
+    .slot_write_enable   (decision_write),
+    .slot_write_index    (decision_index),
+    .slot_write_tag      (decision_frame),
+    .slot_write_data     (decision_payload)
+  );
+
+  logic             lost_capture;
+  logic             force_idle;
+  logic [3:0][13:0] lane_payload;
+
+  cdc_sync reference_lost_sync (
+    .clk (clk_capture_left),
+    .rst (rst_frame_counter),
+    .in  (reference_lost),
+    .out (lost_capture)
+  );
+
+  assign force_idle = lost_capture || !timing_locked;
+
+  // Output slot m is loaded in the last capture cycle of board frame m - 1.
+  output_slot_buffer output_slots (
+    .clk_core           (clk_core),
+    .rst_core           (rst_core),
+    .write_enable       (decision_write),
+    .write_index        (decision_index),
+    .write_output_frame (decision_frame),
+    .write_payload      (decision_payload),
+    .clk_capture        (clk_capture_left),
+    .rst_capture        (rst_frame_counter),
+    .read_enable        (frame_last),
+    .read_output_frame  (frame_number + 32'd1),
+    .force_idle         (force_idle),
+    .read_payload       (lane_payload)
+  );
+
+  for (genvar k = 0; k < NUM_OUTPUT_LANES; k++) begin : g_output
+    output_lane serializer (
+      .clk_edge     (left_bank_edge[OUTPUT_LOWER_BANK[k]]),
+      .clk_capture  (clk_capture_left),
+      .rst_capture  (rst_frame_counter),
+      .frame_mod4   (frame_number[1:0]),
+      .frame_cycle  (frame_cycle),
+      .payload      (lane_payload[k]),
+      .lane         (output_lane[k])
+    );
+  end
+
+  // ==========================================================================
+  // Control and Ethernet
+  // ==========================================================================
+
+  logic      request_valid;
+  logic      request_ready;
+  datagram_t request;
+  logic      reply_valid;
+  logic      reply_ready;
+  datagram_t reply;
+  logic [4:0] reset_request;
+  logic [7:0] clock_status;
+  logic [29:0][15:0] wide_check_errors;
+
+  function automatic logic [WINDOW_MASK_ENTRIES*3-1:0] flat_window_mask();
+    logic [WINDOW_MASK_ENTRIES*3-1:0] flat;
+    for (int u = 0; u < 8; u++)
+      for (int l = 0; l < 5; l++)
+        for (int k = 0; k < 34; k++)
+          for (int q = 0; q < 2; q++)
+            flat[((((u * 5 + l) * 34 + k) * 2) + q) * 3 +: 3] = default_tables_pkg::DEFAULT_WINDOW_MASK[u][l][k][q];
+    return flat;
+  endfunction
+
+  for (genvar n = 0; n < NUM_DATA_LINKS; n++) begin : g_check_errors
+    assign wide_check_errors[n] = {8'h00, check_error_count[n]};
+  end
+
+  assign clock_status = {2'b00, 2'b00, reference_lost, standby_locked, right_locked, left_locked};
+
+  assign request_capture_left  = reset_request[0];
+  assign request_capture_right = reset_request[1];
+  assign request_core          = reset_request[2];
+  assign request_ethernet      = reset_request[3];
+  assign request_control       = reset_request[4];
+
+  control_block #(.WINDOW_MASK_DEFAULT(flat_window_mask())) control (
+    .clk_control         (clk_control),
+    .rst_control         (rst_control),
+    .request_valid       (request_valid),
+    .request_ready       (request_ready),
+    .request             (request),
+    .reply_valid         (reply_valid),
+    .reply_ready         (reply_ready),
+    .reply               (reply),
+    .domain_in_reset     ({rst_ethernet, rst_core, rst_capture_right, rst_capture_left}),
+    .reset_request       (reset_request),
+    .board_frame_gray    (frame_gray),
+    .clock_status        (clock_status),
+    .marker_error_count  (marker_error_count),
+    .decision_frame      (decision_frame),
+    .latency_status      (16'h0000),
+    .link_locked         (link_locked),
+    .link_slot_age       (slot_age),
+    .link_check_errors   (wide_check_errors),
+    .link_loss_count     (loss_count),
+    .link_retrain_count  (retrain_count),
+    .orbit_length        (orbit_length),
+    .shadow_window_mask  (shadow_window_mask),
+    .shadow_fine_shift   (shadow_fine_shift),
+    .shadow_link_map     (shadow_link_map),
+    .shadow_permutation  (shadow_permutation),
+    .shadow_ring_address (shadow_ring_address),
+    .shadow_chip_mask    (shadow_chip_mask),
+    .shadow_threshold    (shadow_threshold),
+    .shadow_sharing      (shadow_sharing),
+    .commit_toggle       (commit_toggle),
+    .commit_frame        (commit_frame),
+    .commit_done_toggle  (commit_done_toggle),
+    .commit_pending      (),
+    .session_open        (),
+    .session_current     ()
+  );
+
+  // ---------------------------------------------------------------- Ethernet
+  register_link ethernet (
+    .clk_ethernet  (clk_ethernet),
+    .rst_ethernet  (rst_ethernet),
+    .clk_control   (clk_control),
+    .rst_control   (rst_control),
+    .rgmii_rx_ctl  (rgmii_rx_ctl),
+    .rgmii_rxd     (rgmii_rxd),
+    .rgmii_txc     (rgmii_txc),
+    .rgmii_tx_ctl  (rgmii_tx_ctl),
+    .rgmii_txd     (rgmii_txd),
+    .request_valid (request_valid),
+    .request_ready (request_ready),
+    .request       (request),
+    .reply_valid   (reply_valid),
+    .reply_ready   (reply_ready),
+    .reply         (reply),
+    .dropped_count ()
+  );
+
+  // ---------------------------------------------------------------- PHY management
+  // The PHY is kept out of reset from configuration, because its receive
+  // clock drives the Ethernet domain and the standby reference.
+  assign phy_mdc     = 1'b0;
+  assign phy_mdio    = 1'bz;
+  assign phy_reset_n = 1'b1;
+
+  // ---------------------------------------------------------------- constant inputs
+  // The readout busy flag and the per-link retrain requests have no source
+  // in this image.
+  assign readout_busy = 1'b0;
+  assign retrain_link = '0;
+
+endmodule
