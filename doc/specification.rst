@@ -231,16 +231,21 @@ columns 2 m and 2 m + 1) are neighbours, so a block holds at most one peak.
 7.1 Collection
 --------------
 
-Each unit keeps at most 2 candidates per frame, its two strongest peaks. Of
-two peaks of equal strength the one that comes first in the unit's block order
-is taken, the order being band, row pair, then column pair. Every further peak
-of the unit in that frame is dropped and sets the overflow flag. The
-candidate list of a frame has 16 fixed places, place 2 u + e for unit u, with
-e = 0 for the better of its two candidates.
+Each unit keeps at most 2 candidates per frame. It visits its blocks in the
+order band, row pair, column pair, and takes the peaks of the first two blocks
+that hold one. Every further peak of the unit in that frame is dropped and
+sets the overflow flag. The candidate list of a frame has 16 fixed places,
+place 2 u + e for the e-th candidate of unit u. The collection order is the
+order of places.
 
-One track gives a ridge of 5-vote roads about 7 to 13 rows long, and a halo
-of 4-vote roads around it that can hold peaks of its own. Taking the strongest
-peaks first keeps the ridge peak when the halo peaks exceed the quota.
+One track gives a ridge of 5-vote roads about 7 to 13 rows long and a halo
+of 4-vote roads around it that can hold peaks of its own, so the quota is
+often filled by peaks of one track. These are duplicates and are resolved to
+one road, and the overflow flag then only reports that peaks were dropped.
+Keeping the two strongest peaks of a unit instead would lose fewer tracks
+(in the model performance record, 6.7 against 8.7 % of two-track frames
+counted short), but its extraction needs about 8,000 more LUTs than the device
+has room for.
 
 For each candidate the unit records its column, row and, per layer, the first
 candidate position P(0) and the three hit bits h(l, i) = ring(l, P(i)) AND
@@ -324,7 +329,9 @@ of section 3.4 the latest write of frame n ends 1.5 frames after board frame
 n begins and the earliest overwrite (frame n + 4) 3.5 frames after it, while
 the read falls between 2.33 and 3.0 frames after it. The read therefore
 trails the latest write by at least 0.83 frame (26 ns) and leads the earliest
-overwrite by at least 0.5 frame (15.7 ns). The core writes the decision for frame n into output slot
+overwrite by at least 0.5 frame (15.7 ns).
+
+The core writes the decision for frame n into output slot
 (n + L) mod 8 no later than core frame n + L - 3. The left output lanes load
 output slot m mod 8 in the last capture cycle of board frame m - 1 and send it
 during board frame m.
