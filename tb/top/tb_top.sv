@@ -1,0 +1,485 @@
+// ============================================================================
+// tb_top.sv  Self-checking testbench of the image at its pins
+// ============================================================================
+
+`timescale 1ps / 1fs
+
+module tb_top;
+
+  import tb_pkg::*;
+
+  localparam real ORIGIN_PS   = 100.0 * REFERENCE_PS;
+  localparam real ETHERNET_PS = 8000.0;
+
+  localparam int DOMAIN_CAPTURE_LEFT  = 0;
+  localparam int DOMAIN_CAPTURE_RIGHT = 1;
+  localparam int DOMAIN_CORE          = 2;
+  localparam int DOMAIN_CONTROL       = 3;
+  localparam int DOMAIN_ETHERNET      = 4;
+
+  localparam int REFERENCE_RUN       = 0;
+  localparam int REFERENCE_STOP_LOW  = 1;
+  localparam int REFERENCE_STOP_HIGH = 2;
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+
+  logic [15:0] link_words [MAX_FRAMES][INPUT_LANES];
+
+  real         skew_ps             [INPUT_LANES];
+  real         drift_amplitude_ps  [INPUT_LANES];
+  real         drift_period_frames [INPUT_LANES];
+  int unsigned error_threshold     [INPUT_LANES];
+  int          lane_mode           [INPUT_LANES];
+  int          request_frame       [INPUT_LANES];
+  logic        lane_pin            [INPUT_LANES];
+
+  int unsigned seed;
+  string       directory;
+  string       name;
+  int          preamble;
+  int          frames;
+  int          stimulus_frames;
+  int          failures;
+
+  for (genvar k = 0; k < INPUT_LANES; k++) begin : input_lane
+    serial_lane_driver #(.LANE(k)) driver (
+      .origin_ps           (ORIGIN_PS),
+      .skew_ps             (skew_ps[k]),
+      .drift_amplitude_ps  (drift_amplitude_ps[k]),
+      .drift_period_frames (drift_period_frames[k]),
+      .error_threshold     (error_threshold[k]),
+      .mode                (lane_mode[k]),
+      .seed                (seed),
+      .request_frame       (request_frame[k]),
+      .word                (link_words[request_frame[k] % MAX_FRAMES][k]),
+      .lane                (lane_pin[k])
+    );
+  end
+
+  // ---------------------------------------------------------------- reference
+  // Edges stay on the machine grid while the reference is stopped, so it
+  // returns in its old phase.
+  logic reference;
+  int   reference_state;
+
+  initial begin
+    longint half_period;
+    reference       = 1'b1;
+    reference_state = REFERENCE_RUN;
+    half_period     = 0;
+    forever begin
+      half_period++;
+      #(half_period * REFERENCE_PS / 2.0 - $realtime);
+      case (reference_state)
+        REFERENCE_STOP_LOW:  reference = 1'b0;
+        REFERENCE_STOP_HIGH: reference = 1'b1;
+        default:             reference = half_period % 2 == 0;
+      endcase
+    end
+  end
+
+  logic ethernet_clock;
+
+  initial begin
+    ethernet_clock = 1'b0;
+    forever #(ETHERNET_PS / 2.0) ethernet_clock = ~ethernet_clock;
+  end
+
+  // ==========================================================================
+  // Device
+  // ==========================================================================
+
+  logic [29:0] link_lane;
+  logic [3:0]  output_lane;
+  wire         phy_mdio;
+
+  for (genvar n = 0; n < DATA_LANES; n++) begin : data_pin
+    assign link_lane[n] = lane_pin[n];
+  end
+
+  l1t_top dut (
+    .reference_clock (reference),
+    .timing_lane     (lane_pin[TIMING_LANE]),
+    .accept_lane     (lane_pin[ACCEPT_LANE]),
+    .link_lane       (link_lane),
+    .spare_lane      (3'b000),
+    .output_lane     (output_lane),
+    .rgmii_rxc       (ethernet_clock),
+    .rgmii_rx_ctl    (1'b0),
+    .rgmii_rxd       (4'h0),
+    .rgmii_txc       (),
+    .rgmii_tx_ctl    (),
+    .rgmii_txd       (),
+    .phy_mdc         (),
+    .phy_mdio        (phy_mdio),
+    .phy_reset_n     ()
+  );
+
+  pullup (phy_mdio);
+
+  decision_checker decisions (
+    .output_lane (output_lane)
+  );
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  logic        register_valid;
+  logic        register_ready;
+  logic        register_write;
+  logic [15:0] register_address;
+  logic [31:0] register_wdata;
+  logic        register_response_valid;
+  logic [31:0] register_rdata;
+  logic        register_error;
+  logic        control_clock;
+
+`ifdef TB_REGISTER_PORT
+  // The requester is forced onto the control-domain port inside the device,
+  // because no Ethernet receiver feeds it yet.
+  assign control_clock           = dut.clk_control;
+  assign register_ready          = `TB_REGISTER_PORT.reg_request_ready;
+  assign register_response_valid = `TB_REGISTER_PORT.reg_response_valid;
+  assign register_rdata          = `TB_REGISTER_PORT.reg_response_rdata;
+  assign register_error          = `TB_REGISTER_PORT.reg_response_error;
+
+  initial begin
+    force `TB_REGISTER_PORT.reg_request_valid   = register_valid;
+    force `TB_REGISTER_PORT.reg_request_write   = register_write;
+    force `TB_REGISTER_PORT.reg_request_address = register_address;
+    force `TB_REGISTER_PORT.reg_request_wdata   = register_wdata;
+  end
+  localparam bit REGISTER_PORT = 1'b1;
+`else
+  assign control_clock           = ethernet_clock;
+  assign register_ready          = 1'b0;
+  assign register_response_valid = 1'b0;
+  assign register_rdata          = 32'd0;
+  assign register_error          = 1'b0;
+  localparam bit REGISTER_PORT = 1'b0;
+`endif
+
+  register_port_driver requester (
+    .clk             (control_clock),
+    .request_valid   (register_valid),
+    .request_ready   (register_ready),
+    .request_write   (register_write),
+    .request_address (register_address),
+    .request_wdata   (register_wdata),
+    .response_valid  (register_response_valid),
+    .response_rdata  (register_rdata),
+    .response_error  (register_error)
+  );
+
+  function automatic void fail(input string message);
+    failures++;
+    $display("[%t] FAIL %s", $realtime, message);
+  endfunction
+
+  task automatic register_access(input string context_text, input bit write,
+                                 input logic [15:0] address, input logic [31:0] wdata,
+                                 input bit expect_error, input logic [31:0] expect_rdata,
+                                 input logic [31:0] rdata_mask);
+    logic [31:0] rdata;
+    bit          error;
+    bit          timed_out;
+
+    if (!REGISTER_PORT) begin
+      fail($sformatf("%s: the register port is not connected in this build", context_text));
+      return;
+    end
+    requester.access(write, address, wdata, rdata, error, timed_out);
+    if (timed_out)
+      fail($sformatf("%s: %s of %04h timed out", context_text, write ? "write" : "read", address));
+    else if (error != expect_error)
+      fail($sformatf("%s: %s of %04h taken after %0d cycles returned error %0d (data %08h), expected %0d",
+                     context_text, write ? "write" : "read", address, requester.wait_cycles, error,
+                     rdata, expect_error));
+    else if (((rdata ^ expect_rdata) & rdata_mask) != 32'd0)
+      fail($sformatf("%s: %s of %04h taken after %0d cycles returned %08h, expected %08h under mask %08h",
+                     context_text, write ? "write" : "read", address, requester.wait_cycles, rdata,
+                     expect_rdata, rdata_mask));
+    else
+      $display("[%t] %s: %s of %04h taken after %0d cycles returned error %0d data %08h", $realtime,
+               context_text, write ? "write" : "read", address, requester.wait_cycles, error, rdata);
+  endtask
+
+  // ==========================================================================
+  // Domain resets
+  // ==========================================================================
+
+`ifndef TB_GATE
+  // A reset is requested at the reset controller input that the register
+  // bus drives, so release stays with the device's own synchronizers.
+  task automatic hold_reset(input int domain, input bit level);
+    case (domain)
+      DOMAIN_CAPTURE_LEFT:  if (level) force dut.request_capture_left  = 1'b1; else release dut.request_capture_left;
+      DOMAIN_CAPTURE_RIGHT: if (level) force dut.request_capture_right = 1'b1; else release dut.request_capture_right;
+      DOMAIN_CORE:          if (level) force dut.request_core          = 1'b1; else release dut.request_core;
+      DOMAIN_CONTROL:       if (level) force dut.request_control       = 1'b1; else release dut.request_control;
+      DOMAIN_ETHERNET:      if (level) force dut.request_ethernet      = 1'b1; else release dut.request_ethernet;
+      default: fail($sformatf("unknown reset domain %0d", domain));
+    endcase
+  endtask
+
+  function automatic logic domain_request(input int domain);
+    case (domain)
+      DOMAIN_CAPTURE_LEFT:  return dut.request_capture_left;
+      DOMAIN_CAPTURE_RIGHT: return dut.request_capture_right;
+      DOMAIN_CORE:          return dut.request_core;
+      DOMAIN_CONTROL:       return dut.request_control;
+      DOMAIN_ETHERNET:      return dut.request_ethernet;
+      default:              return 1'bx;
+    endcase
+  endfunction
+
+  task automatic hold_request_low(input int domain);
+    case (domain)
+      DOMAIN_CAPTURE_LEFT:  force dut.request_capture_left  = 1'b0;
+      DOMAIN_CAPTURE_RIGHT: force dut.request_capture_right = 1'b0;
+      DOMAIN_CORE:          force dut.request_core          = 1'b0;
+      DOMAIN_CONTROL:       force dut.request_control       = 1'b0;
+      DOMAIN_ETHERNET:      force dut.request_ethernet      = 1'b0;
+      default: ;
+    endcase
+  endtask
+
+  function automatic logic domain_reset(input int domain);
+    case (domain)
+      DOMAIN_CAPTURE_LEFT:  return dut.rst_capture_left;
+      DOMAIN_CAPTURE_RIGHT: return dut.rst_capture_right;
+      DOMAIN_CORE:          return dut.rst_core;
+      DOMAIN_CONTROL:       return dut.rst_control;
+      DOMAIN_ETHERNET:      return dut.rst_ethernet;
+      default:              return 1'bx;
+    endcase
+  endfunction
+
+`else
+  // The netlist keeps no hierarchy, so domain resets cannot be requested.
+  task automatic hold_reset(input int domain, input bit level);
+    fail("domain resets are not available on the netlist");
+  endtask
+
+  function automatic logic domain_request(input int domain);
+    return 1'b0;
+  endfunction
+
+  task automatic hold_request_low(input int domain);
+  endtask
+
+  function automatic logic domain_reset(input int domain);
+    return 1'b0;
+  endfunction
+`endif
+
+  task automatic reset_domain(input int domain, input longint duration_ps, input int access,
+                              input longint address, input longint wdata, input longint expect_error,
+                              input longint expect_rdata, input longint rdata_mask);
+    string  text;
+    longint waited;
+
+    text = $sformatf("reset of domain %0d", domain);
+    hold_reset(domain, 1'b1);
+    #(duration_ps);
+    if (domain_reset(domain) !== 1'b1) fail($sformatf("%s: reset not asserted", text));
+    hold_reset(domain, 1'b0);
+
+    // A request line with no driver in the device keeps the forced value
+    // after release, so it is then held low instead.
+    #1;
+    if (domain_request(domain) === 1'b1) begin
+      $display("[%t] %s: request line has no driver in the device, held low", $realtime, text);
+      hold_request_low(domain);
+    end
+
+    waited = 0;
+    while (domain_reset(domain) !== 1'b0 && waited < 1000000) begin
+      #100;
+      waited += 100;
+    end
+    if (domain_reset(domain) !== 1'b0) begin
+      fail($sformatf("%s: reset still asserted 1 us after the request ended", text));
+      return;
+    end
+    $display("[%t] %s ended", $realtime, text);
+
+    // First control cycle after the release
+    if (access != 0)
+      register_access($sformatf("%s, first cycle after", text), access == 2, 16'(address),
+                      32'(wdata), expect_error != 0, 32'(expect_rdata), 32'(rdata_mask));
+  endtask
+
+`ifndef TB_GATE
+  // ---------------------------------------------------------------- status trace
+  initial begin
+    int period;
+    if ($value$plusargs("trace_status=%d", period))
+      forever begin
+        #(period * FRAME_PS);
+        $display("[%t] reset cl %b cr %b core %b ctl %b eth %b timing locked %b frame %0d links %b",
+                 $realtime, dut.rst_capture_left, dut.rst_capture_right, dut.rst_core, dut.rst_control,
+                 dut.rst_ethernet, dut.timing_locked, dut.frame_number, dut.link_locked);
+      end
+  end
+`endif
+
+  // ==========================================================================
+  // Scenario
+  // ==========================================================================
+
+  task automatic read_settings(input string path);
+    int     handle;
+    string  key;
+    longint value;
+
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fscanf(handle, "%s %d\n", key, value) == 2) begin
+      case (key)
+        "preamble": preamble        = int'(value);
+        "frames":   frames          = int'(value);
+        "stimulus": stimulus_frames = int'(value);
+        "seed":     seed            = int'(value);
+        default:    fail($sformatf("unknown setting %s", key));
+      endcase
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic read_lanes(input string path);
+    int     handle;
+    int     lane;
+    longint skew;
+    longint amplitude;
+    longint period;
+    longint threshold;
+
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fscanf(handle, "%d %d %d %d %d\n", lane, skew, amplitude, period, threshold) == 5) begin
+      if (lane < 0 || lane >= INPUT_LANES) begin
+        fail($sformatf("lane %0d out of range", lane));
+        continue;
+      end
+      skew_ps[lane]             = real'(skew);
+      drift_amplitude_ps[lane]  = real'(amplitude);
+      drift_period_frames[lane] = real'(period);
+      error_threshold[lane]     = 32'(threshold);
+    end
+    $fclose(handle);
+  endtask
+
+  // ---------------------------------------------------------------- actions
+  // Each line holds a stimulus frame, an offset in picoseconds into that
+  // frame, an action and six numbers.
+  task automatic run_actions(input string path);
+    int     handle;
+    int     frame;
+    longint offset;
+    string  action;
+    longint a [6];
+    real    at_ps;
+
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fscanf(handle, "%d %d %s %d %d %d %d %d %d\n", frame, offset, action,
+                   a[0], a[1], a[2], a[3], a[4], a[5]) == 9) begin
+      at_ps = ORIGIN_PS + frame * FRAME_PS + real'(offset);
+      if (at_ps > $realtime) #(at_ps - $realtime);
+      case (action)
+        "mode":      lane_mode[a[0]] = int'(a[1]);
+        "errors":    error_threshold[a[0]] = 32'(a[1]);
+        "skew":      skew_ps[a[0]] = real'(a[1]);
+        "reference": begin
+          reference_state = int'(a[0]);
+          $display("[%t] reference state %0d", $realtime, a[0]);
+        end
+        "reset": begin
+          automatic int     domain   = int'(a[0]);
+          automatic longint duration = a[1];
+          automatic int     access   = int'(a[2]);
+          automatic longint address  = a[3];
+          automatic longint argument = a[4];
+          automatic longint expected = a[5];
+          fork
+            reset_domain(domain, duration, access, address, access == 2 ? argument : 0,
+                         expected >> 33, expected & 64'hFFFF_FFFF, access == 2 ? 0 : argument);
+          join_none
+        end
+        "write":
+          register_access($sformatf("write at frame %0d", frame), 1'b1, 16'(a[0]), 32'(a[1]),
+                          a[2] != 0, 32'd0, 32'd0);
+        "read":
+          register_access($sformatf("read at frame %0d", frame), 1'b0, 16'(a[0]), 32'd0,
+                          a[3] != 0, 32'(a[1]), 32'(a[2]));
+        default: fail($sformatf("unknown action %s", action));
+      endcase
+    end
+    $fclose(handle);
+  endtask
+
+  // ---------------------------------------------------------------- main
+  initial begin
+    $timeformat(-9, 3, " ns", 14);
+    failures        = 0;
+    seed            = 1;
+    preamble        = 0;
+    frames          = 0;
+    stimulus_frames = 0;
+    for (int k = 0; k < INPUT_LANES; k++) begin
+      skew_ps[k]             = 0.0;
+      drift_amplitude_ps[k]  = 0.0;
+      drift_period_frames[k] = 0.0;
+      error_threshold[k]     = 0;
+      lane_mode[k]           = MODE_NORMAL;
+    end
+    for (int s = 0; s < MAX_FRAMES; s++) corrupted_lanes[s] = 32'd0;
+
+    if (!$value$plusargs("scenario=%s", directory)) begin
+      fail("no +scenario=<directory> given");
+      $display("0 passed, 1 failed");
+      $finish;
+    end
+    if (!$value$plusargs("name=%s", name)) name = directory;
+
+    read_settings({directory, "/settings.txt"});
+    read_lanes({directory, "/lanes.txt"});
+    $readmemh({directory, "/links.hex"}, link_words);
+    decisions.load(directory, ORIGIN_PS, preamble, frames);
+    if (stimulus_frames <= preamble + frames + LATENCY || stimulus_frames > MAX_FRAMES)
+      fail($sformatf("stimulus of %0d frames cannot cover %0d checked frames", stimulus_frames,
+                     frames));
+    $display("scenario %s: preamble %0d, checked frames %0d, stimulus frames %0d", name,
+             preamble, frames, stimulus_frames);
+
+    fork
+      run_actions({directory, "/actions.txt"});
+    join_none
+
+    #(ORIGIN_PS + (stimulus_frames - 1) * FRAME_PS - $realtime);
+    decisions.finish(0, frames - 1);
+    failures += decisions.failures;
+    if (failures == 0) begin
+      $display("scenario %s: PASS", name);
+      $display("1 passed, 0 failed");
+    end else begin
+      $display("scenario %s: FAIL with %0d failures", name, failures);
+      $display("0 passed, 1 failed");
+    end
+    $finish;
+  end
+
+endmodule
