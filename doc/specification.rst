@@ -242,10 +242,11 @@ One track gives a ridge of 5-vote roads about 7 to 13 rows long and a halo
 of 4-vote roads around it that can hold peaks of its own, so the quota is
 often filled by peaks of one track. These are duplicates and are resolved to
 one road, and the overflow flag then only reports that peaks were dropped.
-Keeping the two strongest peaks of a unit instead would lose fewer tracks
-(in the model performance record, 6.7 against 8.7 % of two-track frames
-counted short), but its extraction needs about 8,000 more LUTs than the device
-has room for.
+With background the quota is also taken by background peaks that come
+earlier in block order. In the model performance record the single-track
+efficiency is 0.964 at 2 % and 0.885 at 5 % occupancy, against 0.998 and
+0.984 when each unit keeps its two strongest peaks. That order needs about
+8,000 more LUTs in the extraction than the device has room for.
 
 For each candidate the unit records its column, row and, per layer, the first
 candidate position P(0) and the three hit bits h(l, i) = ring(l, P(i)) AND

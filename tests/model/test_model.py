@@ -270,21 +270,26 @@ def test_collection_visits_blocks_before_rows(decider):
     assert overflow
 
 
-def test_unit_with_three_peaks_keeps_the_two_strongest(decider):
-    plan = decider.plan_for(0)
-    rings = np.zeros((5, 80), dtype=np.uint8)
+def three_peaks_in_unit_two():
     peak = np.zeros((34, 160), dtype=bool)
     strength = np.zeros((34, 160), dtype=np.int64)
     for row, column, s in ((2, 44, 2), (8, 50, 2), (21, 47, 3)):
         peak[row, column], strength[row, column] = True, s
+    return peak, strength
+
+
+def test_unit_with_three_peaks_keeps_the_first_two_blocks(decider):
+    plan = decider.plan_for(0)
+    rings = np.zeros((5, 80), dtype=np.uint8)
+    peak, strength = three_peaks_in_unit_two()
 
     candidates, overflow = model.collect(plan, rings, peak, strength)
-    assert [(c.column, c.row, c.place) for c in candidates] == [(47, 21, 4), (44, 2, 5)]
+    assert [(c.column, c.row, c.place) for c in candidates] == [(44, 2, 4), (50, 8, 5)]
     assert overflow
 
     strength[8, 50] = 3
     candidates, overflow = model.collect(plan, rings, peak, strength)
-    assert [(c.column, c.row, c.place) for c in candidates] == [(50, 8, 4), (47, 21, 5)]
+    assert [(c.column, c.row, c.place) for c in candidates] == [(44, 2, 4), (50, 8, 5)]
     assert overflow
 
     peak[2, 44] = False
@@ -293,8 +298,26 @@ def test_unit_with_three_peaks_keeps_the_two_strongest(decider):
     assert not overflow
 
 
-def test_collection_ranks_every_unit(road_geometry, decider):
-    reordered = 0
+def test_strongest_first_option_keeps_the_two_strongest(decider):
+    plan = decider.plan_for(0)
+    rings = np.zeros((5, 80), dtype=np.uint8)
+    peak, strength = three_peaks_in_unit_two()
+
+    candidates, overflow = model.collect(plan, rings, peak, strength, collection="strongest")
+    assert [(c.column, c.row, c.place) for c in candidates] == [(47, 21, 4), (44, 2, 5)]
+    assert overflow
+
+
+def test_unknown_collection_is_refused(road_geometry, defaults, decider):
+    with pytest.raises(ValueError):
+        model.Model(road_geometry, defaults, collection="strength")
+    with pytest.raises(ValueError):
+        model.collect(decider.plan_for(0), np.zeros((5, 80), dtype=np.uint8),
+                      np.zeros((34, 160), dtype=bool), np.zeros((34, 160), dtype=np.int64), collection="")
+
+
+def test_collection_takes_the_first_two_blocks_of_every_unit(road_geometry, decider):
+    passed_over = 0
     for n, payload in enumerate(random_frames(road_geometry, 60, 0.05, 18, tracks=5)):
         d = decider.decide(n, payload)
         units_over = 0
@@ -303,12 +326,27 @@ def test_collection_ranks_every_unit(road_geometry, decider):
             peaks = sorted((road for road in order if d.peak[road]), key=lambda road: order[road])
             best = sorted(peaks, key=lambda road: (-int(d.strength[road]), order[road]))
             taken = [c for c in d.candidates if c.unit == unit]
-            assert [(c.row, c.column) for c in taken] == best[:2]
+            assert [(c.row, c.column) for c in taken] == peaks[:2]
             assert [c.place for c in taken] == [2 * unit + e for e in range(len(taken))]
             assert all(c.strength == d.strength[c.row, c.column] for c in taken)
             units_over += len(peaks) > 2
-            reordered += best[:2] != peaks[:2]
+            passed_over += best[:2] != peaks[:2]
         assert d.overflow == (units_over > 0)
+    assert passed_over > 0
+
+
+def test_strongest_first_option_ranks_every_unit(road_geometry, defaults):
+    decider = model.Model(road_geometry, defaults, collection="strongest")
+    reordered = 0
+    for n, payload in enumerate(random_frames(road_geometry, 60, 0.05, 18, tracks=5)):
+        d = decider.decide(n, payload)
+        for unit in range(8):
+            order = block_index(unit)
+            peaks = sorted((road for road in order if d.peak[road]), key=lambda road: order[road])
+            best = sorted(peaks, key=lambda road: (-int(d.strength[road]), order[road]))
+            taken = [c for c in d.candidates if c.unit == unit]
+            assert [(c.row, c.column) for c in taken] == best[:2]
+            reordered += best[:2] != peaks[:2]
     assert reordered > 0
 
 
@@ -324,10 +362,11 @@ def test_overflow_leaves_saturating_multiplicity(road_geometry, decider):
 
 
 def test_overflow_never_forces_a_count_of_three(road_geometry, decider):
-    seen = 0
-    for n, payload in enumerate(random_frames(road_geometry, 60, 0.0, 19, tracks=1)):
-        d = decider.decide(n, payload)
-        assert (d.lanes[0] >> 7) & 3 == min(d.multiplicity, 3)
-        seen += d.overflow and d.multiplicity < 3
-    assert seen > 0
-
+    seen = set()
+    for tracks in (1, 2):
+        for n, payload in enumerate(random_frames(road_geometry, 60, 0.0, 19, tracks=tracks)):
+            d = decider.decide(n, payload)
+            assert (d.lanes[0] >> 7) & 3 == min(d.multiplicity, 3)
+            if d.overflow and d.multiplicity < 3:
+                seen.add(d.multiplicity)
+    assert seen >= {1, 2}

@@ -16,6 +16,7 @@ ROAD_WORDS = 3
 LATENCY = 16
 EMPTY_ROAD_WORD = 0x3FFF
 NO_DECISION = (0x0000, EMPTY_ROAD_WORD, EMPTY_ROAD_WORD, EMPTY_ROAD_WORD)
+COLLECTIONS = ("block", "strongest")
 
 
 # ---------------------------------------------------------------- records
@@ -179,16 +180,21 @@ def block_order(unit):
                     yield row, UNIT_COLUMNS * unit + column
 
 
-def collect(plan, rings, peak, strength, quota=UNIT_QUOTA):
+def collect(plan, rings, peak, strength, quota=UNIT_QUOTA, collection="block"):
+    if collection not in COLLECTIONS:
+        raise ValueError(f"collection {collection!r} is not one of {', '.join(COLLECTIONS)}")
+
     candidates, overflow = [], False
     for unit in range(UNITS):
         found = [(row, column) for row, column in block_order(unit) if peak[row, column]]
 
-        # The sort is stable, so peaks of equal strength stay in block order.
-        ranked = sorted(found, key=lambda road: -int(strength[road]))
-        overflow |= len(ranked) > quota
+        # Strongest-first is a model-only comparison. The sort is stable, so
+        # peaks of equal strength stay in block order.
+        if collection == "strongest":
+            found.sort(key=lambda road: -int(strength[road]))
+        overflow |= len(found) > quota
 
-        for e, (row, column) in enumerate(ranked[:quota]):
+        for e, (row, column) in enumerate(found[:quota]):
             first = [int(plan.candidate[l, row, column, 0]) for l in range(LAYERS)]
             hits = [[int(rings[l, plan.candidate[l, row, column, i]] and plan.mask[l, row, column, i])
                      for i in range(CANDIDATES)] for l in range(LAYERS)]
@@ -215,9 +221,12 @@ def resolve(candidates, sharing):
 
 # ---------------------------------------------------------------- model
 class Model:
-    def __init__(self, road_geometry, tables, quota=UNIT_QUOTA):
+    def __init__(self, road_geometry, tables, quota=UNIT_QUOTA, collection="block"):
+        if collection not in COLLECTIONS:
+            raise ValueError(f"collection {collection!r} is not one of {', '.join(COLLECTIONS)}")
         self.geometry = road_geometry
         self.quota = quota
+        self.collection = collection
         self.commits = [(0, Plan(road_geometry, tables))]
 
     def commit(self, first_frame, tables):
@@ -244,7 +253,7 @@ class Model:
         fired = count >= plan.tables.threshold
         peak = find_peaks(strength, fired)
 
-        candidates, overflow = collect(plan, rings, peak, strength, self.quota)
+        candidates, overflow = collect(plan, rings, peak, strength, self.quota, self.collection)
         kept = resolve(candidates, plan.tables.sharing)
         kept_places = {c.place for c in kept}
 

@@ -2,7 +2,7 @@
 
 ## 1. Model
 
-The reference model computes the decision of one frame from the 30 link payloads, the lock state of the receivers and the tables active for that frame, bit for bit as the specification defines it. It reads the detector file geometry/detector.toml and needs Python 3.11 with numpy. A Model is built from the road geometry and a table set. Model.commit(F, tables) makes a table set active from frame F on, for every stage at once, which is the specification's commit rule seen from the decisions. Model.decide(frame, payloads, locked, readout_busy) returns a Decision with every intermediate result of that frame. The optional quota argument of Model sets the number of candidates kept per unit. It exists for performance comparisons only, because the RTL keeps 2 and the lane and dump formats hold 16 places. The fields are listed below.
+The reference model computes the decision of one frame from the 30 link payloads, the lock state of the receivers and the tables active for that frame, bit for bit as the specification defines it. It reads the detector file geometry/detector.toml and needs Python 3.11 with numpy. A Model is built from the road geometry and a table set. Model.commit(F, tables) makes a table set active from frame F on, for every stage at once, which is the specification's commit rule seen from the decisions. Model.decide(frame, payloads, locked, readout_busy) returns a Decision with every intermediate result of that frame. Each unit takes the peaks of its first two blocks in the order band, row pair, column pair, as the RTL does. Two optional arguments of Model exist for performance comparisons only. The quota sets the number of candidates kept per unit, which the RTL fixes at 2 and the lane and dump formats hold in 16 places. The collection "strongest" takes the strongest peaks of a unit first, with ties in block order, in place of the default "block". The fields are listed below.
 
 | Field | Shape | Content |
 |---|---|---|
@@ -12,7 +12,7 @@ The reference model computes the decision of one frame from the 30 link payloads
 | strength     | 34 x 160     | strength 0 to 3 |
 | fired        | 34 x 160     | count at or above T |
 | peak         | 34 x 160     | fired and not beaten by a neighbour |
-| candidates   | up to 16     | the two strongest peaks of each unit, with place, column, row, P(0) and hit bits per layer |
+| candidates   | up to 16     | the peaks of the first two blocks of each unit, with place, column, row, P(0) and hit bits per layer |
 | kept         | per candidate | kept by the greedy resolution |
 | overflow     | flag         | a peak dropped by the quota of some unit |
 | lanes        | 4            | 14-bit payloads of lanes 0 to 3 |
