@@ -8,8 +8,9 @@ YOSYS_DATA  := $(shell yosys-config --datdir 2>/dev/null)
 
 LINK_PACKAGES := rtl/common/l1t_pkg.sv rtl/cdc/cdc_gray_pkg.sv
 LINK_CDC      := rtl/cdc/cdc_sync.sv rtl/cdc/cdc_reset_sync.sv rtl/cdc/cdc_gray_sync.sv rtl/cdc/cdc_pulse.sv
-LINK_RTL      := rtl/link/link_receiver_logic.sv rtl/link/link_receiver.sv rtl/link/frame_counter.sv \
-                 rtl/link/output_slot_buffer.sv rtl/link/output_lane.sv
+LINK_FABRIC   := rtl/link/link_scan_engine.sv rtl/link/link_receiver_logic.sv rtl/link/link_receiver_fabric.sv
+LINK_RTL      := $(LINK_FABRIC) rtl/link/link_receiver_group.sv rtl/link/link_receiver.sv \
+                 rtl/link/frame_counter.sv rtl/link/output_slot_buffer.sv rtl/link/output_lane.sv
 LINK_MODELS   := $(wildcard sim/prims/*.sv)
 LINK_SOURCES  := $(LINK_PACKAGES) $(LINK_CDC) $(LINK_MODELS) $(LINK_RTL)
 
@@ -17,14 +18,15 @@ LINK_SEEDS    ?= 1 2 3 4 5 6 7 8
 LINK_PLUSARGS ?= +pll_lock_ns=2000
 
 VERILATOR_SIM := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
-VERILATOR_LINT := verilator --lint-only -Wall --timing --timescale 1ns/1ps tb/link/link_lint.vlt
+VERILATOR_LINT := verilator --lint-only -Wall --timing --timescale 1ns/1ps tb/link/link_lint.vlt rtl/link/link_lint.vlt
 
 .PHONY: link-lint link-sim link-sim-icarus link-synth link-timing
 
 # ---------------------------------------------------------------- lint
 link-lint:
 	$(VERILATOR_LINT) $(LINK_SOURCES) --top-module link_receiver
-	$(VERILATOR_LINT) $(LINK_SOURCES) --top-module link_receiver_logic -GTIMING_LANE=1
+	$(VERILATOR_LINT) $(LINK_SOURCES) --top-module link_receiver_group
+	$(VERILATOR_LINT) $(LINK_SOURCES) --top-module link_receiver_fabric -GTIMING_LANE=1
 	$(VERILATOR_LINT) $(LINK_SOURCES) --top-module frame_counter
 	$(VERILATOR_LINT) $(LINK_SOURCES) --top-module output_slot_buffer
 	$(VERILATOR_LINT) $(LINK_SOURCES) --top-module output_lane
@@ -37,10 +39,12 @@ $(LINK_BUILD)/%/run: tb/link/%.sv $(LINK_SOURCES)
 	@mkdir -p $(@D)
 	$(VERILATOR_SIM) $(LINK_SOURCES) $< --top-module $* -Mdir $(@D) -o run
 
-link-sim: $(LINK_BUILD)/link_receiver_tb/run $(LINK_BUILD)/output_path_tb/run $(LINK_BUILD)/clock_models_tb/run
+link-sim: $(LINK_BUILD)/link_receiver_tb/run $(LINK_BUILD)/link_group_tb/run $(LINK_BUILD)/output_path_tb/run \
+          $(LINK_BUILD)/clock_models_tb/run
 	for phase in 0 3 5 7; do $(LINK_BUILD)/clock_models_tb/run $(LINK_PLUSARGS) +pll_phase=$$phase || exit 1; done
 	for phase in 0 1; do $(LINK_BUILD)/output_path_tb/run $(LINK_PLUSARGS) +clkdivf_phase=$$phase || exit 1; done
 	for seed in $(LINK_SEEDS); do $(LINK_BUILD)/link_receiver_tb/run $(LINK_PLUSARGS) +seed=$$seed +clkdivf_seed=$$seed +pll_phase_seed=$$seed || exit 1; done
+	for seed in $(LINK_SEEDS); do $(LINK_BUILD)/link_group_tb/run $(LINK_PLUSARGS) +seed=$$seed +clkdivf_seed=$$seed +pll_phase_seed=$$seed || exit 1; done
 
 link-sim-icarus:
 	@mkdir -p $(LINK_BUILD)
@@ -50,24 +54,55 @@ link-sim-icarus:
 	vvp -n $(LINK_BUILD)/output_path_tb.vvp $(LINK_PLUSARGS)
 	iverilog -g2012 -s link_receiver_tb -o $(LINK_BUILD)/link_receiver_tb.vvp $(LINK_SOURCES) tb/link/link_receiver_tb.sv
 	vvp -n $(LINK_BUILD)/link_receiver_tb.vvp $(LINK_PLUSARGS) +seed=1
+	iverilog -g2012 -s link_group_tb -o $(LINK_BUILD)/link_group_tb.vvp $(LINK_SOURCES) tb/link/link_group_tb.sv
+	vvp -n $(LINK_BUILD)/link_group_tb.vvp $(LINK_PLUSARGS) +seed=1
 
 # ---------------------------------------------------------------- synthesis
 # read_slang needs the cell library to know the pad cell parameters.
+LINK_GROUP_LANES ?= 3
+
 link-synth:
 	@mkdir -p $(LINK_BUILD)
 	test -n "$(YOSYS_DATA)"
 	yosys -q -l $(LINK_BUILD)/link_receiver_synth.log \
-	  -p "read_slang $(YOSYS_DATA)/ecp5/cells_bb.v $(LINK_PACKAGES) rtl/link/link_receiver_logic.sv rtl/link/link_receiver.sv --top link_receiver" \
+	  -p "read_slang $(YOSYS_DATA)/ecp5/cells_bb.v $(LINK_PACKAGES) $(LINK_FABRIC) rtl/link/link_receiver_group.sv rtl/link/link_receiver.sv --top link_receiver" \
 	  -p "synth_ecp5 -top link_receiver" \
 	  -p "tee -o $(LINK_BUILD)/link_receiver.stat stat"
+	yosys -q -l $(LINK_BUILD)/link_receiver_group_synth.log \
+	  -p "read_slang $(YOSYS_DATA)/ecp5/cells_bb.v $(LINK_PACKAGES) $(LINK_FABRIC) rtl/link/link_receiver_group.sv --top link_receiver_group -G LANES=$(LINK_GROUP_LANES)" \
+	  -p "synth_ecp5 -top link_receiver_group" \
+	  -p "tee -o $(LINK_BUILD)/link_receiver_group.stat stat"
 	yosys -q -l $(LINK_BUILD)/link_capture_ooc_synth.log \
-	  -p "read_slang $(LINK_PACKAGES) rtl/link/link_receiver_logic.sv rtl/link/frame_counter.sv rtl/link/output_slot_buffer.sv tb/link/link_capture_ooc.sv --top link_capture_ooc" \
+	  -p "read_slang $(LINK_PACKAGES) $(LINK_FABRIC) rtl/link/frame_counter.sv rtl/link/output_slot_buffer.sv tb/link/link_capture_ooc.sv --top link_capture_ooc" \
 	  -p "synth_ecp5 -top link_capture_ooc -json $(LINK_BUILD)/link_capture_ooc.json" \
 	  -p "tee -o $(LINK_BUILD)/link_capture_ooc.stat stat"
+	yosys -q -l $(LINK_BUILD)/link_group_ooc_synth.log \
+	  -p "read_slang $(LINK_PACKAGES) $(LINK_FABRIC) --top link_receiver_fabric -G LANES=$(LINK_GROUP_LANES)" \
+	  -p "synth_ecp5 -top link_receiver_fabric -json $(LINK_BUILD)/link_group_ooc.json" \
+	  -p "tee -o $(LINK_BUILD)/link_group_ooc.stat stat"
 	! grep -q "MULT18X18D" $(LINK_BUILD)/link_capture_ooc.stat
 
 # ---------------------------------------------------------------- timing
+# nextpnr places on one thread, so the seeds run side by side. A group of
+# receivers is timed alone as well, because the block's unpinned inputs let
+# the placer spread the receivers over the die.
+LINK_PNR_SEEDS ?= 1 2 3 4
+LINK_PNR       := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+                  --pre-pack tb/link/link_capture_clocks.py
+
 link-timing: link-synth
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1 \
-	  --json $(LINK_BUILD)/link_capture_ooc.json --pre-pack tb/link/link_capture_clocks.py \
-	  --report $(LINK_BUILD)/link_capture_ooc_report.json -l $(LINK_BUILD)/link_capture_ooc_pnr.log
+	for seed in $(LINK_PNR_SEEDS); do \
+	  $(LINK_PNR) --seed $$seed --json $(LINK_BUILD)/link_capture_ooc.json \
+	    --report $(LINK_BUILD)/link_capture_ooc_$$seed.json -l $(LINK_BUILD)/link_capture_ooc_$$seed.log -q & \
+	  $(LINK_PNR) --seed $$seed --json $(LINK_BUILD)/link_group_ooc.json \
+	    --report $(LINK_BUILD)/link_group_ooc_$$seed.json -l $(LINK_BUILD)/link_group_ooc_$$seed.log -q & \
+	done; wait
+	status=0; \
+	for seed in $(LINK_PNR_SEEDS); do \
+	  for run in link_capture_ooc link_group_ooc; do \
+	    result=$$(grep "Max frequency for clock 'clk_capture'" $(LINK_BUILD)/$${run}_$$seed.log | tail -1); \
+	    echo "$$run seed $$seed: $${result#*: }"; \
+	    case "$$result" in *PASS*) ;; *) status=1 ;; esac; \
+	  done; \
+	done; \
+	exit $$status

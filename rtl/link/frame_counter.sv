@@ -17,6 +17,7 @@ module frame_counter (
   output logic [31:0] frame_gray,
   output logic [1:0]  frame_cycle,
   output logic        frame_last,
+  output logic        realign,
   output logic [15:0] marker_error_count,
   output logic        board_reset_request,
   output logic        retrain_all_request,
@@ -34,28 +35,73 @@ module frame_counter (
   localparam int ACCEPT_BIT      = 13;
 
   // ---------------------------------------------------------------- boundary
-  // A locked timing lane sets the boundary with its word strobe. Without it
-  // the counter keeps stepping every four capture cycles, so the output lanes
-  // stay framed. When the lane locks at another phase, the frame in progress
-  // is cut short or held at its last cycle until the first strobe.
+  // Without a locked timing lane the counter steps every four capture cycles,
+  // so the output lanes stay framed. After lock the count runs on by itself
+  // up to the first timing word, and from then on each timing word ends a
+  // frame. The first one loads bits 1:0 from its f when it falls in the last
+  // cycle of a frame. Otherwise that frame is held at its last cycle until
+  // the next word, so a realignment makes one frame 4 to 7 cycles long and
+  // never shortens one. The output slot lookup and the Gray copy for the core
+  // then always see a frame number that stays for at least four cycles.
   logic [31:0] next_frame;
+  logic [1:0]  timing_frame;
+  logic [1:0]  next_low;
+  logic [29:0] upper_next;
+  logic        aligned;
+  logic        skipping;
   logic        resync;
+  logic        resync_pending;
 
-  assign frame_last = timing_locked ? timing_word_valid : frame_cycle == 2'd3;
-  assign resync     = timing_word_valid && timing_word[RESYNC_BIT];
-  assign next_frame = resync ? 32'd0 : frame_number + 32'd1;
+  assign timing_frame = l1t_pkg::word_frame(timing_word);
+  assign next_low     = (timing_word_valid && !aligned) ? timing_frame : frame_number[1:0] + 2'd1;
+  assign resync       = timing_word_valid && timing_word[RESYNC_BIT];
+
+  always_comb begin
+    if (timing_locked && aligned) frame_last = timing_word_valid;
+    else if (timing_locked)       frame_last = frame_cycle == 2'd3 && (timing_word_valid || !skipping);
+    else                          frame_last = frame_cycle == 2'd3;
+  end
+
+  // The frame begun at realignment may skip up to three numbers, so the
+  // output slot read for it is not the one the next number would give.
+  assign realign = frame_last && timing_word_valid && !aligned;
+
+  // The next number is the first one above the current with the new low
+  // bits. The carry into the upper bits is added ahead, which holds because
+  // the number stays for at least four cycles. The resync word begins its own
+  // frame, and the frame after it is number 0.
+  always_ff @(posedge clk_capture) upper_next <= frame_number[31:2] + 30'd1;
+
+  assign next_frame = resync_pending                 ? 32'd0                  :
+                      next_low <= frame_number[1:0] ? {upper_next, next_low} :
+                                                       {frame_number[31:2], next_low};
 
   always_ff @(posedge clk_capture or posedge rst_capture) begin
     if (rst_capture) begin
-      frame_number <= '0;
-      frame_gray   <= '0;
-      frame_cycle  <= '0;
-    end else if (frame_last) begin
-      frame_number <= next_frame;
-      frame_gray   <= binary_to_gray(next_frame);
-      frame_cycle  <= '0;
-    end else if (frame_cycle != 2'd3) begin
-      frame_cycle  <= frame_cycle + 2'd1;
+      frame_number   <= '0;
+      frame_gray     <= '0;
+      frame_cycle    <= '0;
+      aligned        <= 1'b0;
+      skipping       <= 1'b0;
+      resync_pending <= 1'b0;
+    end else begin
+      if (!timing_locked || aligned) begin
+        aligned  <= timing_locked;
+        skipping <= 1'b0;
+      end else if (timing_word_valid) begin
+        aligned  <= frame_last;
+        skipping <= !frame_last;
+      end
+
+      if (frame_last) begin
+        frame_number   <= next_frame;
+        frame_gray     <= binary_to_gray(next_frame);
+        frame_cycle    <= '0;
+        resync_pending <= resync;
+      end else begin
+        if (frame_cycle != 2'd3) frame_cycle <= frame_cycle + 2'd1;
+        if (resync)              resync_pending <= 1'b1;
+      end
     end
   end
 
@@ -64,6 +110,15 @@ module frame_counter (
   // to the numbering that the resync ends.
   logic [31:0] marker_frame;
   logic        marker_recorded;
+  logic [31:0] marker_distance;
+  logic        marker_off;
+
+  // The distance is compared two cycles ahead of use, which holds because
+  // neither the frame number nor the last marker changes within a frame.
+  always_ff @(posedge clk_capture) begin
+    marker_distance <= frame_number - marker_frame;
+    marker_off      <= marker_distance != orbit_length;
+  end
 
   always_ff @(posedge clk_capture or posedge rst_capture) begin
     if (rst_capture) begin
@@ -75,8 +130,7 @@ module frame_counter (
     end else if (timing_word_valid && timing_word[FRAME_ZERO_BIT]) begin
       marker_frame    <= frame_number;
       marker_recorded <= 1'b1;
-      if (marker_recorded && frame_number - marker_frame != orbit_length &&
-          marker_error_count != 16'hFFFF)
+      if (marker_recorded && marker_off && marker_error_count != 16'hFFFF)
         marker_error_count <= marker_error_count + 16'd1;
     end
   end

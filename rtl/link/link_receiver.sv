@@ -10,7 +10,8 @@ module link_receiver #(
   parameter int DEAD_LIMIT    = 3,
   parameter int DWELL_WORDS   = 6,
   parameter int SETTLE_CYCLES = 12,
-  parameter int LOCK_WORDS    = 32
+  parameter int LOCK_WORDS    = 32,
+  parameter int QUIET_CYCLES  = 12
 ) (
   input  logic             clk_edge,
   input  logic             clk_capture,
@@ -25,47 +26,15 @@ module link_receiver #(
   output logic [15:0]      word,
   output logic [1:0]       word_frame,
 
-  output logic [15:0]      check_error_count,
+  output logic [7:0]       check_error_count,
   output logic [7:0]       loss_count,
   output logic [7:0]       retrain_count,
   output logic [6:0]       delay_tap,
   output logic [3:0]       bit_offset
 );
 
-  logic       delay_loadn;
-  logic       delay_move;
-  logic       delay_direction;
-  logic       lane_delayed;
-  logic [3:0] sample;
-
-  // ---------------------------------------------------------------- pad cells
-  DELAYF #(
-    .DEL_MODE  ("USER_DEFINED"),
-    .DEL_VALUE (0)
-  ) input_delay (
-    .A         (lane),
-    .LOADN     (delay_loadn),
-    .MOVE      (delay_move),
-    .DIRECTION (delay_direction),
-    .Z         (lane_delayed),
-    .CFLAG     ()
-  );
-
-  // Q0 holds the first bit of the four, which becomes sample[3].
-  IDDRX2F input_gearing (
-    .D       (lane_delayed),
-    .SCLK    (clk_capture),
-    .ECLK    (clk_edge),
-    .RST     (rst_capture),
-    .ALIGNWD (1'b0),
-    .Q3      (sample[0]),
-    .Q2      (sample[1]),
-    .Q1      (sample[2]),
-    .Q0      (sample[3])
-  );
-
-  // ---------------------------------------------------------------- fabric
-  link_receiver_logic #(
+  link_receiver_group #(
+    .LANES         (1),
     .TIMING_LANE   (TIMING_LANE),
     .SCAN_STEP     (SCAN_STEP),
     .SCAN_POINTS   (SCAN_POINTS),
@@ -73,15 +42,14 @@ module link_receiver #(
     .DEAD_LIMIT    (DEAD_LIMIT),
     .DWELL_WORDS   (DWELL_WORDS),
     .SETTLE_CYCLES (SETTLE_CYCLES),
-    .LOCK_WORDS    (LOCK_WORDS)
-  ) logic_part (
+    .LOCK_WORDS    (LOCK_WORDS),
+    .QUIET_CYCLES  (QUIET_CYCLES)
+  ) single (
+    .clk_edge          (clk_edge),
     .clk_capture       (clk_capture),
     .rst_capture       (rst_capture),
-    .sample            (sample),
+    .lane              (lane),
     .retrain_request   (retrain_request),
-    .delay_loadn       (delay_loadn),
-    .delay_move        (delay_move),
-    .delay_direction   (delay_direction),
     .locked            (locked),
     .slot_payload      (slot_payload),
     .last_slot_gray    (last_slot_gray),

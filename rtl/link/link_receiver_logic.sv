@@ -1,447 +1,262 @@
 // ============================================================================
-// link_receiver_logic.sv  Eye scan, word alignment and frame check
+// link_receiver_logic.sv  Word alignment, frame check and slots of one lane
 // ============================================================================
 
 module link_receiver_logic #(
-  parameter bit TIMING_LANE   = 1'b0,
-  parameter int SCAN_STEP     = 6,
-  parameter int SCAN_POINTS   = 22,
-  parameter int MIN_EYE       = 2,
-  parameter int DEAD_LIMIT    = 3,
-  parameter int DWELL_WORDS   = 6,
-  parameter int SETTLE_CYCLES = 12,
-  parameter int LOCK_WORDS    = 32
+  parameter bit TIMING_LANE  = 1'b0,
+  parameter int LOCK_WORDS   = 32,
+  parameter int QUIET_CYCLES = 12
 ) (
-  input  logic                 clk_capture,
-  input  logic                 rst_capture,
-  input  logic [3:0]           sample,
-  input  logic                 retrain_request,
+  input  logic             clk_capture,
+  input  logic             rst_capture,
+  input  logic [3:0]       sample,
+  input  logic             retrain_request,
+  input  logic [1:0]       cycle_phase,
 
-  output logic                 delay_loadn,
-  output logic                 delay_move,
-  output logic                 delay_direction,
+  output logic             scan_request,
+  input  logic             scan_grant,
+  input  logic             parked,
+  input  logic             scan_done,
+  input  logic             scan_found,
+  input  logic [3:0]       scan_offset,
+  input  logic [6:0]       scan_tap,
 
-  output logic                 locked,
-  output logic [3:0][13:0]     slot_payload,
-  output logic [1:0]           last_slot_gray,
-  output logic                 word_valid,
-  output logic [15:0]          word,
-  output logic [1:0]           word_frame,
+  output logic             locked,
+  output logic [3:0][13:0] slot_payload,
+  output logic [1:0]       last_slot_gray,
+  output logic             word_valid,
+  output logic [15:0]      word,
+  output logic [1:0]       word_frame,
 
-  output logic [15:0]          check_error_count,
-  output logic [7:0]           loss_count,
-  output logic [7:0]           retrain_count,
-  output logic [6:0]           delay_tap,
-  output logic [3:0]           bit_offset
+  output logic [7:0]       check_error_count,
+  output logic [7:0]       loss_count,
+  output logic [7:0]       retrain_count,
+  output logic [6:0]       delay_tap,
+  output logic [3:0]       bit_offset
 );
 
   // ==========================================================================
-  // Sample history and frame decode
+  // Word at the chosen offset
   // ==========================================================================
 
-  // sample[3] is the oldest bit of the capture cycle. Offset {phase, k} is
-  // the word that ends k bits before the newest bit in cycle phase.
-  logic [18:0] history;
-  logic [1:0]  cycle_phase;
+  // Each nibble is shifted by the chosen bit before it enters the word, so
+  // only four bits pass through a multiplexer.
+  logic [2:0]  sample_before;
+  logic [6:0]  joined;
+  logic [3:0]  aligned;
+  logic [11:0] word_head;
+  logic [15:0] window;
 
-  always_ff @(posedge clk_capture or posedge rst_capture) begin
-    if (rst_capture) begin
-      history     <= '0;
-      cycle_phase <= '0;
-    end else begin
-      history     <= {history[14:0], sample};
-      cycle_phase <= cycle_phase + 2'd1;
-    end
-  end
-
-  logic [3:0][15:0] window;
-  logic [3:0][1:0]  frame_now;
-  logic [3:0][1:0]  frame_before;
-  logic [3:0]       counts_up;
-
-  // The frame decoded four cycles ago at the same bit is that of the word before.
-  logic [3:0][3:0][1:0] frame_delay;
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      window[k]       = history[k +: 16];
-      frame_now[k]    = l1t_pkg::word_frame(history[k +: 16]);
-      frame_before[k] = frame_delay[3][k];
-      counts_up[k]    = frame_now[k] == frame_before[k] + 2'd1;
-    end
-  end
-
-  always_ff @(posedge clk_capture) frame_delay <= {frame_delay[2:0], frame_now};
-
-  // The decode is registered once, so the state machine sees the words of
-  // offset {phase, k} one cycle later than they complete.
-  logic [3:0]  counts_up_late;
-  logic [1:0]  cycle_phase_late;
-  logic [15:0] selected_window;
-  logic [1:0]  selected_frame;
-  logic [1:0]  selected_bit;
+  assign joined = {sample_before, sample};
+  assign window = {word_head, aligned};
 
   always_ff @(posedge clk_capture) begin
-    counts_up_late   <= counts_up;
-    cycle_phase_late <= cycle_phase;
-    selected_window  <= window[selected_bit];
-    selected_frame   <= frame_now[selected_bit];
+    sample_before <= sample[2:0];
+    aligned       <= joined[{1'b0, bit_offset[1:0]} +: 4];
+    word_head     <= window[11:0];
   end
 
-  // Line transitions, counted per capture cycle including the bit before it
+  // Both parity groups are summed a cycle early from the bits that will
+  // shift into place, so the frame check of a word is two gates deep.
+  logic       head_parity_low;
+  logic       head_parity_high;
+  logic       aligned_parity;
+  logic [1:0] decoded_frame;
+  logic       word_taken;
+
+  always_ff @(posedge clk_capture) begin
+    head_parity_low  <= ^window[10:3];
+    head_parity_high <= window[11] ^ (^window[2:0]);
+    aligned_parity   <= ^joined[{1'b0, bit_offset[1:0]} +: 4];
+  end
+
+  assign decoded_frame = {head_parity_high ^ aligned_parity, head_parity_low};
+
+  // A capture cycle is quiet when its four bits equal the bit before them.
+  // Twelve quiet cycles are 49 to 52 bit times without an edge, against the
+  // 38 of the longest run on a live lane.
   logic       last_bit;
   logic       transition;
   logic [3:0] quiet_cycles;
   logic       quiet;
 
   assign transition = (sample != 4'b0000 || last_bit) && (sample != 4'b1111 || !last_bit);
-  assign quiet      = quiet_cycles == 4'd8;
+  assign quiet      = quiet_cycles == 4'(QUIET_CYCLES);
 
-  always_ff @(posedge clk_capture or posedge rst_capture) begin
-    if (rst_capture) begin
-      last_bit     <= 1'b0;
-      quiet_cycles <= '0;
-    end else begin
-      last_bit <= sample[0];
-      if (transition)  quiet_cycles <= '0;
-      else if (!quiet) quiet_cycles <= quiet_cycles + 4'd1;
-    end
-  end
+  always_ff @(posedge clk_capture) last_bit <= sample[0];
 
   // ==========================================================================
-  // Training and lock state machine
+  // Lock state machine
   // ==========================================================================
 
-  typedef enum logic [2:0] {
-    TAP_RESET,
-    SETTLE,
-    DWELL,
-    STEP,
-    CHOOSE,
-    CENTRE,
+  typedef enum logic [1:0] {
+    HOLD,
+    SCAN,
     LOCKING,
     LOCKED
   } state_t;
 
-  localparam int LAST_POINT   = SCAN_POINTS - 1;
-  localparam int DWELL_CYCLES = 4 * DWELL_WORDS;
-
-  localparam int TIMER_BITS   = $clog2((DWELL_CYCLES > SETTLE_CYCLES ? DWELL_CYCLES : SETTLE_CYCLES) + 1);
-
-  state_t                state;
-  logic                  scanning;
-  logic [TIMER_BITS-1:0] timer;
-  logic [6:0]            moves_left;
-  logic                  move_high;
-  logic [4:0]            point;
-  logic                  first_scan;
-  logic [4:0]            leading_dead;
-  logic                  rescanned;
-
-  // Scan trackers, set by the first word of an offset that fails to count up
-  logic [15:0]      failures;
-  logic [15:0]      failing_now;
-  logic [15:0]      passing;
-  logic [3:0]       first_passing;
-  logic             any_passing;
-
-  // Eye runs in scan points
-  logic [3:0] run_offset,  best_offset;
-  logic [4:0] run_start,   best_start;
-  logic [5:0] run_length,  best_length;
-  logic [6:0] centre_tap;
-
-  // Lock and loss tracking
-  logic [1:0] selected_phase;
-  logic       selected_word;
-  logic       selected_counts_up;
-  logic [5:0] lock_run;
-  logic [6:0] lock_wait;
+  state_t     state;
+  logic       first_scan;
+  logic       grant_seen;
+  logic [1:0] expected_frame;
+  logic       frame_error;
+  logic [4:0] lock_run;
   logic [7:0] error_window;
-  logic [3:0] window_errors;
+  logic [2:0] recent_errors;
+  logic [2:0] window_errors;
 
-  always_comb begin
-    for (int p = 0; p < 4; p++)
-      failing_now[4 * p +: 4] = (cycle_phase_late == 2'(p)) ? ~counts_up_late : 4'b0000;
-  end
+  // The phase compare and the parking flag are registered a cycle ahead, so
+  // the word strobe is a two-input gate.
+  logic take_armed;
 
-  always_comb begin
-    passing = ~failures;
-    any_passing   = |passing;
-    first_passing = '0;
-    for (int o = 15; o >= 0; o--) if (passing[o]) first_passing = 4'(o);
-  end
+  always_ff @(posedge clk_capture) take_armed <= cycle_phase + 2'd1 == bit_offset[3:2] && !parked;
 
-  // Centre of the widest eye in taps, built from shifts and adds so that
-  // synthesis places no multiplier. The run comparison, the centre and the
-  // way back to it are registered, and CENTRE waits for them.
-  logic [7:0] eye_span;
-  logic [7:0] eye_span_taps;
-  logic       centre_from_zero;
-  logic [6:0] centre_distance;
-  logic [2:0] centre_wait;
-  logic       run_longer;
-
-  always_ff @(posedge clk_capture) eye_span <= 8'({best_start, 1'b0}) + 8'(best_length) - 8'd1;
-
-  always_comb begin
-    eye_span_taps = '0;
-    for (int i = 0; i < 4; i++)
-      if (SCAN_STEP[i]) eye_span_taps = eye_span_taps + (eye_span << i);
-  end
-
-  always_ff @(posedge clk_capture) begin
-    run_longer       <= run_length > best_length;
-    centre_tap       <= eye_span_taps[7:1];
-    centre_from_zero <= centre_tap < delay_tap / 2;
-    centre_distance  <= delay_tap - centre_tap;
-  end
-
-  assign selected_word      = cycle_phase_late == selected_phase;
-  assign selected_counts_up = counts_up_late[selected_bit];
+  assign word_taken  = take_armed && (state == LOCKING || state == LOCKED);
+  assign frame_error = decoded_frame != expected_frame;
 
   // Errors among the last eight words, kept as a running count
-  logic [3:0] recent_errors;
+  assign window_errors = recent_errors + 3'(frame_error) - 3'(error_window[7]);
 
-  assign window_errors = recent_errors + 4'(!selected_counts_up) - 4'(error_window[7]);
+  assign scan_request = state == SCAN;
+  assign locked       = state == LOCKED;
 
   always_ff @(posedge clk_capture or posedge rst_capture) begin
     if (rst_capture) begin
-      state             <= TAP_RESET;
-      scanning          <= 1'b1;
-      timer             <= '0;
-      moves_left        <= '0;
-      move_high         <= 1'b0;
-      point             <= '0;
+      state             <= SCAN;
       first_scan        <= 1'b1;
-      leading_dead      <= '0;
-      rescanned         <= 1'b0;
-      centre_wait       <= '0;
-      failures          <= '0;
-      run_offset        <= '0;
-      run_start         <= '0;
-      run_length        <= '0;
-      best_offset       <= '0;
-      best_start        <= '0;
-      best_length       <= '0;
-      selected_phase    <= '0;
-      selected_bit      <= '0;
-      lock_run          <= '0;
-      lock_wait         <= '0;
-      error_window      <= '0;
-      recent_errors     <= '0;
-      delay_loadn       <= 1'b1;
-      delay_move        <= 1'b0;
-      delay_direction   <= 1'b0;
+      grant_seen        <= 1'b0;
+      expected_frame    <= '0;
+      bit_offset        <= '0;
       delay_tap         <= '0;
       check_error_count <= '0;
       loss_count        <= '0;
       retrain_count     <= '0;
     end else begin
-      delay_loadn <= 1'b1;
-
-      // Tap moves, one DELAYF step per two capture cycles
-      if (moves_left != 0) begin
-        move_high  <= !move_high;
-        delay_move <= !move_high;
-        if (move_high) begin
-          moves_left <= moves_left - 7'd1;
-          delay_tap  <= delay_direction ? delay_tap - 7'd1 : delay_tap + 7'd1;
-        end
-      end else begin
-        move_high  <= 1'b0;
-        delay_move <= 1'b0;
+      grant_seen <= scan_grant;
+      if (scan_grant && !grant_seen) begin
+        first_scan <= 1'b0;
+        if (!first_scan && retrain_count != 8'hFF) retrain_count <= retrain_count + 8'd1;
       end
 
       unique case (state)
 
-        TAP_RESET: begin
-          delay_loadn <= 1'b0;
-          delay_tap   <= '0;
-          moves_left  <= '0;
-          point        <= '0;
-          leading_dead <= '0;
-          run_length   <= '0;
-          best_length <= '0;
-          scanning    <= 1'b1;
-          timer       <= TIMER_BITS'(SETTLE_CYCLES);
-          if (!retrain_request) begin
-            first_scan <= 1'b0;
-            if (!first_scan && retrain_count != 8'hFF) retrain_count <= retrain_count + 8'd1;
-            state <= SETTLE;
+        HOLD: begin
+          if (!retrain_request) state <= SCAN;
+        end
+
+        SCAN: begin
+          if (scan_grant && scan_done && scan_found) begin
+            bit_offset <= scan_offset;
+            delay_tap  <= scan_tap;
+            state      <= LOCKING;
           end
         end
 
-        SETTLE: begin
-          if (moves_left == 0) begin
-            if (timer != 0) begin
-              timer <= timer - 1'b1;
-            end else if (scanning) begin
-              failures <= '0;
-              timer    <= TIMER_BITS'(DWELL_CYCLES - 1);
-              state    <= DWELL;
-            end else begin
-              lock_run      <= '0;
-              lock_wait     <= '0;
-              error_window  <= '0;
-              recent_errors <= '0;
-              state         <= LOCKING;
-            end
-          end
-        end
-
-        DWELL: begin
-          failures <= failures | failing_now;
-          if (timer != 0) begin
-            timer <= timer - 1'b1;
-          end else begin
-            if (point == 5'(LAST_POINT)) state <= CHOOSE;
-            else                         state <= STEP;
-          end
-        end
-
-        // Extend the open run or close it and open the next one
-        STEP, CHOOSE: begin
-          if (!any_passing && leading_dead == point) leading_dead <= leading_dead + 5'd1;
-          if (run_length != 0 && passing[run_offset]) begin
-            run_length <= run_length + 6'd1;
-          end else begin
-            if (run_longer) begin
-              best_offset <= run_offset;
-              best_start  <= run_start;
-              best_length <= run_length;
-            end
-            run_offset <= first_passing;
-            run_start  <= point;
-            run_length <= any_passing ? 6'd1 : 6'd0;
-          end
-          if (state == STEP) begin
-            point           <= point + 5'd1;
-            delay_direction <= 1'b0;
-            moves_left      <= 7'(SCAN_STEP);
-            timer           <= TIMER_BITS'(SETTLE_CYCLES);
-            state           <= SETTLE;
-          end else begin
-            centre_wait <= '0;
-            state       <= CENTRE;
-          end
-        end
-
-        // Close the last run first. An eye that starts right after a dead start
-        // of the scan may be cut short by a lane that came back mid-scan, so
-        // it is scanned once more. Otherwise return to its centre from tap 0
-        // or from here.
-        CENTRE: begin
-          if (centre_wait == 3'd1 && run_longer) begin
-            best_offset <= run_offset;
-            best_start  <= run_start;
-            best_length <= run_length;
-            run_length  <= '0;
-            centre_wait <= '0;
-          end else if (centre_wait != 3'd5) begin
-            centre_wait <= centre_wait + 3'd1;
-          end else if (best_length < 6'(MIN_EYE)) begin
-            state <= TAP_RESET;
-          end else if (leading_dead >= 5'(DEAD_LIMIT) && best_start == leading_dead && !rescanned) begin
-            rescanned <= 1'b1;
-            state     <= TAP_RESET;
-          end else begin
-            selected_phase <= best_offset[3:2];
-            selected_bit   <= best_offset[1:0];
-            scanning       <= 1'b0;
-            timer          <= TIMER_BITS'(SETTLE_CYCLES);
-            state          <= SETTLE;
-            if (centre_from_zero) begin
-              delay_loadn     <= 1'b0;
-              delay_tap       <= '0;
-              delay_direction <= 1'b0;
-              moves_left      <= centre_tap;
-            end else begin
-              delay_direction <= 1'b1;
-              moves_left      <= centre_distance;
-            end
-          end
-        end
-
-        // A lock attempt on a lane that fails the loss rule gives up at once
+        // A lock attempt gives up under the loss rule of a locked lane
         LOCKING: begin
-          if (selected_word) begin
-            lock_wait     <= lock_wait + 7'd1;
-            error_window  <= {error_window[6:0], !selected_counts_up};
-            recent_errors <= window_errors;
-            if (selected_counts_up) lock_run <= lock_run + 6'd1;
-            else                    lock_run <= '0;
-            if (selected_counts_up && lock_run == 6'(LOCK_WORDS - 1)) begin
-              error_window  <= '0;
-              recent_errors <= '0;
-              rescanned     <= 1'b0;
-              state         <= LOCKED;
-            end else if (window_errors >= 4'd4 || lock_wait == 7'(2 * LOCK_WORDS - 1)) begin
-              state <= TAP_RESET;
+          if (word_taken) begin
+            expected_frame <= decoded_frame + 2'd1;
+            if (!frame_error && lock_run == 5'(LOCK_WORDS - 1)) begin
+              state <= LOCKED;
+            end else if (window_errors[2]) begin
+              state <= SCAN;
             end
           end
         end
 
+        // The expected frame steps on whatever arrives, so a damaged word
+        // costs one check error and never moves a payload to another slot.
         LOCKED: begin
-          if (selected_word) begin
-            error_window  <= {error_window[6:0], !selected_counts_up};
-            recent_errors <= window_errors;
-            if (!selected_counts_up && check_error_count != 16'hFFFF)
-              check_error_count <= check_error_count + 16'd1;
+          if (word_taken) begin
+            expected_frame <= expected_frame + 2'd1;
+            if (frame_error && check_error_count != 8'hFF)
+              check_error_count <= check_error_count + 8'd1;
           end
-          if ((selected_word && window_errors >= 4'd4) || quiet) begin
+          if ((word_taken && window_errors[2]) || quiet) begin
             if (loss_count != 8'hFF) loss_count <= loss_count + 8'd1;
-            state <= TAP_RESET;
+            state <= SCAN;
           end
         end
 
-        default: state <= TAP_RESET;
+        default: state <= SCAN;
 
       endcase
 
-      if (retrain_request) state <= TAP_RESET;
+      if (retrain_request) state <= HOLD;
     end
   end
 
-  assign locked     = state == LOCKED;
-  assign bit_offset = {selected_phase, selected_bit};
+  // ---------------------------------------------------------------- counts
+  // These start again on every lock attempt, so they carry no reset. The
+  // error window needs no clear at lock, because the 32 words before it
+  // were all good.
+  always_ff @(posedge clk_capture) begin
+    if (state == SCAN) begin
+      lock_run      <= '0;
+      error_window  <= '0;
+      recent_errors <= '0;
+    end else if (word_taken) begin
+      error_window  <= {error_window[6:0], frame_error};
+      recent_errors <= window_errors;
+      if (frame_error) lock_run <= '0;
+      else             lock_run <= lock_run + 5'd1;
+    end
+
+    if (transition || state != LOCKED) quiet_cycles <= '0;
+    else if (!quiet)                   quiet_cycles <= quiet_cycles + 4'd1;
+  end
 
   // ==========================================================================
   // Word output and slot buffer
   // ==========================================================================
 
-  logic capture_word;
+  logic damaged;
 
-  assign capture_word = selected_word && (state == LOCKING || state == LOCKED);
+  assign damaged = state == LOCKED && frame_error;
 
-  always_ff @(posedge clk_capture or posedge rst_capture) begin
-    if (rst_capture) begin
-      word_valid <= 1'b0;
-      word       <= '0;
-      word_frame <= '0;
-    end else begin
-      word_valid <= capture_word && state == LOCKED;
-      if (capture_word) begin
-        word       <= selected_window;
-        word_frame <= selected_frame;
+  if (TIMING_LANE) begin : words
+    // A damaged word leaves with a zero payload and the expected frame, so a
+    // timing word with a bit error carries no command.
+    always_ff @(posedge clk_capture or posedge rst_capture) begin
+      if (rst_capture) begin
+        word_valid <= 1'b0;
+        word       <= '0;
+        word_frame <= '0;
+      end else begin
+        word_valid <= word_taken && state == LOCKED;
+        if (word_taken) begin
+          word       <= damaged ? {expected_frame, 14'h0000} : window;
+          word_frame <= expected_frame;
+        end
       end
     end
-  end
 
-  if (TIMING_LANE) begin : no_slots
     assign slot_payload   = '0;
     assign last_slot_gray = '0;
   end else begin : slots
-    // Every word at the chosen offset is written while locking, so the slots
-    // already hold good payloads when locked rises.
-    always_ff @(posedge clk_capture or posedge rst_capture) begin
-      if (rst_capture) begin
-        slot_payload   <= '0;
-        last_slot_gray <= '0;
-      end else if (capture_word) begin
-        slot_payload[selected_frame] <= selected_window[13:0];
-        last_slot_gray               <= selected_frame ^ (selected_frame >> 1);
+    assign word_valid = 1'b0;
+    assign word       = '0;
+    assign word_frame = '0;
+
+    // The slots have no reset, so that a damaged word is cleared through the
+    // synchronous reset of the flip-flops instead of a gate on every bit. A
+    // lane masks its slots until it locks, and words are written while
+    // locking, so the slots hold good payloads when locked rises.
+    for (genvar i = 0; i < 4; i++) begin : slot
+      logic written;
+
+      assign written = word_taken && expected_frame == 2'(i);
+
+      always_ff @(posedge clk_capture) begin
+        if (written && damaged) slot_payload[i] <= '0;
+        else if (written)       slot_payload[i] <= window[13:0];
       end
+    end
+
+    always_ff @(posedge clk_capture or posedge rst_capture) begin
+      if (rst_capture)     last_slot_gray <= '0;
+      else if (word_taken) last_slot_gray <= expected_frame ^ (expected_frame >> 1);
     end
   end
 

@@ -41,18 +41,22 @@ module output_slot_buffer
   // ---------------------------------------------------------------- read
   // The entry for frame m is written at least one frame before it is read
   // here, so the read needs no synchronizer. An entry is used only when its
-  // tag is exactly m. The lookup is registered every cycle and taken at
-  // read_enable, because m does not change within frame m - 1. A frame cut
-  // to one cycle when the timing lane locks can take a stale lookup.
-  logic [2:0]  read_index;
+  // tag is exactly m. The frame number is registered, the entry read and
+  // then compared in three steps, and the result is taken at read_enable.
+  // This holds because no frame is shorter than four cycles and m does not
+  // change within one.
+  logic [31:0] read_frame;
+  logic [31:0] read_tag;
+  logic        read_filled;
   logic        hit;
   logic [55:0] looked_up;
 
-  assign read_index = read_output_frame[2:0];
-
   always_ff @(posedge clk_capture) begin
-    hit       <= filled[read_index] && frame_tag[read_index] == read_output_frame;
-    looked_up <= payload_store[read_index];
+    read_frame  <= read_output_frame;
+    read_tag    <= frame_tag[read_frame[2:0]];
+    read_filled <= filled[read_frame[2:0]];
+    looked_up   <= payload_store[read_frame[2:0]];
+    hit         <= read_filled && read_tag == read_frame;
   end
 
   always_ff @(posedge clk_capture or posedge rst_capture) begin

@@ -20,7 +20,9 @@ module link_capture_ooc
   output logic [DATA_LANES-1:0][1:0]  data_slot_gray,
   output logic [DATA_LANES-1:0][2:0]  data_delay_control,
   output logic [1:0][2:0]             timing_delay_control,
-  output logic [DATA_LANES-1:0][15:0] data_check_errors,
+  output logic [DATA_LANES-1:0][7:0]  data_check_errors,
+  output logic [DATA_LANES-1:0][7:0]  data_loss_count,
+  output logic [DATA_LANES-1:0][7:0]  data_retrain_count,
 
   input  logic                        core_write,
   input  logic [2:0]                  core_index,
@@ -40,27 +42,49 @@ module link_capture_ooc
   // Receivers
   // ==========================================================================
 
-  for (genvar n = 0; n < DATA_LANES; n++) begin : data_link
-    link_receiver_logic #(.TIMING_LANE (1'b0)) receiver (
+  // Data receivers share a scan engine in groups of up to three on each
+  // side, 13 links on the left and 17 on the right.
+  localparam int GROUPS = 11;
+  localparam int GROUP_SIZE  [GROUPS] = '{3, 3, 3, 2, 2, 3, 3, 3, 3, 3, 2};
+
+  function automatic int group_first(input int g);
+    int first = 0;
+    for (int i = 0; i < g; i++) first += GROUP_SIZE[i];
+    return first;
+  endfunction
+
+  logic [DATA_LANES-1:0] data_delay_loadn;
+  logic [DATA_LANES-1:0] data_delay_move;
+  logic [DATA_LANES-1:0] data_delay_direction;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : data_group
+    localparam int FIRST = group_first(g);
+    localparam int LANES = GROUP_SIZE[g];
+
+    link_receiver_fabric #(.LANES (LANES), .TIMING_LANE (1'b0)) receivers (
       .clk_capture       (clk_capture),
       .rst_capture       (rst_capture),
-      .sample            (data_sample[n]),
-      .retrain_request   (data_retrain[n]),
-      .delay_loadn       (data_delay_control[n][0]),
-      .delay_move        (data_delay_control[n][1]),
-      .delay_direction   (data_delay_control[n][2]),
-      .locked            (data_locked[n]),
-      .slot_payload      (data_slot[n]),
-      .last_slot_gray    (data_slot_gray[n]),
+      .sample            (data_sample[FIRST +: LANES]),
+      .retrain_request   (data_retrain[FIRST +: LANES]),
+      .delay_loadn       (data_delay_loadn[FIRST +: LANES]),
+      .delay_move        (data_delay_move[FIRST +: LANES]),
+      .delay_direction   (data_delay_direction[FIRST +: LANES]),
+      .locked            (data_locked[FIRST +: LANES]),
+      .slot_payload      (data_slot[FIRST +: LANES]),
+      .last_slot_gray    (data_slot_gray[FIRST +: LANES]),
       .word_valid        (),
       .word              (),
       .word_frame        (),
-      .check_error_count (data_check_errors[n]),
-      .loss_count        (),
-      .retrain_count     (),
+      .check_error_count (data_check_errors[FIRST +: LANES]),
+      .loss_count        (data_loss_count[FIRST +: LANES]),
+      .retrain_count     (data_retrain_count[FIRST +: LANES]),
       .delay_tap         (),
       .bit_offset        ()
     );
+  end
+
+  for (genvar n = 0; n < DATA_LANES; n++) begin : delay_port
+    assign data_delay_control[n] = {data_delay_direction[n], data_delay_move[n], data_delay_loadn[n]};
   end
 
   logic [1:0]       timing_locked;
@@ -68,7 +92,7 @@ module link_capture_ooc
   logic [1:0][15:0] timing_word;
 
   for (genvar t = 0; t < 2; t++) begin : timing_link
-    link_receiver_logic #(.TIMING_LANE (1'b1)) receiver (
+    link_receiver_fabric #(.LANES (1), .TIMING_LANE (1'b1)) receiver (
       .clk_capture       (clk_capture),
       .rst_capture       (rst_capture),
       .sample            (timing_sample[t]),
@@ -97,6 +121,7 @@ module link_capture_ooc
   logic [31:0] frame_number;
   logic [1:0]  frame_cycle;
   logic        frame_last;
+  logic        realign;
   logic [3:0][13:0] lane_payload;
 
   frame_counter counter (
@@ -112,6 +137,7 @@ module link_capture_ooc
     .frame_gray          (frame_gray),
     .frame_cycle         (frame_cycle),
     .frame_last          (frame_last),
+    .realign             (realign),
     .marker_error_count  (marker_errors),
     .board_reset_request (commands[0]),
     .retrain_all_request (commands[1]),
@@ -133,7 +159,7 @@ module link_capture_ooc
     .rst_capture        (rst_capture),
     .read_enable        (frame_last),
     .read_output_frame  (frame_number + 32'd1),
-    .force_idle         (force_idle),
+    .force_idle         (force_idle || realign),
     .read_payload       (lane_payload)
   );
 

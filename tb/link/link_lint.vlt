@@ -12,4 +12,4 @@ lint_off -file "*sim/prims/*.sv"
 lint_off -rule ZERODLY -file "*sim/prims/*.sv"
 
 // DELAYF CFLAG stays open, because the receiver counts its own taps
-lint_off -rule PINCONNECTEMPTY -file "*rtl/link/link_receiver.sv" -match "*CFLAG*"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/link/link_receiver_group.sv" -match "*CFLAG*"

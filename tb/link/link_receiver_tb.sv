@@ -79,6 +79,15 @@ module link_receiver_tb;
   int unsigned source_frame   = 0;
   logic [15:0] sent_word   [16];
   bit          sent_damaged [16];
+  int          sent_flips   [16];
+
+  // A planted single bit error, and a planted run of equal bits counted in
+  // bits from the start of the source, with opposite bits on both sides
+  longint      flip_at     = -1;
+  longint      run_first   = -1;
+  int          run_bits    = 0;
+  logic        run_value   = 1'b0;
+  real         last_toggle = 0.0;
 
   function automatic real drift_at(input real time_ns);
     return drift_amplitude * $sin(2.0 * 3.14159265358979 * time_ns / drift_period);
@@ -95,6 +104,9 @@ module link_receiver_tb;
     logic [15:0] frozen_word;
     logic [15:0] line_word;
     bit          damaged;
+    int          flips;
+    longint      position;
+    logic        lane_before;
 
     @(posedge reference);
     start       = $realtime + 4.0 * REFERENCE_PERIOD;
@@ -105,24 +117,35 @@ module link_receiver_tb;
       if (fault != FROZEN) frozen_word = sent_word[source_frame % 16];
       line_word = (fault == FROZEN) ? frozen_word : sent_word[source_frame % 16];
       damaged   = fault != NORMAL;
+      flips     = 0;
 
       for (int i = 15; i >= 0; i--) begin
-        target = start + (16.0 * source_frame + 15 - i) * BIT_TIME + skew + drift_at($realtime);
+        target   = start + (16.0 * source_frame + 15 - i) * BIT_TIME + skew + drift_at($realtime);
+        position = 16 * longint'(source_frame) + 15 - i;
         if (target > $realtime) #(target - $realtime);
+        lane_before = lane;
         unique case (fault)
           NOISE:      lane = 1'($urandom);
           STUCK_LOW:  lane = 1'b0;
           STUCK_HIGH: lane = 1'b1;
           default: begin
             lane = line_word[i];
-            if (bit_error_rate > 0.0 && chance(bit_error_rate)) begin
+            if ((bit_error_rate > 0.0 && chance(bit_error_rate)) || position == flip_at) begin
               lane    = ~lane;
               damaged = 1'b1;
+              flips++;
+            end
+            if (run_first >= 0 && position >= run_first - 1 && position <= run_first + run_bits) begin
+              lane    = (position >= run_first && position < run_first + run_bits) ? run_value : !run_value;
+              damaged = 1'b1;
+              flips   = 2;
             end
           end
         endcase
+        if (lane != lane_before) last_toggle = $realtime;
       end
       sent_damaged[source_frame % 16] = damaged;
+      sent_flips[source_frame % 16]   = flips;
       source_frame = source_frame + 1;
     end
   end
@@ -137,7 +160,7 @@ module link_receiver_tb;
   logic             word_valid;
   logic [15:0]      word;
   logic [1:0]       word_frame;
-  logic [15:0]      check_error_count;
+  logic [7:0]       check_error_count;
   logic [7:0]       loss_count;
   logic [7:0]       retrain_count;
   logic [6:0]       delay_tap;
@@ -168,9 +191,6 @@ module link_receiver_tb;
   // ==========================================================================
 
   int failures     = 0;
-  int words_seen   = 0;
-  int word_misses  = 0;
-  int slot_misses  = 0;
   real worst_relock = 0.0;
   bit check_words  = 1'b0;
 
@@ -179,48 +199,56 @@ module link_receiver_tb;
     $display("FAIL %0.1f us: %s", $realtime / 1000.0, message);
   endtask
 
-  // Received words must follow the source words frame by frame
-  int unsigned matched_frame;
-  bit          matched = 1'b0;
+  // Every slot write of a locked lane holds the payload of the next source
+  // frame in slot n mod 4, or 14 zero bits when that word had one bit error
+  logic [1:0]  gray_before = '0;
+  int unsigned slot_frame;
+  bit          following   = 1'b0;
+  int          slot_writes = 0;
+  int          slot_misses = 0;
+  int          zero_writes = 0;
+
+  function automatic logic [1:0] gray_index(input logic [1:0] gray);
+    return {gray[1], gray[1] ^ gray[0]};
+  endfunction
 
   always @(posedge clk_capture) begin
-    if (word_valid && check_words) begin
-      words_seen++;
-      if (!matched) begin
-        for (int d = 6; d >= 1; d--) begin
+    logic [1:0]  index;
+    logic [13:0] held;
+    index = gray_index(last_slot_gray);
+    held  = slot_payload[index];
+    if (locked && check_words && last_slot_gray != gray_before) begin
+      if (!following) begin
+        for (int d = 8; d >= 1; d--) begin
           int unsigned n;
           n = source_frame - d;
-          if (sent_word[n % 16] == word && !sent_damaged[n % 16]) begin
-            matched_frame = n;
-            matched       = 1'b1;
+          if (2'(n) == index && sent_word[n % 16][13:0] == held && !sent_damaged[n % 16]) begin
+            slot_frame = n;
+            following  = 1'b1;
           end
         end
       end else begin
-        matched_frame = matched_frame + 1;
-        if (sent_word[matched_frame % 16] != word && !sent_damaged[matched_frame % 16]) begin
-          word_misses++;
-          $display("miss %0.1f us: word %h, frame %0d sent %h", $realtime / 1000.0, word,
-                   matched_frame, sent_word[matched_frame % 16]);
+        slot_frame = slot_frame + 1;
+        slot_writes++;
+        if (2'(slot_frame) != index) begin
+          slot_misses++;
+          $display("slot miss %0.1f us: frame %0d written to slot %0d", $realtime / 1000.0, slot_frame, index);
+        end else if (sent_flips[slot_frame % 16] == 1) begin
+          zero_writes++;
+          if (held != 14'h0000) begin
+            slot_misses++;
+            $display("slot miss %0.1f us: damaged frame %0d left %h in slot %0d", $realtime / 1000.0,
+                     slot_frame, held, index);
+          end
+        end else if (!sent_damaged[slot_frame % 16] && held != sent_word[slot_frame % 16][13:0]) begin
+          slot_misses++;
+          $display("slot miss %0.1f us: frame %0d slot %0d holds %h, sent %h", $realtime / 1000.0,
+                   slot_frame, index, held, sent_word[slot_frame % 16][13:0]);
         end
       end
     end
-    if (!check_words) matched = 1'b0;
-  end
-
-  // The slot of the word just taken holds its payload, and the Gray index points at it
-  logic        slot_pending = 1'b0;
-  logic [15:0] slot_word;
-  logic [1:0]  slot_frame;
-
-  always @(posedge clk_capture) begin
-    if (slot_pending) begin
-      if (slot_payload[slot_frame] != slot_word[13:0] ||
-          last_slot_gray != (slot_frame ^ (slot_frame >> 1)))
-        slot_misses++;
-    end
-    slot_pending <= word_valid;
-    slot_word    <= word;
-    slot_frame   <= word_frame;
+    if (!locked || !check_words) following = 1'b0;
+    gray_before <= last_slot_gray;
   end
 
   // ---------------------------------------------------------------- helpers
@@ -258,11 +286,23 @@ module link_receiver_tb;
     end
   endtask
 
+  // A stuck lane is lost no earlier than 48 bit times after its last edge.
+  // The latest figure adds four bits of counting granularity and up to 20
+  // bits of delay line, gearing and decode.
+  localparam real QUIET_LATEST = 72.0;
+
   task automatic fault_case(input string label, input fault_t kind, input int detect_limit);
     real frames;
+    real quiet_bits;
     fault = kind;
     check_words = 1'b0;
     wait_loss(label, detect_limit);
+    if (kind == STUCK_LOW || kind == STUCK_HIGH) begin
+      quiet_bits = ($realtime - last_toggle) / BIT_TIME;
+      $display("%-28s lost %0.1f bit times after the last edge", label, quiet_bits);
+      if (quiet_bits < 48.0 || quiet_bits > QUIET_LATEST)
+        fail($sformatf("%s: lost %0.1f bit times after the last edge", label, quiet_bits));
+    end
     stay_masked(label, 20 + $urandom % 400);
     fault = NORMAL;
     wait_lock({label, " return"}, RELOCK_LIMIT, frames);
@@ -276,7 +316,7 @@ module link_receiver_tb;
     int   seed;
     int   value;
     real  frames;
-    logic [15:0] errors_before;
+    logic [7:0]  errors_before;
     logic [7:0]  losses_before;
 
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -314,6 +354,41 @@ module link_receiver_tb;
     if (check_error_count == errors_before) fail("bit errors: none counted");
     if (loss_count != losses_before) fail("bit errors: link lost");
 
+    // Single bit errors cost one check error each and zero only their own slot
+    begin
+      int zeros_before;
+      int counted;
+      int zeroed;
+      counted = 0;
+      zeroed  = 0;
+      for (int trial = 0; trial < 24; trial++) begin
+        errors_before = check_error_count;
+        zeros_before  = zero_writes;
+        flip_at       = 16 * longint'(source_frame + 2) + $urandom % 16;
+        wait_frames(6);
+        if (check_error_count - errors_before != 1)
+          fail($sformatf("bit %0d: %0d check errors for one bit error", flip_at, check_error_count - errors_before));
+        if (zero_writes - zeros_before != 1)
+          fail($sformatf("bit %0d: %0d zeroed slots for one bit error", flip_at, zero_writes - zeros_before));
+        counted += check_error_count - errors_before;
+        zeroed  += zero_writes - zeros_before;
+      end
+      flip_at = -1;
+      $display("%-28s %0d check errors, %0d zeroed slots for 24 bit errors", "single bit errors", counted, zeroed);
+    end
+
+    // Runs of 46 equal bits inside three words leave the lane locked
+    losses_before = loss_count;
+    for (int trial = 0; trial < 4; trial++) begin
+      run_value = 1'(trial);
+      run_bits  = 46;
+      run_first = 16 * longint'(source_frame + 2) + 1;
+      wait_frames(8);
+      run_first = -1;
+    end
+    if (loss_count != losses_before) fail("46-bit runs: link lost");
+    else $display("%-28s no loss", "46-bit runs of equal bits");
+
     // Losses and retrains
     fault_case("dropout", NOISE, 20);
     fault_case("stuck low", STUCK_LOW, 4);
@@ -340,10 +415,10 @@ module link_receiver_tb;
     wait_frames(100);
 
     $display("worst relock after return %0.1f frames", worst_relock);
-    $display("words %0d, word misses %0d, slot misses %0d, check errors %0d, losses %0d, retrains %0d",
-             words_seen, word_misses, slot_misses, check_error_count, loss_count, retrain_count);
-    if (word_misses != 0) fail("received words differ from the source");
-    if (slot_misses != 0) fail("slot contents differ from the words");
+    $display("slot writes %0d, zeroed %0d, slot misses %0d, check errors %0d, losses %0d, retrains %0d",
+             slot_writes, zero_writes, slot_misses, check_error_count, loss_count, retrain_count);
+    if (slot_writes < 5000) fail("too few slot writes checked");
+    if (slot_misses != 0) fail("slot contents differ from the source");
     if (failures != 0) $fatal(1, "link_receiver_tb: %0d failures", failures);
     $display("link_receiver_tb: pass");
     $finish;

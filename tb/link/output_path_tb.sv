@@ -77,6 +77,7 @@ module output_path_tb;
   int          marker_shift  = 0;
   int          accept_at     = -1;
   int          command_at    = -1;
+  real         source_shift  = 0.0;
 
   function automatic logic [13:0] timing_payload(input int unsigned n);
     logic [13:0] payload;
@@ -88,11 +89,15 @@ module output_path_tb;
     return payload;
   endfunction
 
+  // The line time counts words sent, so a resync renumbers the frames
+  // without moving the bits.
   initial begin : source_process
     real         start;
     real         target;
     logic [15:0] timing_word;
     logic [15:0] accept_word;
+    longint      words_sent;
+    words_sent = 0;
     @(posedge reference);
     start = $realtime + 1.37;
     forever begin
@@ -100,11 +105,12 @@ module output_path_tb;
       accept_word = make_word(int'(machine_frame) == accept_at ? {1'b1, 3'd5, 10'h155} : 14'h0,
                               2'(machine_frame));
       for (int i = 15; i >= 0; i--) begin
-        target = start + (16.0 * machine_frame + 15 - i) * BIT_TIME;
+        target = start + (16.0 * words_sent + 15 - i) * BIT_TIME + source_shift;
         if (target > $realtime) #(target - $realtime);
         timing_lane = timing_word[i];
         accept_lane = accept_word[i];
       end
+      words_sent++;
       machine_frame = (int'(machine_frame) == resync_at) ? 0 : machine_frame + 1;
       if (machine_frame == 0) resync_at = -1;
     end
@@ -138,6 +144,7 @@ module output_path_tb;
   logic [31:0] frame_gray;
   logic [1:0]  frame_cycle;
   logic        frame_last;
+  logic        realign;
   logic [15:0] marker_error_count;
   logic        board_reset_request;
   logic        retrain_all_request;
@@ -158,6 +165,7 @@ module output_path_tb;
     .frame_gray          (frame_gray),
     .frame_cycle         (frame_cycle),
     .frame_last          (frame_last),
+    .realign             (realign),
     .marker_error_count  (marker_error_count),
     .board_reset_request (board_reset_request),
     .retrain_all_request (retrain_all_request),
@@ -210,7 +218,7 @@ module output_path_tb;
     .rst_capture        (rst_capture),
     .read_enable        (frame_last),
     .read_output_frame  (frame_number + 32'd1),
-    .force_idle         (force_idle),
+    .force_idle         (force_idle || realign),
     .read_payload       (lane_payload)
   );
 
@@ -256,7 +264,20 @@ module output_path_tb;
   logic [13:0] expected_frame;
   bit          idle_at_read [64];
 
-  always @(posedge clk_capture) if (frame_last) idle_at_read[(frame_number + 1) % 64] = force_idle;
+  always @(posedge clk_capture) if (frame_last) idle_at_read[(frame_number + 1) % 64] = force_idle || realign;
+
+  // The frame begun by a realignment carries the no-decision word
+  int realign_checks = 0;
+  int realign_misses = 0;
+
+  always @(posedge clk_capture) begin
+    if (realign) begin
+      @(posedge clk_capture);
+      realign_checks++;
+      if (lane_payload != {EMPTY_ROAD_WORD, EMPTY_ROAD_WORD, EMPTY_ROAD_WORD, NO_DECISION_LANE0})
+        realign_misses++;
+    end
+  end
 
   bit          following   = 1'b0;
   bit          check_lanes = 1'b0;
@@ -295,10 +316,24 @@ module output_path_tb;
     if (!check_lanes) following = 1'b0;
   end
 
-  // Frame boundaries: every four capture cycles, aligned to the timing word once locked
+  // Frame boundaries: four capture cycles each, except one frame of up to
+  // seven at a realignment. Once the timing lane is locked every frame
+  // begins with a timing word and takes bits 1:0 from its f.
   int   cycles_in_frame = 0;
   int   odd_frames      = 0;
+  int   short_frames    = 0;
+  int   long_frames     = 0;
+  int   longest_frame   = 0;
+  int   boundaries      = 0;
+  int   f_misses        = 0;
+  int   stray_words     = 0;
+  int   lock_rises      = 0;
+  logic locked_before   = 1'b0;
   bit   watch_frames    = 1'b0;
+  bit   check_f         = 1'b0;
+  bit   after_resync    = 1'b0;
+  int   resync_misses   = 0;
+  int   resync_checks   = 0;
 
   always @(posedge clk_capture) begin
     if (rst_capture) begin
@@ -307,8 +342,33 @@ module output_path_tb;
       cycles_in_frame++;
       if (frame_last) begin
         if (cycles_in_frame != 4 && watch_frames) odd_frames++;
+        if (cycles_in_frame < 4) short_frames++;
+        if (cycles_in_frame > 7) long_frames++;
+        if (cycles_in_frame > longest_frame) longest_frame = cycles_in_frame;
         cycles_in_frame = 0;
       end
+    end
+  end
+
+  always @(posedge clk_capture) begin
+    // The first word after a lock may fall inside a frame and is then skipped
+    locked_before <= timing_locked;
+    if (timing_locked && !locked_before) lock_rises++;
+    if (timing_locked && timing_valid && !frame_last) stray_words++;
+    if (check_f && frame_last && timing_valid) begin
+      boundaries++;
+      @(negedge clk_capture);
+      if (frame_number[1:0] != word_frame(timing_word)) begin
+        f_misses++;
+        if (f_misses < 10)
+          $display("f miss: board frame %0d begun by a word with f = %0d", frame_number, word_frame(timing_word));
+      end
+      if (after_resync) begin
+        resync_checks++;
+        if (frame_number != 0) resync_misses++;
+        after_resync = 1'b0;
+      end
+      if (timing_word[12]) after_resync = 1'b1;
     end
   end
 
@@ -355,13 +415,14 @@ module output_path_tb;
     watch_frames = 1'b0;
 
     wait (timing_locked && accept_locked);
+    check_f = 1'b1;
     $display("timing lane locked at board frame %0d", frame_number);
     wait_frames(8);
     odd_frames   = 0;
     watch_frames = 1'b1;
 
     // Resync: the board counter reads 0 in the frame after the resync word
-    resync_at = machine_frame + 4;
+    resync_at = ((machine_frame + 8) & ~3) - 1;
     wait (resync_at < 0);
     wait_frames(3);
     if (frame_number > 4) fail($sformatf("frame %0d three frames after resync", frame_number));
@@ -395,6 +456,29 @@ module output_path_tb;
     if (accepts != 1) fail($sformatf("%0d accepts decoded", accepts));
     if (board_resets != 1 || retrains != 1) fail("board reset or retrain request not decoded once");
     if (odd_frames != 0) fail($sformatf("%0d frames of other than four cycles after lock", odd_frames));
+
+    // A gap of one word and six bits in the timing source: the lane is lost,
+    // the free-running count runs one frame ahead of f, and the lock must
+    // renumber and realign the board frames without a short frame
+    watch_frames = 1'b0;
+    source_shift = 22.0 * BIT_TIME;
+    wait (!timing_locked);
+    $display("timing lane lost after a 22-bit gap at board frame %0d", frame_number);
+    wait (timing_locked);
+    wait_frames(20);
+    $display("timing lane locked again at board frame %0d", frame_number);
+
+    $display("boundaries %0d, f misses %0d, skipped words %0d in %0d locks, resync checks %0d, longest frame %0d cycles",
+             boundaries, f_misses, stray_words, lock_rises, resync_checks, longest_frame);
+    if (boundaries < 300) fail("too few timing word boundaries checked");
+    if (realign_checks != 2 || realign_misses != 0)
+      fail($sformatf("%0d of %0d realigned frames carried a decision", realign_misses, realign_checks));
+    if (f_misses != 0) fail($sformatf("%0d frames whose bits 1:0 differ from the f of their timing word", f_misses));
+    if (stray_words > lock_rises)
+      fail($sformatf("%0d timing words began no frame over %0d locks", stray_words, lock_rises));
+    if (resync_checks != 1 || resync_misses != 0) fail("frame after the resync word is not number 0");
+    if (short_frames != 0) fail($sformatf("%0d frames shorter than four cycles", short_frames));
+    if (long_frames != 0) fail($sformatf("%0d frames longer than seven cycles", long_frames));
 
     if (failures != 0) $fatal(1, "output_path_tb: %0d failures", failures);
     $display("output_path_tb: pass");
