@@ -308,7 +308,10 @@ counter are loaded from the f of the timing word, and from then on the counter
 steps once per timing word. Before the timing receiver is locked the counter
 steps every four capture cycles on its own, so the output lanes keep their
 framing. A resync command in the timing word of a frame sets the counter to 0
-for the next frame. Later frame-zero markers are only compared with the
+for the next frame. The front-ends restart their counts at the same frame, so
+the machine must send resync only in a frame n with n mod 4 = 3, where f does
+not jump. A resync in any other frame makes every receiver see a step in f, and
+every link, the timing link included, is declared lost and retrains. Later frame-zero markers are only compared with the
 counter (section 10). A resync while running renumbers every frame in flight,
 so the output lanes send no-decision words for the next L frames.
 
