@@ -7,6 +7,12 @@ CORE_SOURCES = rtl/common/l1t_pkg.sv \
                rtl/gen/road_geometry_pkg.sv \
                rtl/gen/default_tables_pkg.sv \
                rtl/core/core_pkg.sv \
+               rtl/core/ecp5_logic_cells.sv \
+               rtl/core/road_vote_slot.sv \
+               rtl/core/payload_bit_select.sv \
+               rtl/core/slot_bit_read.sv \
+               rtl/core/link_bit_map.sv \
+               rtl/core/ring_bit_address.sv \
                rtl/core/core_frame_timer.sv \
                rtl/core/replica_register.sv \
                rtl/core/commit_tracker.sv \
@@ -18,8 +24,10 @@ CORE_SOURCES = rtl/common/l1t_pkg.sv \
 .PHONY: core-lint core-ooc core-keep
 
 # ---------------------------------------------------------------- lint
+# Both forms are linted, the plain one and the placed cells of synthesis.
 core-lint:
 	verilator --lint-only -Wall rtl/core/core_lint.vlt $(CORE_SOURCES) --top-module trigger_core
+	verilator --lint-only -Wall -DSYNTHESIS rtl/core/core_lint.vlt $(CORE_SOURCES) --top-module trigger_core
 
 # ---------------------------------------------------------------- out of context
 # Each block is timed alone at 127 MHz, a third above the core clock.
@@ -38,19 +46,29 @@ $(CORE_BUILD)/ooc/%.netlist.json: $(CORE_SOURCES)
 	    -p "synth_ecp5 -top $* -nowidelut -json $@" \
 	    -p "tee -o $(CORE_BUILD)/ooc/$*.stat stat"
 
-$(CORE_BUILD)/ooc/%.report.json: $(CORE_BUILD)/ooc/%.netlist.json
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
-	    --placer static --freq $(CORE_OOC_FREQ) --seed 1 \
-	    --json $< --report $@ -l $(CORE_BUILD)/ooc/$*.pnr.log
+# Four seeds run side by side, and the stamp is written only when all succeed.
+CORE_OOC_SEEDS = 1 2 3 4
+
+$(CORE_BUILD)/ooc/%.routed: $(CORE_BUILD)/ooc/%.netlist.json
+	rm -f $@ $(CORE_BUILD)/ooc/$*.seed*.report.json
+	set -e; pids=; for seed in $(CORE_OOC_SEEDS); do \
+	    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
+	        --placer static --freq $(CORE_OOC_FREQ) --seed $$seed --json $< \
+	        --report $(CORE_BUILD)/ooc/$*.seed$$seed.report.json \
+	        -l $(CORE_BUILD)/ooc/$*.seed$$seed.pnr.log -q & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid; done
+	touch $@
 
 .SECONDARY: $(CORE_OOC_BLOCKS:%=$(CORE_BUILD)/ooc/%.netlist.json)
 
-core-ooc: $(CORE_OOC_BLOCKS:%=$(CORE_BUILD)/ooc/%.report.json)
-	$(PYTHON) tb/core_dev/ooc_summary.py --frequency $(CORE_OOC_FREQ) $^
+core-ooc: $(CORE_OOC_BLOCKS:%=$(CORE_BUILD)/ooc/%.routed)
+	$(PYTHON) tb/core_dev/ooc_summary.py --frequency $(CORE_OOC_FREQ) \
+	    $(foreach block,$(CORE_OOC_BLOCKS),$(foreach seed,$(CORE_OOC_SEEDS),$(CORE_BUILD)/ooc/$(block).seed$(seed).report.json))
 
 # ---------------------------------------------------------------- copy separation
-# The whole core is synthesized and flattened as far as the attributes allow,
-# and every unit must still own its ring copy, tables and window copies.
+# The whole core is synthesized and flattened as far as the attributes allow.
+# Every unit must still own its ring copy, tables and window copies, and the
+# core must stay within its LUT4 budget.
 $(CORE_BUILD)/keep/trigger_core.json: $(CORE_SOURCES)
 	mkdir -p $(CORE_BUILD)/keep
 	yosys -q -l $(CORE_BUILD)/keep/synth.log \
@@ -58,8 +76,45 @@ $(CORE_BUILD)/keep/trigger_core.json: $(CORE_SOURCES)
 	    -p "synth_ecp5 -top trigger_core -nowidelut -flatten -json $@" \
 	    -p "tee -o $(CORE_BUILD)/keep/trigger_core.stat stat"
 
+CORE_LUT_BUDGET = 50000
+
 core-keep: $(CORE_BUILD)/keep/trigger_core.json
-	$(PYTHON) tb/core_dev/copy_check.py $<
+	$(PYTHON) tb/core_dev/copy_check.py --lut-budget $(CORE_LUT_BUDGET) $<
+
+# ---------------------------------------------------------------- cell equivalence
+# Blocks built from placed cells for synthesis are simulated in their plain
+# form, so each pair is proved equal here with the cells' library models.
+CORE_CELL_SOURCES = rtl/core/road_vote_slot.sv \
+                    rtl/core/payload_bit_select.sv \
+                    rtl/core/slot_bit_read.sv \
+                    rtl/core/link_bit_map.sv \
+                    rtl/core/ring_bit_address.sv
+
+CORE_CELL_BLOCKS  = road_vote_slot: payload_bit_select: slot_bit_read: ring_bit_address: \
+                    link_bit_map:GROUP=1 link_bit_map:GROUP=3 link_bit_map:GROUP=5
+
+.PHONY: core-equiv
+
+core-equiv:
+	mkdir -p $(CORE_BUILD)/equiv
+	set -e; for entry in $(CORE_CELL_BLOCKS); do \
+	    block=$${entry%%:*}; parameter=$${entry#*:}; option=$${parameter:+-G $$parameter}; \
+	    yosys -q -l $(CORE_BUILD)/equiv/$$block.log \
+	        -p "read_slang -U SYNTHESIS $(CORE_CELL_SOURCES) --top $$block $$option" \
+	        -p "select -assert-none t:LUT4" \
+	        -p "rename $$block gold" \
+	        -p "read_slang rtl/core/ecp5_logic_cells.sv $(CORE_CELL_SOURCES) --top $$block $$option" \
+	        -p "select -assert-min 1 $$block/t:LUT4" \
+	        -p "rename $$block gate" \
+	        -p "read_verilog +/ecp5/common_sim.vh" \
+	        -p "miter -equiv -make_assert gold gate miter" \
+	        -p "hierarchy -top miter" \
+	        -p "flatten" \
+	        -p "proc" \
+	        -p "sat -verify -prove-asserts miter" > /dev/null 2>&1 \
+	        || { echo "$$block $$parameter: cell form differs from the plain form"; exit 1; }; \
+	    echo "$$block $$parameter: cell form equal to the plain form"; \
+	done
 
 # ---------------------------------------------------------------- development testbench
 CORE_DEV_CASES = 1:0 2:1750 3:5249 4:8750 5:10499

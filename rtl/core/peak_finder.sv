@@ -11,7 +11,7 @@ module peak_finder
   input  logic                      rst_core,
 
   input  logic [11:0][19:0][1:0]    strength,
-  input  logic [11:0][19:0]         fire,
+  input  logic [1:0]                strength_threshold,
   input  logic                      strength_valid,
   input  logic [31:0]               strength_frame,
   input  logic [1:0]                strength_band,
@@ -96,7 +96,7 @@ module peak_finder
   always_comb begin
     for (int kr = 0; kr < ROWS; kr++)
       for (int cc = 0; cc < COLUMNS; cc++) begin
-        clear[kr][cc] = fire[kr][cc];
+        clear[kr][cc] = strength[kr][cc] >= strength_threshold;
 
         if (kr > 0) begin
           clear[kr][cc] &= ~vertical[kr - 1][cc];

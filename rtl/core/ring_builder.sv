@@ -112,37 +112,84 @@ module ring_builder
   // Each receiver's slot is selected once and then shared by the link map.
   logic [1:0]        read_slot;
   logic [29:0][13:0] physical;
+  logic [29:0][13:0] mapped;
   logic [29:0][13:0] logical;
   logic              logical_masked;
 
   assign read_slot = 2'(frame - 32'(SLOT_READ_DELAY));
 
-  always_comb
-    for (int n = 0; n < NUM_DATA_LINKS; n++)
-      physical[n] = locked_sync[n] ? slot_payload[n][read_slot] : '0;
+  for (genvar n = 0; n < NUM_DATA_LINKS; n++) begin : g_read
+    localparam int FIRST = group_first(n);
+    localparam int SIZE  = group_size(n);
+
+    for (genvar b = 0; b < CHIPS_PER_LINK; b++) begin : g_bit
+      logic [3:0]      slot_bits;
+      logic [SIZE-1:0] group_bits;
+
+      for (genvar s = 0; s < 4; s++) begin : g_slot
+        assign slot_bits[s] = slot_payload[n][s][b];
+      end
+
+      slot_bit_read read (
+        .slot      (slot_bits),
+        .read_slot (read_slot),
+        .locked    (locked_sync[n]),
+        .bit_out   (physical[n][b])
+      );
+
+      for (genvar g = 0; g < SIZE; g++) begin : g_member
+        assign group_bits[g] = physical[FIRST + g][b];
+      end
+
+      link_bit_map #(.GROUP(SIZE)) map (
+        .physical (group_bits),
+        .entry    (link_map[n]),
+        .bit_out  (mapped[n][b])
+      );
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (band == 2'd0) begin
-      for (int n = 0; n < NUM_DATA_LINKS; n++) begin
-        logical[n] <= '0;
-        for (int g = 0; g < group_size(n); g++)
-          if (int'(link_map[n]) == g)
-            logical[n] <= physical[group_first(n) + g];
+      logical <= mapped;
+      for (int n = 0; n < NUM_DATA_LINKS; n++)
         slot_age[n] <= {written_sync[n][1], ^written_sync[n]} - read_slot;
-      end
       logical_masked <= ~&locked_sync;
     end
   end
 
   // ---------------------------------------------------------------- permutation
-  logic [29:0][13:0] permuted;
-  logic              permuted_masked;
+  // Seven selects per link serve ring bits 0 to 6 in band 1 and bits 7 to 13
+  // in band 2. The first half is held, and the second half goes straight to
+  // the ring address stage in band 2.
+  localparam int HALF = CHIPS_PER_LINK / 2;
+
+  logic [29:0][HALF-1:0][3:0] select;
+  logic [29:0][HALF-1:0]      selected;
+  logic [29:0][HALF-1:0]      permuted_low;
+  logic [29:0][13:0]          permuted;
+  logic                       permuted_masked;
+
+  always_comb
+    for (int n = 0; n < NUM_DATA_LINKS; n++)
+      for (int k = 0; k < HALF; k++)
+        select[n][k] = (band == 2'd1) ? permutation[n][k] : permutation[n][k + HALF];
+
+  for (genvar n = 0; n < NUM_DATA_LINKS; n++) begin : g_link
+    for (genvar k = 0; k < HALF; k++) begin : g_select
+      payload_bit_select bit_select (
+        .payload (logical[n]),
+        .select  (select[n][k]),
+        .bit_out (selected[n][k])
+      );
+    end
+
+    assign permuted[n] = {selected[n], permuted_low[n]};
+  end
 
   always_ff @(posedge clk_core) begin
     if (band == 2'd1) begin
-      for (int n = 0; n < NUM_DATA_LINKS; n++)
-        for (int b = 0; b < CHIPS_PER_LINK; b++)
-          permuted[n][b] <= (permutation[n][b] < 4'd14) ? logical[n][permutation[n][b]] : 1'b0;
+      permuted_low    <= selected;
       permuted_masked <= logical_masked;
     end
   end
@@ -156,16 +203,24 @@ module ring_builder
         placed[l][p] = permuted[LINKS_PER_LAYER * l + p / CHIPS_PER_LINK][p % CHIPS_PER_LINK];
   end
 
+  logic [4:0][79:0] addressed;
+
+  for (genvar l = 0; l < NUM_LAYERS; l++) begin : g_ring_layer
+    for (genvar p = 0; p < RING_SIZE; p++) begin : g_position
+      ring_bit_address position (
+        .placed_before (placed[l][(p + RING_SIZE - 1) % RING_SIZE]),
+        .placed        (placed[l][p]),
+        .placed_after  (placed[l][(p + 1) % RING_SIZE]),
+        .address       (ring_address[l][p]),
+        .chip_mask     (chip_mask[l][p]),
+        .bit_out       (addressed[l][p])
+      );
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (band == 2'd2) begin
-      for (int l = 0; l < NUM_LAYERS; l++)
-        for (int p = 0; p < RING_SIZE; p++)
-          case (ring_address[l][p])
-            2'd0:    ring[l][p] <= placed[l][p] & ~chip_mask[l][p];
-            2'd1:    ring[l][p] <= placed[l][(p + RING_SIZE - 1) % RING_SIZE] & ~chip_mask[l][p];
-            2'd2:    ring[l][p] <= placed[l][(p + 1) % RING_SIZE] & ~chip_mask[l][p];
-            default: ring[l][p] <= 1'b0;
-          endcase
+      ring         <= addressed;
       ring_frame   <= frame - 32'(SLOT_READ_DELAY);
       links_masked <= permuted_masked;
     end

@@ -27,7 +27,7 @@ module road_mapper_unit
   input  logic [2:0]                           shadow_threshold,
 
   output logic [11:0][19:0][1:0]               strength,
-  output logic [11:0][19:0]                    fire,
+  output logic [1:0]                           strength_threshold,
   output logic                                 strength_valid,
   output logic [31:0]                          strength_frame,
   output logic [1:0]                           strength_band,
@@ -109,8 +109,9 @@ module road_mapper_unit
   end
 
   // The threshold switches one cycle after the masks, when band 0 of the
-  // committed frame reaches the vote stage. It is held as T - 2 and compared
-  // with the strength, which equals n >= T for the legal values 3 to 5.
+  // committed frame reaches the vote stage. It is held as T - 2 and goes
+  // with the strength to the peak finder, where s >= T - 2 equals n >= T for
+  // the legal values 3 to 5.
   always_ff @(posedge clk_core)
     if (load_threshold)
       threshold_code <= 2'(shadow_threshold - 3'd2);
@@ -147,7 +148,6 @@ module road_mapper_unit
   // of each window bit from about seventy slots to about twenty.
   localparam int ROW_GROUPS = 3;
 
-  logic [4:0][MAX_WINDOW_WIDTH-1:0]                  window;
   logic [4:0][MAX_WINDOW_WIDTH-1:0]                  window_next;
   logic [ROW_GROUPS-1:0][4:0][MAX_WINDOW_WIDTH-1:0]  window_copy;
   logic [4:0][6:0]                                   origin;
@@ -207,8 +207,6 @@ module road_mapper_unit
     assign window_next[l] = MAX_WINDOW_WIDTH'(shifted);
 
     always_ff @(posedge clk_core) begin
-      window[l] <= window_next[l];
-
       origin[l] <= '0;
       for (int b = 0; b < NUM_BANDS; b++)
         if (int'(sequence_band) == b)
@@ -250,17 +248,29 @@ module road_mapper_unit
   end
 
   // ---------------------------------------------------------------- votes and strength
-  always_ff @(posedge clk_core) begin
-    for (int kr = 0; kr < BAND_ROWS; kr++)
-      for (int cc = 0; cc < UNIT_COLUMNS; cc++) begin
-        automatic logic [2:0] count = '0;
-        automatic logic [1:0] road_strength;
-        for (int l = 0; l < NUM_LAYERS; l++)
-          count += 3'(|(window_copy[kr / 4][l][cc / 2 + REL_OFFSET[l][kr][cc % 2] +: 3] & mask[l][kr][cc % 2]));
-        road_strength    = (count < 3'd3) ? 2'd0 : 2'(count - 3'd2);
-        strength[kr][cc] <= road_strength;
-        fire[kr][cc]     <= road_strength >= threshold_code;
+  logic [11:0][19:0][1:0] road_strength;
+
+  for (genvar kr = 0; kr < BAND_ROWS; kr++) begin : g_row
+    for (genvar cc = 0; cc < UNIT_COLUMNS; cc++) begin : g_column
+      logic [4:0][2:0] candidates;
+      logic [4:0][2:0] candidate_mask;
+
+      for (genvar l = 0; l < NUM_LAYERS; l++) begin : g_layer
+        assign candidates[l]     = window_copy[kr / 4][l][cc / 2 + REL_OFFSET[l][kr][cc % 2] +: 3];
+        assign candidate_mask[l] = mask[l][kr][cc % 2];
       end
+
+      road_vote_slot slot (
+        .window   (candidates),
+        .mask     (candidate_mask),
+        .strength (road_strength[kr][cc])
+      );
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    strength              <= road_strength;
+    strength_threshold    <= threshold_code;
     strength_frame        <= window_frame;
     strength_band         <= window_band;
     strength_links_masked <= window_links_masked;
@@ -280,7 +290,7 @@ module road_mapper_unit
   logic [2:0][4:0][11:0][1:0][2:0]       mask_delay;
 
   always_ff @(posedge clk_core) begin
-    window_delay <= {window_delay[1:0], window};
+    window_delay <= {window_delay[1:0], window_copy[0]};
     origin_delay <= {origin_delay[1:0], origin};
     mask_delay   <= {mask_delay[1:0], mask};
   end

@@ -73,7 +73,7 @@ module trigger_core
 
   // ---------------------------------------------------------------- units
   logic [7:0][11:0][19:0][1:0] strength;
-  logic [7:0][11:0][19:0]      fire;
+  logic [7:0][1:0]             strength_threshold;
   logic [7:0]                  strength_valid;
   logic [7:0][31:0]            strength_frame;
   logic [7:0][1:0]             strength_band;
@@ -104,7 +104,7 @@ module trigger_core
       .shadow_fine_shift     (shadow_fine_shift[u]),
       .shadow_threshold      (shadow_threshold),
       .strength              (strength[u]),
-      .fire                  (fire[u]),
+      .strength_threshold    (strength_threshold[u]),
       .strength_valid        (strength_valid[u]),
       .strength_frame        (strength_frame[u]),
       .strength_band         (strength_band[u]),
@@ -118,7 +118,7 @@ module trigger_core
       .clk_core              (clk_core),
       .rst_core              (rst_core),
       .strength              (strength[u]),
-      .fire                  (fire[u]),
+      .strength_threshold    (strength_threshold[u]),
       .strength_valid        (strength_valid[u]),
       .strength_frame        (strength_frame[u]),
       .strength_band         (strength_band[u]),

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 # ============================================================================
-# copy_check.py  Check that replicated core registers stayed apart
+# copy_check.py  Core copy separation and LUT4 budget check
 # ============================================================================
 
+import argparse
 import json
 import sys
 from pathlib import Path
@@ -24,7 +25,11 @@ def replica_flops(modules, instance_path):
 
 
 def main():
-    netlist = json.loads(Path(sys.argv[1]).read_text())
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--lut-budget", type=int, required=True)
+    arguments = parser.parse_args()
+    netlist = json.loads(Path(arguments.netlist).read_text())
     modules = netlist["modules"]
     road_geometry = geometry.road_geometry()
     shifts = road_geometry.band_shift
@@ -47,6 +52,14 @@ def main():
             if found != expected:
                 failures.append(f"unit {u}: {name} {found}, expected {expected}")
         print(f"unit {u}: " + ", ".join(f"{name} {found}" for name, (found, _) in checks.items()))
+
+    # Every module of the flattened core is instantiated once.
+    luts = sum(1 for module in modules.values() for cell in module["cells"].values() if cell["type"] == "LUT4")
+    print(f"core LUT4 {luts}, budget {arguments.lut_budget}")
+    if luts == 0:
+        failures.append("netlist holds no LUT4")
+    if luts > arguments.lut_budget:
+        failures.append(f"core LUT4 {luts} over the budget of {arguments.lut_budget}")
 
     for failure in failures:
         print("FAIL " + failure)
