@@ -56,9 +56,21 @@ banks of the side.
 The edge clocks and dividers are started once after configuration by a
 sequencer in the control domain. It waits for 16 cycles of stable lock, then
 stops the edge clocks, resets the divider, releases it and restarts the edge
-clocks, with 16 control cycles between steps. The divider can still lock in
-either of its two phases. The latency does not depend on that phase, because
-no signal crosses from capture to core on a fixed edge pair.
+clocks, with 16 control cycles between steps. The divider still starts in
+either of two phases one edge clock period apart, set by the start phase of
+the control clock and by the divider itself. The core does not depend on that
+phase, because no signal crosses from capture to core on a fixed edge pair.
+The pins do, because the board frame begins on a capture clock edge and the
+output lanes send one nibble per capture cycle.
+
+The left capture phase is therefore chosen once, against the timing word.
+When the timing receiver has been locked for 16 control cycles, its bit
+offset within the capture cycle is read. An offset of 2 or 3 bits makes the
+sequencer hold the left capture domain in reset, slip the left divider by one
+edge clock period through ALIGNWD and release the reset again, 16 control
+cycles between steps. The left receivers then train again. The right divider
+keeps the phase it started in, because the right receivers only fill
+frame-numbered slots.
 
 A later loss of lock restarts nothing. The PLL output enables stay set, so the
 outputs keep running while a PLL follows the step of a reference switch. The
@@ -97,6 +109,12 @@ synchronizer, so no short pulse reaches the PLLs. A one-cycle return strobe
 resets the capture and core domains, and the board resynchronizes as after
 those resets.
 
+The output slot read sends the no-decision word from the loss until the
+return strobe. The standby clock has no phase relation to the reference, so
+the PLL outputs step in phase at both switches, and the words sent while a
+PLL follows the step can be cut short or stretched. The words after them are
+framed again.
+
 4. Resets
 =========
 
@@ -107,8 +125,8 @@ reset are listed below.
 =================  ===========================================================
 Reset              Sources
 =================  ===========================================================
-rst_capture_left   left start-up not done, board reset bit, reference return,
-                   register request
+rst_capture_left   left start-up not done, capture phase slip, board reset
+                   bit, reference return, register request
 rst_capture_right  right start-up not done, board reset bit, reference return,
                    register request
 rst_core           left start-up not done, board reset bit, reference return,
@@ -148,6 +166,9 @@ gates              clk_ethernet       gate open                 two stages      
 clk_ethernet       reference gate     force (clear)             asynchronous clear                  3.67
 clk_ethernet       all but control    reference return          asynchronous assert, four stages    4.26
 clk_control        ECLKSYNCB STOP     edge clock stop           start-up only, clocks stopped       4.34
+clk_control        CLKDIVF ALIGNWD    divider slip              start-up only, capture in reset     open
+clk_capture_left   clk_control        timing lock, bit offset   two stages, offset static when      open
+                                                                locked
 clk_control        capture, core      start-up done             asynchronous assert, four stages    3.89
 clk_capture_left   core, capture      board reset bit           asynchronous assert, four stages    open
 clk_capture_left   clk_core           board frame counter       Gray code, two stages               open

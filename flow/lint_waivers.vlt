@@ -21,3 +21,6 @@ lint_off -rule UNUSEDPARAM -file "*rtl/top/lane_banks_pkg.sv" -match "*SPARE_LOW
 // Shared packages carry sizes that not every block uses
 lint_off -rule UNUSEDPARAM -file "*rtl/common/l1t_pkg.sv"
 lint_off -rule UNUSEDPARAM -file "*rtl/gen/*.sv"
+
+// Only the bit position within a capture cycle sets the capture phase
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/l1t_top.sv" -match "*timing_bit_offset*"

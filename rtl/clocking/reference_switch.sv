@@ -80,7 +80,9 @@ module reference_switch (
     end
   end
 
-  assign on_standby = select_standby;
+  // The board counts as on standby from the loss until the return strobe, so
+  // the words cut by both clock steps are no-decision words.
+  assign on_standby = force_reference_low;
 
   // ---------------------------------------------------------------- reference gate
   // The gate side has no reset. An Ethernet reset returns the sequencer to

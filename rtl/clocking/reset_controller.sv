@@ -13,6 +13,7 @@ module reset_controller #(
 
   input  logic left_ready,
   input  logic right_ready,
+  input  logic capture_left_hold = 1'b0,
   input  logic board_reset,
   input  logic reference_returned,
   input  logic request_capture_left,
@@ -68,7 +69,7 @@ module reset_controller #(
 
   cdc_reset_sync #(.STAGES(STAGES)) capture_left_release (
     .clk       (clk_capture_left),
-    .rst_async (!left_ready | board_wide | request[0]),
+    .rst_async (!left_ready | capture_left_hold | board_wide | request[0]),
     .rst       (rst_capture_left)
   );
 

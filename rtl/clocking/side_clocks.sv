@@ -8,6 +8,7 @@ module side_clocks #(
   input  logic             pll_edge_clock,
   input  logic             pll_locked,
   input  logic             clk_sequencer,
+  input  logic             divider_slip = 1'b0,
   output logic [BANKS-1:0] edge_clock,
   output logic             capture_clock,
   output logic             ready
@@ -94,7 +95,7 @@ module side_clocks #(
   ) divider (
     .CLKI    (edge_clock[0]),
     .RST     (reset_divider),
-    .ALIGNWD (1'b0),
+    .ALIGNWD (divider_slip),
     .CDIVX   (capture_clock)
   );
 

@@ -35,6 +35,7 @@ module l1t_top
   logic standby_clock;
   logic standby_locked;
   logic reference_lost;
+  logic on_standby;
   logic pll_input;
   logic reference_returned;
 
@@ -50,6 +51,8 @@ module l1t_top
   logic       clk_capture_right;
   logic       left_ready;
   logic       right_ready;
+  logic       left_divider_slip;
+  logic       left_capture_hold;
 
   logic rst_frame_counter;
   logic rst_capture_left;
@@ -88,7 +91,7 @@ module l1t_top
     .reference_clock (reference_clock),
     .standby_clock   (standby_clock),
     .pll_input       (pll_input),
-    .on_standby      (),
+    .on_standby      (on_standby),
     .returned        (reference_returned)
   );
 
@@ -114,6 +117,7 @@ module l1t_top
     .pll_edge_clock (left_edge),
     .pll_locked     (left_locked),
     .clk_sequencer  (clk_control),
+    .divider_slip   (left_divider_slip),
     .edge_clock     (left_bank_edge),
     .capture_clock  (clk_capture_left),
     .ready          (left_ready)
@@ -137,6 +141,7 @@ module l1t_top
     .clk_ethernet          (clk_ethernet),
     .left_ready            (left_ready),
     .right_ready           (right_ready),
+    .capture_left_hold     (left_capture_hold),
     .board_reset           (board_reset_request),
     .reference_returned    (reference_returned),
     .request_capture_left  (request_capture_left),
@@ -159,6 +164,7 @@ module l1t_top
   logic        timing_locked;
   logic        timing_word_valid;
   logic [15:0] timing_word;
+  logic [3:0]  timing_bit_offset;
   logic        accept_locked;
   logic        accept_word_valid;
   logic [15:0] accept_word;
@@ -168,11 +174,9 @@ module l1t_top
   logic [31:0] frame_gray;
   logic [1:0]  frame_cycle;
   logic        frame_last;
+  logic        frame_realign;
   logic [15:0] marker_error_count;
   logic        retrain_all_request;
-  logic        accept_valid;
-  logic [2:0]  accept_type;
-  logic [9:0]  accept_frame;
 
   link_receiver #(.TIMING_LANE(1'b1)) timing_receiver (
     .clk_edge          (left_bank_edge[TIMING_LOWER_BANK]),
@@ -190,7 +194,7 @@ module l1t_top
     .loss_count        (),
     .retrain_count     (),
     .delay_tap         (),
-    .bit_offset        ()
+    .bit_offset        (timing_bit_offset)
   );
 
   link_receiver #(.TIMING_LANE(1'b1)) accept_receiver (
@@ -213,7 +217,8 @@ module l1t_top
   );
 
   // The counter runs on its own reset, so it keeps counting through a
-  // capture reset and the output lanes keep their framing.
+  // capture reset and the output lanes keep their framing. The accept
+  // fields stay open until the accept pipeline is part of the image.
   frame_counter board_frame (
     .clk_capture         (clk_capture_left),
     .rst_capture         (rst_frame_counter),
@@ -227,12 +232,23 @@ module l1t_top
     .frame_gray          (frame_gray),
     .frame_cycle         (frame_cycle),
     .frame_last          (frame_last),
+    .realign             (frame_realign),
     .marker_error_count  (marker_error_count),
     .board_reset_request (board_reset_request),
     .retrain_all_request (retrain_all_request),
-    .accept_valid        (accept_valid),
-    .accept_type         (accept_type),
-    .accept_frame        (accept_frame)
+    .accept_valid        (),
+    .accept_type         (),
+    .accept_frame        ()
+  );
+
+  // ---------------------------------------------------------------- capture phase
+  capture_phase_align left_phase (
+    .clk_sequencer       (clk_control),
+    .clocks_ready        (left_ready),
+    .timing_locked       (timing_locked),
+    .word_in_second_half (timing_bit_offset[1]),
+    .divider_slip        (left_divider_slip),
+    .capture_hold        (left_capture_hold)
   );
 
   // ==========================================================================
@@ -395,14 +411,43 @@ module l1t_top
   logic             force_idle;
   logic [3:0][13:0] lane_payload;
 
-  cdc_sync reference_lost_sync (
+  cdc_sync standby_sync (
     .clk (clk_capture_left),
     .rst (rst_frame_counter),
-    .in  (reference_lost),
+    .in  (on_standby),
     .out (lost_capture)
   );
 
-  assign force_idle = lost_capture || !timing_locked;
+  // ---------------------------------------------------------------- resync quiet
+  // A resync renumbers every frame in flight, so the L frames after it are
+  // sent as no-decision words. The first of them is loaded while the counter
+  // still holds the old number, which is why the resync bit is taken from
+  // the timing word here and not from the counter.
+  localparam int RESYNC_BIT = 12;
+
+  logic       resync_seen;
+  logic [4:0] quiet_frames;
+
+  always_ff @(posedge clk_capture_left or posedge rst_frame_counter) begin
+    if (rst_frame_counter) begin
+      resync_seen  <= 1'b0;
+      quiet_frames <= '0;
+    end else begin
+      if (frame_last && resync_seen)
+        quiet_frames <= 5'(LATENCY_FRAMES - 1);
+      else if (frame_last && quiet_frames != '0)
+        quiet_frames <= quiet_frames - 5'd1;
+
+      if (timing_word_valid && timing_word[RESYNC_BIT])
+        resync_seen <= 1'b1;
+      else if (frame_last)
+        resync_seen <= 1'b0;
+    end
+  end
+
+  // A realigned frame may skip numbers, so its slot lookup is not trusted.
+  assign force_idle = lost_capture || !timing_locked || frame_realign || resync_seen ||
+                      quiet_frames != '0;
 
   // Output slot m is loaded in the last capture cycle of board frame m - 1.
   output_slot_buffer output_slots (

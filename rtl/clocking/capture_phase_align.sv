@@ -1,0 +1,81 @@
+// ============================================================================
+// capture_phase_align.sv  Start-up choice of the left capture clock phase
+// ============================================================================
+
+module capture_phase_align (
+  input  logic clk_sequencer,
+  input  logic clocks_ready,
+  input  logic timing_locked,
+  input  logic word_in_second_half,
+  output logic divider_slip,
+  output logic capture_hold
+);
+
+  typedef enum logic [2:0] {
+    WAIT_TIMING,
+    HOLD_CAPTURE,
+    SLIP_DIVIDER,
+    RELEASE_CAPTURE,
+    ALIGNED
+  } align_state_t;
+
+  align_state_t state;
+  logic [3:0]   wait_count;
+
+  (* ASYNC_REG = "TRUE" *) logic [1:0] locked_sync;
+  (* ASYNC_REG = "TRUE" *) logic [1:0] half_sync;
+
+  initial begin
+    state        = WAIT_TIMING;
+    wait_count   = '0;
+    divider_slip = 1'b0;
+    capture_hold = 1'b0;
+    locked_sync  = '0;
+    half_sync    = '0;
+  end
+
+  // ---------------------------------------------------------------- timing lane
+  // Both inputs come from the left capture domain. The offset is static
+  // while the timing receiver stays locked, and it is read only after the
+  // lock has been seen for 16 cycles.
+  always_ff @(posedge clk_sequencer) begin
+    locked_sync <= {locked_sync[0], timing_locked};
+    half_sync   <= {half_sync[0], word_in_second_half};
+  end
+
+  // ---------------------------------------------------------------- phase choice
+  // The divider starts in either of two phases and the pins follow it. A
+  // timing word that starts in the second half of a capture cycle slips the
+  // divider by one edge clock period, with the left receivers held in reset.
+  always_ff @(posedge clk_sequencer) begin
+    wait_count <= wait_count + 1'b1;
+    unique case (state)
+      WAIT_TIMING:
+        if (!clocks_ready || !locked_sync[1]) begin
+          wait_count <= '0;
+        end else if (wait_count == '1 && half_sync[1]) begin
+          capture_hold <= 1'b1;
+          state        <= HOLD_CAPTURE;
+        end else if (wait_count == '1) begin
+          state <= ALIGNED;
+        end
+      HOLD_CAPTURE:
+        if (wait_count == '1) begin
+          divider_slip <= 1'b1;
+          state        <= SLIP_DIVIDER;
+        end
+      SLIP_DIVIDER:
+        if (wait_count == '1) begin
+          divider_slip <= 1'b0;
+          state        <= RELEASE_CAPTURE;
+        end
+      RELEASE_CAPTURE:
+        if (wait_count == '1) begin
+          capture_hold <= 1'b0;
+          state        <= ALIGNED;
+        end
+      default: ;
+    endcase
+  end
+
+endmodule
