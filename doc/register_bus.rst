@@ -181,8 +181,8 @@ because the shadows live in the control domain. The synchronizer lags the reset
 at both ends by one to two control cycles. An access at the register port in
 that window gets the previous state (values at the start, status 8'h13 at the
 end). A datagram arriving in the first control cycle after a reset ends
-reaches the port one cycle later and, in simulation, is answered with the
-domain's values.
+reaches the port one cycle later, still inside that window, and is refused
+with status 8'h13.
 
 14.7 Tables and Commit
 ----------------------

@@ -346,9 +346,11 @@ during board frame m.
 The latency L is counted in frames from the start of board frame N to the
 start of the output word carrying the decision for frame N, which is sent in
 board frame N + L. It is fixed at L = 16. At the pins this is 16 frames plus
-the fixed difference between the timing receiver's and the output lanes'
-serial delays, which the top-level testbench measures and which must be the
-same after every reset. The budget is below.
+the timing receiver's delay (the 16-bit word itself and its deserialization)
+plus the output lanes' serial delay. The top-level testbench measures 18.23
+frames from the first bit of timing word N to the first bit of its decision,
+and this figure must be the same after every reset, retrain and PLL start
+phase. The budget is below.
 
 ======================================  =======
 Stage, from the start of board frame N  Frames
@@ -461,9 +463,10 @@ core             The pipeline is flushed. The active tables, the commit
                  synchronizer and the per-stage commit state are outside
                  the core reset, so a pending commit completes at the first
                  frame at or after F that the core processes after the
-                 reset. The output lanes send no-decision words until the
-                 first frame read after the reset has passed the whole
-                 pipeline.
+                 reset. The output lanes send no-decision words for every
+                 frame whose decision had not reached the output slots when
+                 the reset began, up to the board frame in which the reset
+                 ends.
 control          The session is closed and the stored reply discarded. The
                  shadows, the commit frame and the commit state are kept.
 ethernet         The Ethernet receiver and transmitter restart. The
