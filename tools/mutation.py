@@ -127,7 +127,7 @@ def command_draw(arguments):
         rows.append({"id": str(next_id), "file": path, "anchor": stripped,
                      "occurrence": str(index), "operator": operator,
                      "check": arguments.check, "status": "active",
-                     "note": f"drawn with seed {arguments.seed}, file had {occurrence} copies of the line"})
+                     "note": f"drawn with seed {arguments.seed}"})
         print(f"row {next_id}: {path}: {operator}: {stripped}")
         next_id += 1
     write_table(rows)

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+from pathlib import Path
 import csv
 import json
 import os
@@ -467,7 +468,29 @@ def main():
         write_lpf(arguments.lpf, rows)
         write_rst(arguments.rst, rows, pins)
         write_package(arguments.package, rows, pins)
+    else:
+        stale = stale_outputs(arguments, rows, pins)
+        for name in stale:
+            print(f"pinplan: {name} differs from what the pin table generates", file=sys.stderr)
+        if stale:
+            sys.exit(f"pinplan: {len(stale)} generated files are stale or edited by hand")
     print(f"pinplan: {len(rows)} ports checked against {DEVICE} {PACKAGE}")
+
+
+def stale_outputs(arguments, rows, pins):
+    # The committed constraint, document and package must be exactly what the
+    # table generates, so a hand edit of the LPF cannot pass the check.
+    import tempfile
+    stale = []
+    with tempfile.TemporaryDirectory() as folder:
+        for name, writer in ((arguments.lpf, lambda path: write_lpf(path, rows)),
+                             (arguments.rst, lambda path: write_rst(path, rows, pins)),
+                             (arguments.package, lambda path: write_package(path, rows, pins))):
+            fresh = Path(folder) / Path(name).name
+            writer(fresh)
+            if not Path(name).is_file() or Path(name).read_text() != fresh.read_text():
+                stale.append(name)
+    return stale
 
 
 if __name__ == "__main__":
