@@ -40,6 +40,7 @@ $(TB_NETLIST): $(TB_NETLIST_JSON)
 	$(YOSYS) -q -p "read_json $<; write_verilog -noattr -noexpr $@"
 
 tb-gate: $(TB_NETLIST)
+	test -s $(TB_NETLIST) || { echo "tb-gate: no netlist at $(TB_NETLIST)"; echo "0 passed, 1 failed"; exit 1; }
 	$(PYTHON) tools/tb_run.py gate --netlist $(TB_NETLIST) --out $(TB_DIR)/gate \
 		--cells $(TB_YOSYS_SHARE)/ecp5/cells_sim.v
 
@@ -58,8 +59,13 @@ endif
 
 tb-x:
 	mkdir -p $(TB_DIR)/x
+	rm -f $(TB_DIR)/x/tb_x.vvp $(TB_DIR)/x/run.log
 	$(IVERILOG) -g2012 -o $(TB_DIR)/x/tb_x.vvp -s tb_x $(TB_X_FILES) sim/prims/*.sv \
 		tb/top/tb_x.sv > $(TB_DIR)/x/compile.log 2>&1 \
-		|| { cat $(TB_DIR)/x/compile.log; echo "0 passed, 1 failed"; exit 1; }
-	$(VVP) -n $(TB_DIR)/x/tb_x.vvp +pll_lock_ns=2000 +frames=400 | tee $(TB_DIR)/x/run.log
-	grep -qx "1 passed, 0 failed" $(TB_DIR)/x/run.log
+		|| { head -n 40 $(TB_DIR)/x/compile.log; \
+		     echo "tb-x: Icarus cannot compile the design, so the four-state run did not take place"; \
+		     echo "0 passed, 1 failed"; exit 1; }
+	$(VVP) -n $(TB_DIR)/x/tb_x.vvp +pll_lock_ns=2000 +frames=400 > $(TB_DIR)/x/run.log 2>&1; \
+		status=$$?; cat $(TB_DIR)/x/run.log; \
+		test $$status -eq 0 && grep -qx "1 passed, 0 failed" $(TB_DIR)/x/run.log \
+		|| { echo "tb-x: the four-state run failed or did not finish (exit status $$status)"; exit 1; }

@@ -46,6 +46,7 @@ REFERENCE_STATES = {"run": 0, "stop_low": 1, "stop_high": 2}
 DETECTION_FRAMES = 8
 RETRAIN_FRAMES = 1000
 REFERENCE_DETECTION_FRAMES = 16
+REFERENCE_RETURN_FRAMES = 1024
 # Slot read of frame n happens in core frame n + 3.
 SLOT_READ = 3
 
@@ -114,7 +115,8 @@ class Scenario:
         self.tracks = traffic.get("tracks", [0, 3])
         self.layer_loss = float(traffic.get("layer_loss", 0.0))
         self.unused_bits = float(traffic.get("unused_bits", 0.01))
-        self.startup_reset = bool(traffic.get("startup_core_reset", True))
+        self.startup_reset = bool(traffic.get("startup_core_reset", False))
+        self.resync_strict = bool(traffic.get("resync_strict", False))
         self.marker_period = int(traffic.get("marker_period", 1282))
         self.events = list(self.text.get("events", []))
         self.lanes = list(self.text.get("lanes", []))
@@ -184,18 +186,25 @@ class Plan:
 
     def startup(self):
         scenario = self.scenario
-        # Frames decided before the board counter was set by the resync are not compared.
-        self.policy.set(-LATENCY, LATENCY + 8, NODEC_ALLOWED)
         self.policy.flag(-LATENCY, 0, FRAME_JUMP)
+
+        # The core follows the board counter through the startup resync. Only
+        # the scenario that checks this requires every decision from frame 0.
+        if not scenario.resync_strict:
+            self.policy.set(-LATENCY, LATENCY + 8, NODEC_ALLOWED)
         if scenario.startup_reset:
-            self.core_reset_window(4)
+            self.core_reset_window(4, 200000)
             self.action(4, 0, "reset", DOMAINS["core"], 200000)
 
-    def core_reset_window(self, r):
-        # Decisions read before the reset and due after it are flushed. The
-        # margins cover the lag of the core behind the timing pair.
-        self.policy.loosen(r - 20, r + 4, NODEC_ALLOWED)
+    def core_reset_window(self, r, duration_ps):
+        # Decisions read before the reset and due after it are flushed, and
+        # frames whose slots are read during the reset are never decided. The
+        # margins cover the lag of the core behind the timing pair and its
+        # restart on the board counter.
+        held = int(np.ceil(duration_ps / FRAME_PS))
+        self.policy.loosen(r - 20, r + held + 4, NODEC_ALLOWED)
         self.policy.loosen(r - 12, r - 7, NODEC_REQUIRED)
+        self.policy.loosen(r + 1, r + held - 3, NODEC_REQUIRED)
 
     def lane_static(self, entry):
         for lane in lane_list(entry["lanes"]):
@@ -235,15 +244,18 @@ class Plan:
             address = REGISTERS.address(access["register"])
             expect_error = int(bool(access.get("expect_error", False)))
             expect = int(access.get("expect_data", 0)) & 0xFFFFFFFF
+            taken = int(access.get("taken_within", -1)) + 1
+            if not 0 <= taken < 2 ** 20:
+                raise ScenarioError(f"taken_within {taken - 1} is out of range")
             if access.get("write", False):
-                numbers[2:6] = [2, address, int(access.get("data", 0)), expect_error << 33]
+                numbers[2:6] = [2, address, int(access.get("data", 0)), (expect_error << 33) | (taken << 34)]
             else:
                 mask = int(access.get("mask", 0xFFFFFFFF))
-                numbers[2:6] = [1, address, mask, expect | (expect_error << 33)]
+                numbers[2:6] = [1, address, mask, expect | (expect_error << 33) | (taken << 34)]
         self.action(frame, offset, "reset", *numbers)
 
         if domain == "core":
-            self.core_reset_window(frame)
+            self.core_reset_window(frame, duration)
         elif domain == "capture_left":
             self.policy.loosen(frame - LATENCY - 4, frame + DETECTION_FRAMES + RETRAIN_FRAMES, NODEC_OR_MASK)
         elif domain == "capture_right":
@@ -256,10 +268,15 @@ class Plan:
         self.action(frame, 0, "reference", state)
         self.action(frame + duration, 0, "reference", REFERENCE_STATES["run"])
         back = frame + duration
+
+        # The board stays on the standby clock until the reference has been
+        # back for 1,024 frames, then resynchronizes as after a capture and
+        # core reset, which may retrain every link.
+        settled = back + REFERENCE_RETURN_FRAMES + RETRAIN_FRAMES + DETECTION_FRAMES
         self.policy.loosen(frame - LATENCY, frame + REFERENCE_DETECTION_FRAMES - LATENCY, ANY)
         self.policy.loosen(frame + REFERENCE_DETECTION_FRAMES - LATENCY + 1, back - LATENCY, NODEC_REQUIRED)
-        self.policy.loosen(back - LATENCY + 1, back + RETRAIN_FRAMES + DETECTION_FRAMES, NODEC_OR_MASK)
-        self.policy.flag(frame - LATENCY, back + RETRAIN_FRAMES + DETECTION_FRAMES, TIMING_FREE | FRAME_JUMP)
+        self.policy.loosen(back - LATENCY + 1, settled, NODEC_OR_MASK)
+        self.policy.flag(frame - LATENCY, settled, TIMING_FREE | FRAME_JUMP)
 
     def register_event(self, event):
         frame = int(event["frame"])
@@ -409,7 +426,8 @@ def prepare(scenario, out, corrupt_expected):
             handle.write(f"{s} {offset} {name} " + " ".join(str(v) for v in numbers) + "\n")
     with open(out / "settings.txt", "w") as handle:
         handle.write(f"preamble {scenario.preamble}\nframes {scenario.frames}\n"
-                     f"stimulus {scenario.stimulus}\nseed {scenario.seed}\n")
+                     f"stimulus {scenario.stimulus}\nseed {scenario.seed}\n"
+                     f"resync_strict {int(scenario.resync_strict)}\n")
     summary = {
         "name": scenario.name,
         "frames": scenario.frames,

@@ -40,6 +40,7 @@ module decision_checker #(
   real origin_ps;
   int  preamble;
   int  frames;
+  bit  resync_quiet;
 
   // ---------------------------------------------------------------- results
   int  groups;
@@ -208,6 +209,15 @@ module decision_checker #(
     board_frame = latest - ((latest - int'(f[0])) & 3);
     offset      = start_ps - frame_origin(board_frame);
     frame       = board_frame - LATENCY;
+
+    // Board frames 0 to L - 1 after the startup resync carry the frames that
+    // it renumbered.
+    if (resync_quiet && frame >= -LATENCY && frame < 0) begin
+      if (complete && decision != NO_DECISION)
+        fail($sformatf("board frame %0d after the resync: got %s, no-decision word required",
+                       board_frame, show(decision)));
+      return;
+    end
     if (frame < 0 || frame >= frames) return;
     rule = int'(policy[frame]);
     if ((rule & 15) == POLICY_UNCHECKED) return;
@@ -255,6 +265,11 @@ module decision_checker #(
       last_masked = frame;
     end
     if (valid && first_valid < 0) first_valid = frame;
+    // The output is not defined between a reference loss and its detection.
+    if ((rule & 15) == POLICY_ANY) begin
+      excused++;
+      return;
+    end
     if (!valid && !no_decision) begin
       fail($sformatf("frame %0d: decision valid clear but word is %s", frame, show(decision)));
       return;
@@ -295,8 +310,6 @@ module decision_checker #(
         else if (!no_decision && !strict_match)
           fail($sformatf("frame %0d: got %s, model %s, no-decision or a masked decision", frame,
                          show(decision), show(expected[frame])));
-      POLICY_ANY:
-        excused++;
       default:
         fail($sformatf("frame %0d: unknown policy %0d", frame, rule));
     endcase

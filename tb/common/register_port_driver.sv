@@ -21,6 +21,7 @@ module register_port_driver #(
   int accesses;
   int timeouts;
   int wait_cycles;
+  bit busy;
 
   initial begin
     request_valid   = 1'b0;
@@ -29,16 +30,21 @@ module register_port_driver #(
     request_wdata   = 32'd0;
     accesses        = 0;
     timeouts        = 0;
+    busy            = 1'b0;
   end
 
   // ---------------------------------------------------------------- access
-  // The request is presented at once. A caller that resumes just after the
-  // edge ending a reset therefore lands in the first cycle after it. Ready
-  // and the response are sampled on the falling edge, where they are stable.
+  // The request is presented at once, so a caller that resumes just after a
+  // reset ends lands in the first cycle after it. Ready is sampled where it
+  // is stable: now when the clock is low, since the coming rising edge takes
+  // the request, and otherwise on the falling edge before each rising edge.
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                         output logic [31:0] rdata, output bit error, output bit timed_out);
     int cycles;
+    bit taken;
 
+    while (busy) @(negedge clk);
+    busy            = 1'b1;
     timed_out       = 1'b0;
     error           = 1'b0;
     rdata           = 32'd0;
@@ -50,18 +56,21 @@ module register_port_driver #(
 
     // Request transfer
     cycles = 0;
-    forever begin
+    taken  = clk === 1'b0 && request_ready === 1'b1;
+    if (!taken && clk === 1'b0) cycles++;
+    while (!taken && cycles < TIMEOUT_CYCLES) begin
       @(negedge clk);
-      if (request_ready === 1'b1 || cycles >= TIMEOUT_CYCLES) break;
-      cycles++;
+      taken = request_ready === 1'b1;
+      if (!taken) cycles++;
     end
-    @(posedge clk);
+    if (taken) @(posedge clk);
     #1;
     request_valid = 1'b0;
     wait_cycles   = cycles;
-    if (cycles >= TIMEOUT_CYCLES) begin
+    if (!taken) begin
       timed_out = 1'b1;
       timeouts++;
+      busy = 1'b0;
       return;
     end
 
@@ -75,12 +84,14 @@ module register_port_driver #(
     if (cycles >= TIMEOUT_CYCLES) begin
       timed_out = 1'b1;
       timeouts++;
+      busy = 1'b0;
       return;
     end
     rdata = response_rdata;
     error = response_error;
     @(posedge clk);
     #1;
+    busy = 1'b0;
   endtask
 
 endmodule

@@ -182,7 +182,7 @@ module tb_top;
   task automatic register_access(input string context_text, input bit write,
                                  input logic [15:0] address, input logic [31:0] wdata,
                                  input bit expect_error, input logic [31:0] expect_rdata,
-                                 input logic [31:0] rdata_mask);
+                                 input logic [31:0] rdata_mask, input int taken_within = -1);
     logic [31:0] rdata;
     bit          error;
     bit          timed_out;
@@ -198,6 +198,9 @@ module tb_top;
       fail($sformatf("%s: %s of %04h taken after %0d cycles returned error %0d (data %08h), expected %0d",
                      context_text, write ? "write" : "read", address, requester.wait_cycles, error,
                      rdata, expect_error));
+    else if (taken_within >= 0 && requester.wait_cycles > taken_within)
+      fail($sformatf("%s: %s of %04h taken after %0d cycles, expected within %0d", context_text,
+                     write ? "write" : "read", address, requester.wait_cycles, taken_within));
     else if (((rdata ^ expect_rdata) & rdata_mask) != 32'd0)
       fail($sformatf("%s: %s of %04h taken after %0d cycles returned %08h, expected %08h under mask %08h",
                      context_text, write ? "write" : "read", address, requester.wait_cycles, rdata,
@@ -278,7 +281,8 @@ module tb_top;
 
   task automatic reset_domain(input int domain, input longint duration_ps, input int access,
                               input longint address, input longint wdata, input longint expect_error,
-                              input longint expect_rdata, input longint rdata_mask);
+                              input longint expect_rdata, input longint rdata_mask,
+                              input int taken_within);
     string  text;
     longint waited;
 
@@ -308,9 +312,12 @@ module tb_top;
     $display("[%t] %s ended", $realtime, text);
 
     // First control cycle after the release
+    if (access != 0 && requester.busy)
+      fail($sformatf("%s: another register access is still in progress, so the first cycle is missed",
+                     text));
     if (access != 0)
       register_access($sformatf("%s, first cycle after", text), access == 2, 16'(address),
-                      32'(wdata), expect_error != 0, 32'(expect_rdata), 32'(rdata_mask));
+                      32'(wdata), expect_error != 0, 32'(expect_rdata), 32'(rdata_mask), taken_within);
   endtask
 
 `ifndef TB_GATE
@@ -343,11 +350,12 @@ module tb_top;
     end
     while ($fscanf(handle, "%s %d\n", key, value) == 2) begin
       case (key)
-        "preamble": preamble        = int'(value);
-        "frames":   frames          = int'(value);
-        "stimulus": stimulus_frames = int'(value);
-        "seed":     seed            = int'(value);
-        default:    fail($sformatf("unknown setting %s", key));
+        "preamble":      preamble                = int'(value);
+        "frames":        frames                  = int'(value);
+        "stimulus":      stimulus_frames         = int'(value);
+        "seed":          seed                    = int'(value);
+        "resync_strict": decisions.resync_quiet  = value != 0;
+        default:         fail($sformatf("unknown setting %s", key));
       endcase
     end
     $fclose(handle);
@@ -414,9 +422,12 @@ module tb_top;
           automatic longint address  = a[3];
           automatic longint argument = a[4];
           automatic longint expected = a[5];
+          // Bits 31:0 of the last number hold the expected data, bit 33 the
+          // expected error and bits 34 and up the cycle limit plus one.
           fork
             reset_domain(domain, duration, access, address, access == 2 ? argument : 0,
-                         expected >> 33, expected & 64'hFFFF_FFFF, access == 2 ? 0 : argument);
+                         (expected >> 33) & 1, expected & 64'hFFFF_FFFF, access == 2 ? 0 : argument,
+                         int'(expected >> 34) - 1);
           join_none
         end
         "write":

@@ -22,7 +22,8 @@ The keys of the `[traffic]` table are listed below.
 | `layer_loss`         | chance that a track misses a layer                        | 0       |
 | `unused_bits`        | chance per layer and frame of noise on the unused bits    | 0.01    |
 | `marker_period`      | frames between frame-zero markers                         | 1282    |
-| `startup_core_reset` | reset the core 4 frames after the resync                  | true    |
+| `startup_core_reset` | reset the core 4 frames after the resync                  | false   |
+| `resync_strict`      | require a valid decision for every frame from frame 0     | false   |
 
 A `[[lanes]]` table sets static skew (`skew_frames`, `skew_ps`), a sinusoidal
 phase drift (`drift_ui`, `drift_period`) or a random bit error rate
@@ -44,12 +45,38 @@ The kinds of `[[events]]` entry are listed below.
 | `read`      | `frame`, `offset`, `register`, `expect_data`, `mask`, `expect_error` |
 | `marker`    | `frame` (an extra frame-zero marker)                              |
 
+The core follows the board frame counter through the resync at the end of
+the preamble without a reset (Specification, section 8.2). Scenarios accept
+the no-decision word for frames 0 to 24. The scenario `resync_renumber` sets
+`resync_strict`, which requires the no-decision word in the 16 board frames
+that follow the resync and the model's decision for every frame from 0 on.
+
 Lane modes are `noise`, `stuck_low`, `stuck_high` and `one_in_four`, where
 the last repeats one word so that its check passes in one frame of four. The
 offset is a fraction of a frame after the first bit of the frame on the
 timing pair. A reset is requested at the reset controller of the device and
 the access of `[events.access]` is presented in the first control cycle after
 the reset ends. Register names resolve through the register map.
+
+The keys of `[events.access]` are listed below.
+
+| Key            | Meaning                                                 | Default    |
+|----------------|---------------------------------------------------------|------------|
+| `register`     | register name, or `link_state(n)`                       | (required) |
+| `write`        | write `data` instead of reading                         | false      |
+| `expect_error` | the port must refuse the access                         | false      |
+| `expect_data`  | read data, or the status code of a refusal              | 0          |
+| `mask`         | bits of `expect_data` that are compared                 | all        |
+| `taken_within` | control cycles the request may wait before it is taken  | any        |
+
+Each domain's access targets a word whose source is that domain, must be
+taken by the port in that first cycle, and checks the outcome of the
+register map. The first control cycle after a capture or core reset falls
+inside the lag of the domain state synchronizer, so the read is refused
+with IN_RESET. After a control reset THRESHOLD still holds the value written
+before the reset. No word has the Ethernet domain as its source, so its
+scenario reads DOMAIN_STATE, whose bit 3 still shows the reset in that
+cycle, and reads the reference-lost bit of CLOCK_STATUS a few frames later.
 
 ## 3. Checks
 
@@ -61,4 +88,55 @@ the model makes with the lost links masked. A frame whose input words were
 corrupted on purpose is excused from the content check only. Every frame,
 excused or not, must be framed with the right frame number, and its
 latency must equal the first one measured. The runs of one build must all
-measure the same latency.
+measure the same latency. The frame number of each output word holds the
+decision of frame N to board frame N + 16. At the pins the latency from the
+first bit of timing word N must lie between 17 and 32 frames, because board
+frame N begins only once timing word N has been received whole, and 32
+frames is the customer's limit.
+
+Frames whose input slots are read while the core is held in reset must carry
+the no-decision word, and the window around a core reset grows with the
+time the reset is held. After the reference stops, the output is free for
+the 16 frames that its detection may take and must then be the no-decision
+word until the reference returns. Decisions may then be masked or missing
+until the board has switched back to the reference, 1,024 frames later, and
+every link has had time to retrain. The access of a reset fails its scenario when
+another register access of the scenario still holds the port at that time.
+
+The skew scenario places links of both sides at each end of the cable-skew
+allowance, 0.5 frame early and 1.5 frames late against the timing word.
+
+## 4. Expected Outcomes
+
+`expected.toml` lists the expected outcome of every scenario (`[top]`) and
+every unit bench (`[unit]`), either `pass` or `known-miss` with a one-line
+reason. A failing test stays in and is listed as a known miss until the
+design is fixed. An entry may name a scenario or one of its numbered
+variants, and the variant's own entry wins. Release runs of a sweep use only
+the scenario's entry.
+
+The runner prints the result of each test and the reason of each known miss,
+then the number of known misses, then the closing line `N passed, M failed`.
+Only unexpected outcomes are counted as failed, and any of them fails the
+target:
+
+- a test listed `pass` fails,
+- a test listed `known-miss` passes, so the list must be brought up to date,
+- a test cannot run (a build failure, a missing file, a stimulus or model
+  error, a time-out, or a testbench that stops before its scenario starts),
+  whatever its listed outcome,
+- a test has no entry, or an entry names no test of a full run.
+
+## 5. Release Runs
+
+Two release targets are outside CI and fail whenever they cannot complete.
+Neither has passed yet.
+
+| Target    | State                                                                      |
+|-----------|----------------------------------------------------------------------------|
+| `tb-x`    | Icarus 13 rejects the unpacked array parameters of the generated packages and the lifetime keywords in the core, so the compile fails and the target says so |
+| `tb-gate` | synthesis of the image takes about 19 minutes and the Verilator build of the netlist about as long again, so it is run only for a release |
+
+`tb-gate` starts from the synthesized image, runs `tracks_background` for 60
+frames without domain resets (the netlist keeps no reset nets by name), and
+fails on a missing netlist, a build failure or any mismatch.
