@@ -1,0 +1,41 @@
+# Planted-Fault Runs
+
+## 1. Runs
+
+The rows of tests/mutations/table.tsv were drawn by tools/mutation.py with
+seeds 1101 to 1104 and committed before any run. Each run copies the checkout,
+plants the row's fault on its anchored line and runs the row's check, which
+must fail. The commands were these.
+
+```
+python3 tools/mutation.py draw --seed 1101 --check "make -s tb-unit" 'rtl/resolver/*.sv'
+python3 tools/mutation.py draw --seed 1102 --check "make -s tb-unit" rtl/core/road_mapper_unit.sv rtl/core/peak_finder.sv rtl/core/ring_builder.sv
+python3 tools/mutation.py draw --seed 1103 --check "make -s link-sim" rtl/link/link_receiver_logic.sv
+python3 tools/mutation.py draw --seed 1104 --check "make -s pinplan-check" constraints/perseus_l1t.lpf
+python3 tools/mutation.py run --build build/mut
+```
+
+## 2. Results
+
+The first run (table of commit 922867b) caught two of the four rows. The table
+below gives both runs.
+
+| Row | Fault | First run | Second run |
+|---|---|---|---|
+| 1 | keep_chain.sv: stage index + 1 becomes - 1 | caught by tb-unit (187 s) | caught by lint and tb-unit (510 s) |
+| 2 | road_mapper_unit.sv: window-copy loop runs one past its end | missed by tb-unit | caught by lint (51 s) |
+| 3 | link_receiver_logic.sv: damaged word test inverted | caught by link-sim (54 s) | caught (40 s) |
+| 4 | perseus_l1t.lpf: link_lane[8] IO_TYPE LVDS becomes LVCMOS25 | missed by pinplan-check | caught by pinplan-check (0 s) |
+
+## 3. Causes and Fixes
+
+Row 2 adds a fourth window copy that writes outside the three-entry array.
+Simulation drops the write, so the fault changes nothing the unit benches can
+see, and Verilator's lint reports the out-of-range select. The RTL rows now run
+lint together with their benches, as CI does.
+
+Row 4 showed a real gap. pinplan-check compared the pin table with the device
+database but never compared the committed LPF with what the table generates, so
+a hand edit of the LPF passed. The check now regenerates the LPF, the pin-out
+document and the bank package into a scratch folder and fails on any
+difference.
