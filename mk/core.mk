@@ -122,6 +122,7 @@ CORE_DEV_CASES = 1:0 2:1750 3:5249 4:8750 5:10499
 .PHONY: core-dev
 
 $(CORE_BUILD)/sim/obj/core_dev_tb: $(CORE_SOURCES) tb/core_dev/core_dev_tb.sv
+	mkdir -p $(@D)
 	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -j 8 \
 	    $(CORE_SOURCES) tb/core_dev/core_dev_tb.sv --top-module core_dev_tb \
 	    --Mdir $(CORE_BUILD)/sim/obj -o core_dev_tb

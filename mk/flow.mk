@@ -16,7 +16,7 @@ SEED         ?= 1
 SEEDS        ?= 1 2 3 4
 
 # Blocks that are replicated on purpose or placed as units
-KEEP_MODULES ?= link_receiver road_mapper_unit
+KEEP_MODULES ?= link_receiver link_receiver_group road_mapper_unit
 
 # Packages are listed first, in directory order, for the tools that need
 # them declared before use.
@@ -55,9 +55,25 @@ $(TOP_DIR)/files.f: $(TOP_FILES)
 	mkdir -p $(@D)
 	printf '%s\n' $(TOP_FILES) > $@
 
-$(TOP_DIR)/$(TOP).json: $(TOP_DIR)/files.f flow/synth.tcl
-	TOP=$(TOP) FILE_LIST=$(TOP_DIR)/files.f OUT_DIR=$(@D) KEEP_MODULES="$(KEEP_MODULES)" \
-		$(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
+# Long stages are redone when the content of their inputs changes, not their
+# dates: a new checkout over a kept build folder redoes nothing. The recipe
+# always runs and compares a hash of the inputs, the tool version and the
+# settings with the stamp left by the last successful run.
+STAMP := $(PYTHON) tools/content_stamp.py
+.PHONY: FORCE
+FORCE:
+
+$(TOP_DIR)/$(TOP).json: $(TOP_DIR)/files.f flow/synth.tcl FORCE
+	@if $(STAMP) check $(TOP_DIR)/synth.stamp --tool $(YOSYS) --text "$(KEEP_MODULES)" \
+		--output $@ --output $(TOP_DIR)/utilization.txt $(TOP_FILES) flow/synth.tcl; then \
+		echo "synthesis: inputs unchanged since $(TOP_DIR)/synth.stamp, not redone"; \
+	else \
+		rm -f $(TOP_DIR)/synth.stamp && \
+		TOP=$(TOP) FILE_LIST=$(TOP_DIR)/files.f OUT_DIR=$(@D) KEEP_MODULES="$(KEEP_MODULES)" \
+			$(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl && \
+		$(STAMP) write $(TOP_DIR)/synth.stamp --tool $(YOSYS) --text "$(KEEP_MODULES)" \
+			$(TOP_FILES) flow/synth.tcl; \
+	fi
 
 synth: $(TOP_DIR)/$(TOP).json
 	grep -A 40 "design hierarchy" $(TOP_DIR)/utilization.txt
@@ -65,17 +81,27 @@ synth: $(TOP_DIR)/$(TOP).json
 # ---------------------------------------------------------------- place and route
 # The stamp is written only when nextpnr succeeds, so that a failed run is
 # never taken as up to date. The report is summarized either way.
-$(BUILD)/pnr-%/routed.stamp: $(TOP_DIR)/$(TOP).json $(LPF)
-	mkdir -p $(@D)
-	rm -f $(@D)/report.json $@
-	$(NEXTPNR) $(DEVICE_FLAGS) --json $< --lpf $(LPF) --placer static --seed $* \
-		--report $(@D)/report.json --write $(@D)/routed.json --textcfg $(@D)/$(TOP).config \
-		-q -l $(@D)/pnr.log; \
-	status=$$?; \
-	$(PYTHON) tools/report_pnr.py $(@D)/report.json > $(@D)/summary.txt; \
-	summary=$$?; \
-	cat $(@D)/summary.txt; \
-	test $$status -eq 0 && test $$summary -eq 0 && touch $@
+$(BUILD)/pnr-%/routed.stamp: $(TOP_DIR)/$(TOP).json $(LPF) FORCE
+	@mkdir -p $(@D)
+	@if $(STAMP) check $@ --tool $(NEXTPNR) --text "$(DEVICE_FLAGS) seed $*" \
+		--output $(@D)/report.json $(TOP_DIR)/$(TOP).json $(LPF); then \
+		echo "place and route seed $*: inputs unchanged since $@, not redone"; \
+		cat $(@D)/summary.txt; \
+	else \
+		rm -f $(@D)/report.json $@; \
+		start=$$(date +%s); \
+		$(NEXTPNR) $(DEVICE_FLAGS) --json $< --lpf $(LPF) --placer static --seed $* \
+			--report $(@D)/report.json --write $(@D)/routed.json --textcfg $(@D)/$(TOP).config \
+			-q -l $(@D)/pnr.log; \
+		status=$$?; \
+		echo "nextpnr exit status $$status after $$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt; \
+		cat $(@D)/runtime.txt; \
+		$(PYTHON) tools/report_pnr.py $(@D)/report.json > $(@D)/summary.txt; \
+		summary=$$?; \
+		cat $(@D)/summary.txt; \
+		test $$status -eq 0 && test $$summary -eq 0 && \
+		$(STAMP) write $@ --tool $(NEXTPNR) --text "$(DEVICE_FLAGS) seed $*" $(TOP_DIR)/$(TOP).json $(LPF); \
+	fi
 
 pnr: $(BUILD)/pnr-$(SEED)/routed.stamp
 

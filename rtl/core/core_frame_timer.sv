@@ -45,57 +45,46 @@ module core_frame_timer (
   logic        step_decoded;
   logic        step_checked;
   logic [31:0] decoded_frame;
-  logic [31:0] step_value;
   logic [31:0] step_value_plus_one;
   logic [31:0] step_value_plus_two;
 
   always_ff @(posedge clk_core) begin
     decoded_frame       <= step_frame;
-    step_value          <= decoded_frame;
     step_value_plus_one <= decoded_frame + 32'd1;
     step_value_plus_two <= decoded_frame + 32'd2;
   end
 
   // ---------------------------------------------------------------- band and frame
-  // The frame that follows is kept in its own register, and a renumbering is
-  // applied one edge after its compare, so no adder or compare sits in front
-  // of the frame register.
+  // Core frame n begins on the edge that first sampled board frame n, up to
+  // 1/3 of a frame after the counter steps, so the slot read at the end of
+  // band 0 of core frame n + 2 falls 2.33 to 2.67 frames after board frame n.
+  // A step decoded in band 0 only sets the number, which is all a resync
+  // needs, and one decoded in band 1 restarts the phase after a capture
+  // realignment.
+  //
+  // A step decoded in band 2 keeps the phase and only sets the number, so the
+  // read may fall up to 3.0 frames after board frame n. This holds the phase
+  // when the synchronizer resolves a coincident edge pair either way.
   logic        started;
   logic [31:0] frame_following;
-  logic [31:0] frame_next;
   logic [1:0]  band_next;
-  logic        late_step;
-  logic        step_matches;
-  logic        renumber_pending;
-  logic [31:0] renumber_frame;
-  logic [31:0] renumber_following;
+  logic        step_early;
 
-  assign band_next = (band == 2'd2) ? 2'd0 : band + 2'd1;
-  assign frame_next = (band == 2'd2) ? frame_following : frame;
-  assign late_step  = band_next == 2'd0;
-
-  always_comb begin
-    if (band == 2'd2)
-      step_matches = late_step ? step_value_plus_one == frame_following : step_value == frame_following;
-    else
-      step_matches = late_step ? step_value_plus_one == frame : step_value == frame;
-  end
+  assign band_next  = (band == 2'd2) ? 2'd0 : band + 2'd1;
+  assign step_early = band == 2'd2;
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
-      gray_seen          <= '0;
-      primed             <= 1'b0;
-      step_decoded       <= 1'b0;
-      step_checked       <= 1'b0;
-      started            <= 1'b0;
-      running            <= 1'b0;
-      renumbered         <= 1'b0;
-      renumber_pending   <= 1'b0;
-      renumber_frame     <= '0;
-      renumber_following <= '0;
-      band               <= 2'd0;
-      frame              <= '0;
-      frame_following    <= '0;
+      gray_seen       <= '0;
+      primed          <= 1'b0;
+      step_decoded    <= 1'b0;
+      step_checked    <= 1'b0;
+      started         <= 1'b0;
+      running         <= 1'b0;
+      renumbered      <= 1'b0;
+      band            <= 2'd0;
+      frame           <= '0;
+      frame_following <= '0;
     end else begin
       step_decoded <= step;
       step_checked <= step_decoded;
@@ -105,42 +94,43 @@ module core_frame_timer (
         primed    <= 1'b1;
       end
 
-      // The step is acted on two edges after it is seen, in band 2 of its
-      // frame, so frame n + 1 begins on the third edge after the step to n.
+      // First step after reset: band 2 of the stepped frame, not yet running,
+      // so that the table load of band 2 comes ahead of the first slot read.
+      // This path adds an increment behind the Gray decode and is used only
+      // once after each reset.
       if (!started) begin
-        if (step_checked) begin
+        if (step) begin
           started         <= 1'b1;
           band            <= 2'd2;
-          frame           <= step_value;
-          frame_following <= step_value_plus_one;
+          frame           <= step_frame;
+          frame_following <= step_frame + 32'd1;
         end
       end else begin
-        band <= band_next;
         if (band == 2'd2)
           running <= 1'b1;
 
-        // After a resync the frame number follows the board and the band
-        // phase stays. A step seen one cycle early lands in band 2 of its
-        // frame at the renumbering edge, otherwise in band 0 or 1 of the next.
-        renumber_pending <= step_checked && !step_matches;
-        if (band_next == 2'd1) begin
-          renumber_frame     <= step_value;
-          renumber_following <= step_value_plus_one;
+        if (step_checked) begin
+          band            <= step_early ? 2'd0 : 2'd1;
+          frame           <= step_value_plus_one;
+          frame_following <= step_value_plus_two;
         end else begin
-          renumber_frame     <= step_value_plus_one;
-          renumber_following <= step_value_plus_two;
-        end
-
-        if (renumber_pending) begin
-          frame           <= renumber_frame;
-          frame_following <= renumber_following;
-        end else begin
-          frame           <= frame_next;
-          frame_following <= (band == 2'd2) ? frame_following + 32'd1 : frame_following;
+          band <= band_next;
+          if (band == 2'd2) begin
+            frame           <= frame_following;
+            frame_following <= frame_following + 32'd1;
+          end
         end
       end
 
-      renumbered <= renumber_pending;
+      // Status only: set when a step changed the number or the phase
+      if (started && step_checked) begin
+        if (step_early)
+          renumbered <= step_value_plus_one != frame_following;
+        else
+          renumbered <= band != 2'd0 || step_value_plus_one != frame;
+      end else begin
+        renumbered <= 1'b0;
+      end
     end
   end
 

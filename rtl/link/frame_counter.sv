@@ -106,32 +106,34 @@ module frame_counter (
   end
 
   // ---------------------------------------------------------------- markers
-  // A marker in the resync word itself is not recorded, because it belongs
-  // to the numbering that the resync ends.
+  // A marker is taken in the cycle after its word, when the counter holds
+  // the number of the frame that the word begins. A marker in the resync
+  // word itself is not recorded, because it belongs to the numbering that
+  // the resync ends.
+  logic        marker_pending;
   logic [31:0] marker_frame;
+  logic [31:0] marker_expected;
   logic        marker_recorded;
-  logic [31:0] marker_distance;
-  logic        marker_off;
 
-  // The distance is compared two cycles ahead of use, which holds because
-  // neither the frame number nor the last marker changes within a frame.
-  always_ff @(posedge clk_capture) begin
-    marker_distance <= frame_number - marker_frame;
-    marker_off      <= marker_distance != orbit_length;
-  end
+  always_ff @(posedge clk_capture) marker_expected <= marker_frame + orbit_length;
 
   always_ff @(posedge clk_capture or posedge rst_capture) begin
     if (rst_capture) begin
+      marker_pending     <= 1'b0;
       marker_frame       <= '0;
       marker_recorded    <= 1'b0;
       marker_error_count <= '0;
-    end else if (resync) begin
-      marker_recorded <= 1'b0;
-    end else if (timing_word_valid && timing_word[FRAME_ZERO_BIT]) begin
-      marker_frame    <= frame_number;
-      marker_recorded <= 1'b1;
-      if (marker_recorded && marker_off && marker_error_count != 16'hFFFF)
-        marker_error_count <= marker_error_count + 16'd1;
+    end else begin
+      marker_pending <= timing_word_valid && timing_word[FRAME_ZERO_BIT] && !resync;
+
+      if (resync) begin
+        marker_recorded <= 1'b0;
+      end else if (marker_pending) begin
+        marker_frame    <= frame_number;
+        marker_recorded <= 1'b1;
+        if (marker_recorded && frame_number != marker_expected && marker_error_count != 16'hFFFF)
+          marker_error_count <= marker_error_count + 16'd1;
+      end
     end
   end
 

@@ -274,42 +274,86 @@ module l1t_top
     .target_pulse (retrain_right)
   );
 
-  for (genvar n = 0; n < NUM_DATA_LINKS; n++) begin : g_link
-    if (LINK_ON_LEFT[n]) begin : g_left
-      link_receiver receiver (
-        .clk_edge          (left_bank_edge[LINK_LOWER_BANK[n]]),
+  // ---------------------------------------------------------------- receiver groups
+  // Each group shares one scan engine, so its lanes must sit on one side.
+  localparam int NUM_GROUPS = 11;
+
+  localparam int GROUP_SIZE [NUM_GROUPS] = '{3, 3, 3, 2, 2, 3, 3, 3, 3, 3, 2};
+
+  // Three entries per group, unused ones 0
+  localparam int GROUP_LINK [NUM_GROUPS * 3] = '{
+     0,  1,  2,    6,  7,  8,   12, 13, 14,   18, 19,  0,   20, 24,  0,
+     3,  4,  5,    9, 10, 11,   15, 16, 17,   21, 22, 23,   25, 26, 27,   28, 29,  0
+  };
+
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_group
+    localparam int LANES = GROUP_SIZE[g];
+    localparam bit LEFT  = LINK_ON_LEFT[GROUP_LINK[3 * g]];
+
+    logic [LANES-1:0]            group_edge;
+    logic [LANES-1:0]            group_lane;
+    logic [LANES-1:0]            group_retrain;
+    logic [LANES-1:0]            group_locked;
+    logic [LANES-1:0][3:0][13:0] group_slot_payload;
+    logic [LANES-1:0][1:0]       group_last_slot_gray;
+    logic [LANES-1:0][7:0]       group_check_errors;
+    logic [LANES-1:0][7:0]       group_loss_count;
+    logic [LANES-1:0][7:0]       group_retrain_count;
+
+    for (genvar i = 0; i < LANES; i++) begin : g_member
+      localparam int N = GROUP_LINK[3 * g + i];
+
+      if (LINK_ON_LEFT[N] != LEFT) begin : g_wrong_side
+        $error("link %0d is not on the side of its receiver group", N);
+      end
+
+      assign group_edge[i]    = LEFT ? left_bank_edge[LINK_LOWER_BANK[N]] : right_bank_edge[LINK_LOWER_BANK[N]];
+      assign group_lane[i]    = link_lane[N];
+      assign group_retrain[i] = (LEFT ? retrain_all_request : retrain_right) || retrain_link[N];
+
+      assign link_locked[N]       = group_locked[i];
+      assign slot_payload[N]      = group_slot_payload[i];
+      assign last_slot_gray[N]    = group_last_slot_gray[i];
+      assign check_error_count[N] = group_check_errors[i];
+      assign loss_count[N]        = group_loss_count[i];
+      assign retrain_count[N]     = group_retrain_count[i];
+    end
+
+    if (LEFT) begin : g_left
+      link_receiver_group #(.LANES(LANES)) receivers (
+        .clk_edge          (group_edge),
         .clk_capture       (clk_capture_left),
         .rst_capture       (rst_capture_left),
-        .lane              (link_lane[n]),
-        .retrain_request   (retrain_all_request || retrain_link[n]),
-        .locked            (link_locked[n]),
-        .slot_payload      (slot_payload[n]),
-        .last_slot_gray    (last_slot_gray[n]),
+        .lane              (group_lane),
+        .retrain_request   (group_retrain),
+        .locked            (group_locked),
+        .slot_payload      (group_slot_payload),
+        .last_slot_gray    (group_last_slot_gray),
         .word_valid        (),
         .word              (),
         .word_frame        (),
-        .check_error_count (check_error_count[n]),
-        .loss_count        (loss_count[n]),
-        .retrain_count     (retrain_count[n]),
+        .check_error_count (group_check_errors),
+        .loss_count        (group_loss_count),
+        .retrain_count     (group_retrain_count),
         .delay_tap         (),
         .bit_offset        ()
       );
     end else begin : g_right
-      link_receiver receiver (
-        .clk_edge          (right_bank_edge[LINK_LOWER_BANK[n]]),
+      link_receiver_group #(.LANES(LANES)) receivers (
+        .clk_edge          (group_edge),
         .clk_capture       (clk_capture_right),
         .rst_capture       (rst_capture_right),
-        .lane              (link_lane[n]),
-        .retrain_request   (retrain_right || retrain_link[n]),
-        .locked            (link_locked[n]),
-        .slot_payload      (slot_payload[n]),
-        .last_slot_gray    (last_slot_gray[n]),
+        .lane              (group_lane),
+        .retrain_request   (group_retrain),
+        .locked            (group_locked),
+        .slot_payload      (group_slot_payload),
+        .last_slot_gray    (group_last_slot_gray),
         .word_valid        (),
         .word              (),
         .word_frame        (),
-        .check_error_count (check_error_count[n]),
-        .loss_count        (loss_count[n]),
-        .retrain_count     (retrain_count[n]),
+        .check_error_count (group_check_errors),
+        .loss_count        (group_loss_count),
+        .retrain_count     (group_retrain_count),
         .delay_tap         (),
         .bit_offset        ()
       );

@@ -93,7 +93,12 @@ module tb_front_end;
   // ---------------------------------------------------------------- board frames
   // Three core cycles make a frame, as in the device. The word of frame n
   // lands in its slot during board frame n + 1, and the lock state of frame
-  // n is shown from board frame n + 3, when its slot is read.
+  // n is shown from board frame n + 1. The core reads the slot of frame n
+  // 2.33 to 3.0 frames after board frame n begins (Specification, Slots),
+  // through a two-stage synchronizer on the lock state, so it samples the
+  // lock state 1.67 to 2.33 frames after board frame n: the state of frame
+  // n, or of frame n + 1 at the boundary, which the vectors allow at the
+  // ends of each masked run.
   int board_frame;
   int cycle;
 
@@ -108,8 +113,8 @@ module tb_front_end;
           last_slot_gray[n] <= 2'(board_frame % 4) ^ (2'(board_frame % 4) >> 1);
         end
       end
-      if (board_frame + 1 - 3 >= first && board_frame + 1 - 3 < first + frames)
-        link_locked <= locked_vectors[board_frame + 1 - 3 - first];
+      if (board_frame + 1 - 1 >= first && board_frame + 1 - 1 < first + frames)
+        link_locked <= locked_vectors[board_frame + 1 - 1 - first];
       else
         link_locked <= '1;
     end else begin
