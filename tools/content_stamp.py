@@ -10,8 +10,12 @@ import sys
 from pathlib import Path
 
 
-def digest(files, tools):
+def digest(files, tools, texts):
     hasher = hashlib.sha256()
+    # Settings that reach the stage through the environment, such as the
+    # list of kept modules or the seed, count as inputs too.
+    for text in texts:
+        hasher.update(b"text\0" + text.encode() + b"\0")
     for name in files:
         path = Path(name)
         if not path.is_file():
@@ -35,12 +39,14 @@ def main():
     parser.add_argument("action", choices=["check", "write"])
     parser.add_argument("stamp")
     parser.add_argument("--tool", action="append", default=[])
+    parser.add_argument("--text", action="append", default=[],
+                        help="setting that is part of the inputs")
     parser.add_argument("--output", action="append", default=[],
                         help="output that must exist for the stamp to hold")
     parser.add_argument("files", nargs="+")
     arguments = parser.parse_args()
 
-    value = digest(arguments.files, arguments.tool)
+    value = digest(arguments.files, arguments.tool, arguments.text)
     stamp = Path(arguments.stamp)
     if arguments.action == "write":
         stamp.parent.mkdir(parents=True, exist_ok=True)
