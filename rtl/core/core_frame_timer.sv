@@ -30,14 +30,39 @@ module core_frame_timer (
   logic        step;
   logic [31:0] step_frame;
 
-  assign settled = gray_sync == gray_meta;
-  assign step    = primed && settled && gray_sync != gray_seen;
+  // The 32-bit compares are split into nibble groups that are kept, because
+  // the mapper otherwise chains them into eight levels in front of the frame
+  // register's clock enable.
+  (* keep *) logic [7:0] nibble_settled;
+  (* keep *) logic [7:0] nibble_changed;
 
-  always_comb begin
-    automatic logic running_parity = 1'b0;
-    for (int i = 31; i >= 0; i--) begin
-      running_parity ^= gray_sync[i];
-      step_frame[i] = running_parity;
+  for (genvar g = 0; g < 8; g++) begin : g_nibble
+    assign nibble_settled[g] = gray_sync[4 * g +: 4] == gray_meta[4 * g +: 4];
+    assign nibble_changed[g] = gray_sync[4 * g +: 4] != gray_seen[4 * g +: 4];
+  end
+
+  assign settled = &nibble_settled;
+  assign step    = primed && settled && |nibble_changed;
+
+  // Gray decode in two kept levels, the parity of every higher nibble and
+  // then each bit within its nibble, so that the decode stays four LUTs deep
+  // in front of the frame register.
+  (* keep *) logic [7:1] nibble_parity;
+  (* keep *) logic [7:0] higher_parity;
+
+  for (genvar g = 1; g < 8; g++) begin : g_parity
+    assign nibble_parity[g] = ^gray_sync[4 * g +: 4];
+  end
+
+  for (genvar g = 0; g < 8; g++) begin : g_decode
+    if (g == 7) begin : g_top
+      assign higher_parity[g] = 1'b0;
+    end else begin : g_lower
+      assign higher_parity[g] = ^nibble_parity[7:g + 1];
+    end
+
+    for (genvar b = 0; b < 4; b++) begin : g_bit
+      assign step_frame[4 * g + b] = higher_parity[g] ^ (^gray_sync[4 * g + 3 : 4 * g + b]);
     end
   end
 
@@ -66,6 +91,7 @@ module core_frame_timer (
   // read may fall up to 3.0 frames after board frame n. This holds the phase
   // when the synchronizer resolves a coincident edge pair either way.
   logic        started;
+  logic        first_band;
   logic [31:0] frame_following;
   logic [1:0]  band_next;
   logic        step_early;
@@ -80,6 +106,7 @@ module core_frame_timer (
       step_decoded    <= 1'b0;
       step_checked    <= 1'b0;
       started         <= 1'b0;
+      first_band      <= 1'b0;
       running         <= 1'b0;
       renumbered      <= 1'b0;
       band            <= 2'd0;
@@ -96,16 +123,17 @@ module core_frame_timer (
 
       // First step after reset: band 2 of the stepped frame, not yet running,
       // so that the table load of band 2 comes ahead of the first slot read.
-      // This path adds an increment behind the Gray decode and is used only
-      // once after each reset.
+      // The following number is formed from the frame register at the end of
+      // that band, to keep the increment out of the Gray decode path.
       if (!started) begin
         if (step) begin
-          started         <= 1'b1;
-          band            <= 2'd2;
-          frame           <= step_frame;
-          frame_following <= step_frame + 32'd1;
+          started    <= 1'b1;
+          first_band <= 1'b1;
+          band       <= 2'd2;
+          frame      <= step_frame;
         end
       end else begin
+        first_band <= 1'b0;
         if (band == 2'd2)
           running <= 1'b1;
 
@@ -115,7 +143,10 @@ module core_frame_timer (
           frame_following <= step_value_plus_two;
         end else begin
           band <= band_next;
-          if (band == 2'd2) begin
+          if (band == 2'd2 && first_band) begin
+            frame           <= frame + 32'd1;
+            frame_following <= frame + 32'd2;
+          end else if (band == 2'd2) begin
             frame           <= frame_following;
             frame_following <= frame_following + 32'd1;
           end
