@@ -9,341 +9,229 @@ perseus-l1t Design Review Findings
 1. Method
 =========
 
-Before any design work the plan was reviewed by reviewers who had no part in it
-and who were given only the customer's requirements and the plan. They worked
-concrete cases through it step by step (rates, buffer depths, clock crossings
-at real edge times, resources and pins), recomputed its budgets and kept only
-the faults that a failing case could show. The plan was fixed and reviewed a
-second time. The specification, which was written after the plan and changes it
-in places, was then reviewed by a reviewer who had not written it.
+Rows A and B are the findings of two reviews of the plan against the
+customer's requirements, made before any design work by working concrete
+cases through the plan (rates, buffer depths, clock crossings at real edge
+times, resources and pins) and recomputing its budgets; only faults that a
+failing case could show were kept. Rows C come from a review of the
+specification against the requirements and the reference model, and rows D
+from the project's own runs. Architecture changes made after these reviews
+are checked only by the project's runs.
 
 Severity is high for a wrong decision, a lost link or a missed requirement in
-normal running, medium for a wrong result in a special case, and low for a
-gap that verification needs closed. Section numbers in the fix column refer to
-the specification. A row whose test does not exist yet reads "planned" in the
-last column, and a test named there covers the case but may not yet pass.
+normal running, medium for a wrong result in a special case and low for a gap
+that verification needs closed. Numbers in parentheses are sections of the
+specification.
 
-2. Review of the Plan
-=====================
+The last column names the make target, the testbench run by it, or the
+top-level scenario (marked top) that covers the row. A test named there
+exercises the case but may not yet pass, and "planned" marks a test that does
+not exist yet. The expected outcome of each top-level scenario, with the
+reason of each known miss, is kept with the scenarios.
 
-The findings of the first review of the plan are listed below with the fix
-that the plan took.
+2. Findings
+===========
 
-====  ======================================  ========  ====================================  ==================================
-Row   Failing case                            Severity  Fix or reason for none                Covered by
-====  ======================================  ========  ====================================  ==================================
-A1    With check bit 15 over payload bits     high      Parity groups crossed, with bit 15    tools/framecheck.py, also with
-      13:7, a quiet link (payload 14'h0000)             over bits 6:0 and bit 14 over bits    --uncrossed
-      locks at an 8-bit offset. The window              13:7 (specification 3.1).
-      then holds the next word's check bits
-      in bits 7:6 and decodes an f that
-      counts up. Half of the 16,384 constant
-      payloads lock this way.
+The findings and their present state are listed below.
 
-A2    A lane stuck at 0 or at 1 passes its    high      Lost at 4 check errors in any 8       tb/top stuck_lanes
-      check in one frame of four, so a rule             words, or at 32 bit times without a
-      of eight failures in a row never                  transition (3.2). Row C1 reopens the
-      declares it lost and its chips stay               second rule.
-      unmasked.
+====  ============================================  ========  ==============================================  ========================================
+Row   Failing case                                  Severity  Fix or reason for none                          Covered by
+====  ============================================  ========  ==============================================  ========================================
+A1    With check bit 15 over payload bits 13:7,     high      Parity groups crossed (3.1). The search finds   make framecheck, which also requires the
+      8,192 of the 16,384 constant payloads,                  no false lock at any wrong offset (17).         8,192 false locks with --uncrossed
+      14'h0000 among them, lock at an 8-bit offset
+      and decode an f that counts up.
 
-A3    A no-decision word of 14'h3FFF on       high      Lane 0 sends 14'h0000 and lanes 1 to  tb/top reset_core_midtraffic,
-      every lane reads on lane 0 as a valid             3 send 14'h3FFF (11).                 reference_loss_high
-      decision with multiplicity 31,
-      saturating multiplicity 3, overflow
-      and seven road words.
+A2    A lane stuck at 0 or at 1 passes its check    high      Lost at 4 check errors in any 8 words or after  make link-sim (link_receiver_tb), top
+      in one frame of four, so a rule of eight                48 bit times without a transition (3.2), as     stuck_lanes
+      failures in a row never declares it lost and            built in the receivers.
+      its chips stay unmasked.
 
-A4    Clearing the PLL output enables during  high      The reference divided by 8 is         tb/top reference_loss_high,
-      relock after a reference loss leaves              counted in the Ethernet domain. The   reference_loss_low, runs/bringup
-      the lanes static for the whole lock               PLL input switches glitch-free to a
-      time, because the ECP5 PLL has no                 standby clock made from the PHY
-      holdover. A loss detector that samples            clock, the output enables stay set
-      the 127 MHz reference at 125 MHz sees             and framed no-decision words are
-      only a 2 MHz beat.                                sent throughout (14).
+A3    A no-decision word of 14'h3FFF on every lane  high      Lane 0 sends 14'h0000 and lanes 1 to 3 send     make link-sim (output_path_tb), top
+      reads on lane 0 as a valid decision with                14'h3FFF (11).                                  reset_core_midtraffic,
+      multiplicity 31, overflow and seven road                                                                reset_capture_left_midtraffic,
+      words.                                                                                                  reference_loss_high
 
-A5    CLKDIVF starts on either of two edge    high      Superseded in the specification by    tb/top pll_phases
-      phases. In the second one, the                    the core frame counter and
-      capture-to-core strobe launched at                frame-numbered slots (8.2, 8.3), as
-      19.69 ns meets the core edge at 21.00             in row B1.
-      ns with 1.31 ns to spare, or lands a
-      cycle late, and every band runs with
-      the wrong tables.
+A4    Clearing the PLL output enables after a       high      The reference divided by 8 is counted in the    top reference_loss_high,
+      reference loss leaves the lanes static for              Ethernet domain, the PLL input switches         reference_loss_low, make bringup-pnr
+      the whole lock time, since the PLL has no               glitch-free to a 127.000 MHz standby clock,
+      holdover. Sampling the 127 MHz reference at             the output enables stay set and framed
+      125 MHz shows only a 2 MHz beat.                        no-decision words are sent (15).
 
-A6    Carrying 15 hit bits per road slot to   high      Superseded by recording the hits at   make resolver-ooc, model match
-      the resolver adds about 19,000 LUTs.              extraction inside each unit (7.1),    planned in tb/unit
-      Recovering the hits later from the                as in row B2.
-      rings needs at least 8,500 LUTs and 10
-      core cycles, against 3,000 LUTs and 9
+A5    CLKDIVF starts in either of two edge phases.  high      Superseded by row B1. The left divider phase    top pll_phases, make link-sim
+      In the second, the capture-to-core strobe               is also set once against the timing word        (clock_models_tb, output_path_tb)
+      meets the core edge with 1.31 ns to spare or            (Clock and Reset Plan, section 2).
+      lands a cycle late.
+
+A6    Carrying 15 hit bits per road slot adds       high      Superseded by row B2. The resolver built this   make resolver-ooc, make resolver-dev
+      about 19,000 LUTs, and recovering the hits              way takes 16,950 LUT4 (row D3), has a fixed     (frames with 16 candidates and overflow)
+      from the rings needs at least 8,500 LUTs and            latency of 26 core cycles and meets 127 MHz
+      10 core cycles, against 3,000 LUTs and 9                out of context (130.31 MHz, seed 1).
       cycles planned.
 
-A7    The fill comes to about 66,000 LUTs     high      Estimate corrected. The first full    planned, full place and route
-      (79 %), about 70,000 (84 %) with the              place and route measures fill and     record in runs/
-      fixes and 73,000 after the later                  timing, cheaper slot logic is tried
-      change, against the 63 % of the                   before anything is cut, and no
-      requirements. At that fill the 420-bit            target is eased.
-      fan-out and the cross-unit compares
-      may not meet 95.25 MHz.
+A7    The fill comes to about 70,000 LUTs (84 %)    high      Estimate corrected and no target eased. The     make synth, make pack-check, full place
+      with the fixes and 73,000 after the later               measured image is larger still (row D3).        and route planned
+      change, against the 63 % of the
+      requirements, and the 420-bit fan-out may
+      then miss 95.25 MHz.
 
-A8    The loadable map expresses only maps    high      LINK_MAP, PERMUTATION, RING_ADDRESS   planned, tb/top swapped chips and
-      that repeat every chip. Two chips                 and per-unit window masks and fine    sector offset
-      swapped inside a link, or a sector                shifts (4, 5).
-      offset by one chip, needs a new image.
+A8    The loadable map expresses only maps that     high      LINK_MAP, PERMUTATION, RING_ADDRESS and         make model-selftest, make core-dev
+      repeat every chip, so two chips swapped                 per-unit WINDOW_MASK and FINE_SHIFT (4, 5).     (random tables committed mid-run), top
+      inside a link, or a sector offset by one                                                                case with swapped chips planned
+      chip, need a new image.
 
-A9    All rows of a band share one rotation.  medium    BAND_SHIFT fixed from the geometry,   tools/performance.py per row,
-      At a bend of 0.39 chips per row the               plus a loadable fine shift of -1, 0   refused geometries in
-      bands need shifts of 0, 4.7 and 9.4               or +1 (2.3, 5). The table generator   tests/cases/model
-      chips, so outer-layer rows of bands 0             refuses a geometry that the wiring
-      and 2 read one chip short and                     cannot express.
+A9    All rows of a band share one rotation. At a   medium    BAND_SHIFT fixed from the geometry plus a       make gen-check (three refused
+      bend of 0.39 chips per row the bands need               loadable fine shift of -1, 0 or +1 (2.3, 5).    geometries), make performance
+      shifts of 0, 4.7 and 9.4 chips, so                      The table generator refuses a geometry that     (efficiency per row)
+      outer-layer rows read one chip short and                the wiring cannot express.
       five-layer tracks drop to four layers.
 
-A10   A commit taken at one frame boundary    medium    A commit names its first frame F,     tb/top commit_each_cycle
-      by every stage leaves up to five                  and each stage loads its own copy
-      frames in flight that were mapped with            when F reaches it (12).
-      the old M, r and T and are resolved
-      with the new S.
+A10   A commit taken at one frame boundary by       medium    A commit names its first frame F, and each      top commit_each_cycle, make core-dev,
+      every stage leaves up to five frames in                 stage loads at the first frame it processes     make model
+      flight mapped with the old M, r and T and               that is F or later (12).
+      resolved with the new S.
 
-A11   With the event FIFO full, a waiting     medium    The five records are copied into the  planned, tb/top accept bursts and
-      accept is served after about 200                  FIFO at accept time, records are 576  long run
-      frames, while the ring reuses a record            bits, busy leaves margin for the
-      after 254, so an old frame number can             round trip and whole events are
-      carry new data. A 33-link record needs            dropped and counted (15).
-      551 bits, more than 512.
+A11   With the event FIFO full, a waiting accept    medium    Records of 576 bits are copied at accept time,  planned
+      is served after about 200 frames while the              whole events are dropped and counted, and busy
+      ring reuses a record after 254. A 33-link               is set below 4 events of space (16). The
+      record needs 551 bits, more than 512.                   readout is not yet built.
 
-A12   A frame-zero marker every 4k + 2        medium    Frame counters run freely and are     tb/top frame_zero_period
-      frames makes the mod-4 frame numbers              set only by resync. Later markers
-      jump at each marker, so either every              are compared and counted (8.2, 10).
-      link fails its check once per period
-      or the slots mix two frames.
+A12   A frame-zero marker every 4k + 2 frames       medium    The counter is set only by resync, and later    top frame_zero_period, make link-sim
+      makes the mod-4 frame numbers jump at each              markers are compared and counted (8.2, 10).     (output_path_tb)
+      marker.
 
-A13   No register shows the latency reached,  medium    Status registers for the divider      planned, tb/top status reads after
-      so a wrong divider phase or a false               phase, the slot age of every link     resets
-      lock would go unseen on a board.                  and the frame stamp of the outgoing
-                                                        decision (CLOCK_STATUS, LINK_STATE,
-                                                        DECISION_FRAME).
+A13   No register shows the latency reached, so a   medium    CLOCK_STATUS (divider phase), LINK_STATE (slot  top reset scenarios read the words of
+      wrong divider phase or a false lock would go            age), DECISION_FRAME and LATENCY in the         the domain reset, comparison after every
+      unseen on a board.                                      register map.                                   reset planned
 
-A14   No left A/B pair is both a PLL input    low       The reference uses a left primary     tools/pinplan.py device check
-      and a primary clock input, so the                 clock pair and reaches the PLLs
-      reference cannot reach the left PLL on            through the input switch.
-      a dedicated path.
-====  ======================================  ========  ====================================  ==================================
+A14   No left pair is both a PLL input and a        low       The reference uses a left primary clock pair    make pinplan-check, make bringup-pnr
+      primary clock input, so the reference cannot            and reaches the PLLs through the input switch.
+      reach the left PLL on a dedicated path.
 
-3. Second Review of the Plan
-============================
+B1    The core clock can lock in four phases to     high      The core starts its own frame counter from the  top pll_phases, make core-dev (five
+      the frame, so a fixed-edge strobe from                  Gray-coded board counter, and data crosses      board-to-core phases)
+      capture to core can arrive with 2.62 ns                 through frame-numbered slots (8.2, 8.3).
+      instead of 5.25 ns.
 
-The second review found the cases below in the revised plan. The
-specification handles them as stated.
+B2    Hit recovery at two candidates per core       high      Each unit records at most two candidates at     make resolver-dev, make tb-unit
+      cycle sustains six candidates per frame,                extraction from its band's window and masks     (resolver)
+      against sixteen collected.                              (7.1).
 
-====  ======================================  ========  ====================================  ==================================
-Row   Failing case                            Severity  Fix or reason for none                Covered by
-====  ======================================  ========  ====================================  ==================================
-B1    The core clock can lock in four phases  high      No fixed-edge strobe. The core        tb/top pll_phases
-      to the frame, so a frame strobe on a              starts its own frame counter from
-      fixed edge pair from capture to core              the Gray-coded board counter (8.2),
-      can arrive with 2.62 ns instead of                and all data crosses through
-      5.25 ns.                                          frame-numbered slots read a frame
-                                                        after writing (8.3), so the latency
-                                                        at the pins depends only on board
-                                                        frame numbers.
+B3    Swapped bits inside a link cost working       medium    A loadable permutation per link covers any      make model-selftest, make core-dev,
+      chips, and a detector whose layers hold 64,             order within a link (4). Open for layers of     other layer sizes not tested
+      72, 80, 88 and 96 chips cannot be expressed.            other sizes, because the 80-position rings are
+                                                              wired into the RTL and need a new image.
 
-B2    Hit recovery at two candidates per      high      Each unit records its candidates at   planned, tb/unit resolver at 16
-      core cycle sustains six candidates per            extraction from that band's window    candidates
-      frame, against sixteen collected.                 and masks, at most two per frame
-                                                        (7.1). The 16 places fill in the
-                                                        frame's own three core cycles, and
-                                                        the duplicate stage takes one frame
-                                                        every three cycles.
+B4    The shadow contents after a commit, and       medium    Stages load from the shadow, which keeps its    make model, make ctrl-sim
+      writes made before frame F is reached, were             contents, and writes and commits are refused    (writes_refused_pending), top
+      undefined.                                              until every stage has loaded (12, 14.7).        commit_each_cycle
 
-B3    The chip-to-road map is wired from an   medium    A loadable bit permutation per link   planned, tb/top swapped chips and
-      assumed geometry. Swapped bits inside             (4, step 3) covers any order within   sector offset
-      a link cost working chips, and a                  a link. Rings of other sizes per
-      detector whose five layers hold 64,               layer still need a new image, which
-      72, 80, 88 and 96 chips cannot be                 is a known limitation.
-      expressed.
+B5    A reference that stops high leaves its gate   high      The reference gate is cleared asynchronously    top reference_loss_high
+      open, so a switch that waits for that gate              from the Ethernet domain before the standby
+      to close never reaches the standby clock.               gate opens (15).
 
-B4    The shadow contents after a commit,     medium    Stages load from the shadow, which    formal/murphi/register_pipeline.m,
-      and writes made before frame F is                 keeps its contents. Writes and        tb/top commit_each_cycle
-      reached, were undefined.                          commits are refused until every
-                                                        stage has loaded (12).
+B6    A restarted host begins again at sequence     medium    A session open is accepted at any time, and     make model, make ctrl-sim
+      number 1 and is refused from then on.                   refusals carry the expected number (14.3).      (open_by_nonce, stale_open,
+                                                                                                              reset_keeps_session)
 
-B5    A reference that stops high leaves its  high      When the loss is declared, the        tb/top reference_loss_high,
-      gate open, so a glitch-free switch                Ethernet-domain logic forces the      reference_loss_low
-      that waits for that gate to close                 reference leg low behind its gate
-      never reaches the standby clock.                  before the standby gate opens (14).
+C1    A data lane with payload 14'h0000 at f = 3    high      The limit is 48 bit times (3.2). The receivers  make link-sim (link_receiver_tb, runs of
+      and f = 0 and 14'h0080 at f = 1 sends 38                declare a loss after 12 quiet capture cycles,   46 equal bits and stuck lanes), top
+      equal bits and is lost under a 32-bit rule,             49 to 52 bit times.                             tracks_background
+      about once in 140 frames per link at 0.5 %
+      occupancy.
 
-B6    A restarted host begins again at        medium    A session-open request is accepted    formal/murphi/register_messages.m
-      sequence number 1 and is refused from             at any time and sets a session
-      then on, because the board expects the            identifier, and refusals carry the
-      number after its last.                            expected number. The register bus
-                                                        chapter defines what a control reset
-                                                        does.
-====  ======================================  ========  ====================================  ==================================
+C2    One payload bit error is counted twice and    medium    A locked receiver writes every word into the    make link-sim (link_receiver_tb), top
+      the word is written into slot f xor 1 or f              slot of its expected f, and a word with a       bit_errors
+      xor 2, so frame n is decided with the chips             check error is written as 14 zero bits (3.2,
+      of frame n - 4 and nothing is flagged.                  3.4). The links masked flag is not set for
+                                                              that frame.
 
-4. Review of the Specification
-==============================
+C3    Where board frame n begins against timing     high      Board frame n begins when timing word n is      top skewed_links, make core-dev
+      word n, and in which core cycle the slots               complete (8.2). The slots of frame n are read
+      are read, were not fixed. In one reading a              in band 0 of core frame n + 2, at least 0.83
+      link 0.5 frame early overwrites slot n mod 4            frame after the latest write and 0.5 frame
+      before it is read.                                      before the earliest overwrite (8.3).
 
-The faults below were found in the specification itself. A fix marked open is
-not yet in the specification, and the fix column then gives the suggested
-change.
+C4    Nothing tied bits 1:0 of the board frame      high      Bits 1:0 are loaded from f when the timing      make link-sim (output_path_tb), top
+      counter to the f of the timing words, so the            receiver locks. Before that the counter steps   pll_phases
+      core could read a slot one to three frames              every four capture cycles, and after it once
+      off, and the latency differed between                   per timing word (8.2).
+      starts.
 
-====  ======================================  ========  ====================================  ==================================
-Row   Failing case                            Severity  Fix or reason for none                Covered by
-====  ======================================  ========  ====================================  ==================================
-C1    A data lane with payload 14'h0000 at f  high      Open. An exhaustive search over       planned
-      = 3 and f = 0 followed by 14'h0080 at             every payload and f finds 38 bits as
-      f = 1 sends 38 equal bits, and so is              the longest legal run, so a limit of
-      declared lost by the 32-bit transition            3 frames (48 bit times) would not
-      rule. At 0.5 % chip occupancy this                fire on a live lane.
-      happens once in about 140 frames per
-      link. A frame-zero marker at f = 1
-      gives exactly 32 bits on the timing
-      lane.
+C5    A resync in frame 1,001 sets the board        high      The core takes its count again from the board   top resync_renumber, resync in another
+      counter to 0 while the core is at 1,002, so             counter whenever the two disagree, and          frame planned
+      no output slot tag matches again.                       no-decision words are sent for the L frames
+                                                              after a resync. Resync is sent only in a frame
+                                                              n with n mod 4 = 3, and elsewhere every link
+                                                              retrains (8.2).
 
-C2    One payload bit error flips one         medium    Open. A locked receiver compares      planned
-      parity, so the word is counted twice              with its own expected count and
-      (its own f and the next word's                    writes every word into the slot of
-      comparison) and written into slot f               that count, with a check error
-      xor 1 or f xor 2. Frame n is then                 giving 14 zero bits and the links
-      decided with the chips of frame n - 4,            masked flag for that frame.
-      one of the three frames before it may
-      be decided with those of frame n, and
-      neither is flagged.
+C6    Section 13 loaded every active copy from its  medium    Section 13 follows 14.7. The active tables and  make model, make core-dev (core reset
+      shadow at the end of a core reset, which                the commit state are outside the core reset,    across F), make ctrl-sim
+      applied uncommitted writes, while the                   and a pending commit completes at the first     (core_reset_during_commit), top case
+      register bus chapter kept the tables.                   frame at or after F after the reset.            planned
 
-C3    The specification does not fix where    high      Open. Board frame n begins when       planned
-      board frame n begins against timing               timing word n - 1 completes, all 30
-      word n, nor in which core cycle the               slots are captured in band 0 of core
-      slots are read. If board frame n                  frame n + 3, and 8.3 states the
-      begins when timing word n completes, a            margins of 0.83 frame after the
-      link 0.5 frame early overwrites slot n            latest write and 0.17 frame (5.2 ns)
-      mod 4 with frame n + 4 at 110.24 ns,              before the earliest overwrite.
-      before core frame n + 3 begins at
-      115.49 ns when the first core edge
-      after the counter step comes 10.5 ns
-      late. In the other reading the read
-      comes 0.83 frame after the latest
-      write, not a full frame.
+C7    A control reset that clears the commit        medium    The commit toggle, frame and status have no     make model, make ctrl-sim
+      toggle after a completed commit makes the               reset (13, 14.6).                               (control_reset_keeps_commit), top
+      core apply the shadows as they stand.                                                                   reset_control_midtraffic
 
-C4    The board frame counter is set only by  high      Open. The counter keeps stepping      planned
-      resync (8.2), and nothing ties its                every four capture cycles without
-      bits 1:0 to the f of the timing words.            the timing lane, its bits 1:0 are
-      After a lock without resync the core              taken from f at lock, and a later
-      reads slot n mod 4 while the links                disagreement is counted and handled
-      wrote frame n into slot f, so it reads            as a resync.
-      a slot one to three frames off, and
-      the latency differs from one start to
-      the next. What the counter steps on
-      before the timing lane first locks is
-      not stated either.
+C8    An Ethernet reset left the input switch       medium    The switch state is reset only at               top reset_ethernet_midtraffic, Ethernet
+      undefined. A switch that returns to a lost              configuration, so an Ethernet reset on the      reset on the standby clock planned
+      reference leaves the PLLs without input.                standby clock keeps it there (13, 15).
 
-C5    The core counts its frames by itself    high      Open. The core renumbers whenever a   planned
-      after start (8.2). A resync in the                board step disagrees with its own
-      timing word of frame 1,001 sets the               count, and the output slot entries
-      board counter to 0 while the core is              of the old numbering are cleared so
-      at 1,002, so no output slot tag                   that the frames in flight end as
-      matches again and every later word is             no-decision words.
-      the no-decision word.
+C9    With the first two peaks in scan order taken  high      Overflow no longer changes either count (7.3).  make model-selftest, make performance
+      per unit, overflow forced a saturating                  The block-order quota was kept, so the loss of
+      multiplicity of 3 in 34.7 % of single-track             strong peaks stands (row D1).
+      frames, and the strongest peak was lost in
+      158 of 1,000 tracks.
 
-C6    A core reset alone that returns the     medium    Open. Section 13 follows the          formal/murphi/register_pipeline.m,
-      active tables to their reset values               register bus chapter, whose rule      core_reset_during_commit in
-      unmasks a chip masked by the host.                passes the pipeline model.            tests/cases/register_protocol,
-      Section 13 instead loads every active                                                   top-level case planned
-      copy from its shadow as the core reset
-      ends, which applies shadow entries
-      that the host has written but not yet
-      committed. The register bus chapter
-      keeps the active tables through a core
-      reset and completes a pending commit
-      at the first frame at or after F, so
-      the two rules disagree.
+C10   An accept more than 253 frames late, or       low       An accept naming a frame outside the ring is    planned
+      naming a frame not yet recorded, and an                 ignored and counted (16). Open for an event in
+      event in flight at an Ethernet reset had no             flight at an Ethernet reset, which the
+      stated outcome.                                         specification does not cover.
 
-C7    The commit toggle and its return        medium    Open. Section 13 follows the          formal/murphi/register_pipeline.m,
-      toggle sit in different domains. If a             register bus chapter, which keeps     control_reset_keeps_commit in
-      control reset clears the commit toggle            the commit toggle, frame and status   tests/cases/register_protocol
-      after a completed commit, the core                through a control reset.
-      sees an edge and applies the shadows
-      as they stand, a partly edited table
-      set included. Section 13 clears the
-      commit state at a control reset, while
-      the register bus chapter keeps it.
+C11   L was defined both as a board-frame offset    low       L = 16 is the board-frame offset (1, 9). At     every top scenario measures the pin
+      and from first input bit to first output                the pins 18.23 frames are measured from timing  latency of every frame
+      bit, which differ by about one frame.                   word N to its decision (9).
 
-C8    Section 13 restarts the reference-loss  medium    Open. The switch state and the loss   planned
-      monitor at an Ethernet reset with no              flag are kept through an Ethernet
-      loss declared for 16 frames, and does             reset.
-      not say what the reset does to the
-      input switch. If the switch returns to
-      the reference, as a reset of its state
-      does, a lost reference leaves the PLLs
-      without input for at least 16 frames,
-      and the standby clock is cut from the
-      PLL input without waiting for its low
-      phase.
+C12   T had 2 bits for 3 to 5, no refusal was       low       T has 3 bits (12), out-of-range values are      make ctrl-sim (basic_access,
+      named for values out of range, and the                  refused (4, register map), and the trailing     writes_refused_pending), make
+      commit window ignored the trailing copy of              copy is stated (14.7).                          model-selftest
+      the board frame.
 
-C9    With the first two peaks in scan order  high      Each unit now keeps its two           tools/performance.py overflow
-      taken per unit, a single track also               strongest peaks, and overflow no      column
-      leaves four-layer peaks at distant                longer forces the saturating
-      rows that share its chips, often three            multiplicity (7.1, 7.3).
-      or more in one unit. The model
-      performance run then set overflow, and
-      so a saturating multiplicity of 3, in
-      34.7 % of single-track frames without
-      background, and over 1,000 such tracks
-      the strongest peak was not collected
-      in 158. A track at phi0 = 84.42
-      degrees gave peaks at rows 8, 10 and
-      17 of unit 1, and the five-layer peak
-      at row 17 was dropped.
+C13   The no-decision word clears the readout busy  low       Accepted. The no-decision word carries busy as  planned
+      bit, so after a core reset the global                   0 (16), so a full FIFO is not shown while it
+      trigger sees the board as not busy while the            is sent.
+      event FIFO may be full.
 
-C10   An accept names its frame mod 1024,     low       Open. Section 15 states that such an  planned
-      while the accept ring holds the last              accept is dropped, counted and
-      256 frames (15). An accept that                   flagged, and what an Ethernet reset
-      arrives more than 253 frames after its            does to the event FIFO.
-      frame, or names a frame not yet
-      recorded, has no stated outcome, and
-      neither has a readout event that is in
-      flight at an Ethernet reset.
+C14   Equal strengths are ranked by scan order, so  medium    Open. The ranking is unchanged, and with the    make performance (row offset per row)
+      a track's road word lies at the lowest row              block-order quota the mean row offset reaches
+      of its plateau of five-layer roads, with a              -13.5 in row 23. The curvature resolution that
+      mean row offset of -7.1.                                the trigger group needs is not stated.
 
-C11   L is defined both as the board-frame    low       Open. L is the board-frame offset of  planned
-      offset (1) and as first input bit to              16, and the pin-to-pin figure is
-      first output bit (9). These differ by             stated as 16 frames plus a fixed
-      the deserializing and serializing                 number of capture cycles.
-      pipelines, about one frame, and by one
-      more frame in the first reading of row
-      C3. The rows of the budget in 9 put
-      five frames before the mapper, while
-      8.3 reads the slots in core frame n +
-      3.
+C15   The Ethernet domain, the loss monitor and     medium    Open. The clocking still depends on the PHY     planned
+      the standby PLL run on the PHY receive                  receive clock (8.1), and the PHY is not
+      clock, which is 25 MHz at 100 Mb/s and stops            configured by the image, so neither 1000 Mb/s
+      without a link on some PHYs. A reference                nor a clock without a link is assured.
+      loss is then not seen.
 
-C12   Section 12 gave T 2 bits for the        low       T now has 3 bits (12), a LINK_MAP     basic_access and
-      values 3 to 5 and named no refusal for            entry beyond its group is refused     writes_refused_pending in
-      values out of range, such as a                    (4), the register map refuses values  tests/cases/register_protocol
-      LINK_MAP entry beyond its group. The              out of range, and the register bus
-      frame m against which F is checked is             chapter states the trailing copy.
-      the control domain's copy of the board
-      frame, which trails the counter, so a
-      commit at F = m + 8 lies 7 or 8 frames
-      ahead depending on clock phase.
+D1    Strongest-first collection needs about 8,000  high      None. Block order is kept and its cost is       make performance (both orders on the
+      LUT4 more in the extraction than the device             stated (7.1).                                   same frames), make tb-unit (resolver)
+      has. Block order loses tracks to earlier
+      peaks: single-track efficiency 0.964 at 2 %
+      and 0.885 at 5 % occupancy, against 0.998
+      and 0.984.
 
-C13   The no-decision word clears the         low       Open. Lane 0 of the no-decision word  planned
-      readout busy bit, so after a core                 carries the busy bit, or the trigger
-      reset the global trigger sees the                 group accepts that it does not.
-      board as not busy while the event FIFO
-      may still be full.
+D2    One scan engine serves up to three lanes of   medium    None. The 1,000-frame limit of 3.2 is met and   make link-sim (link_group_tb, fails
+      a side, which cuts the 32 receivers from                the design target is not.                       above 1,000 frames), make link-timing
+      11,931 to 6,489 LUT4 and lets them meet 169
+      MHz out of context. With a whole group lost
+      the worst retrain is about 930 frames,
+      against the 700-frame design target.
 
-C14   Equal strengths are ranked by scan      medium    Open. Equal strengths are ranked by   tools/performance.py row offset
-      order, so a track's road word lies at             distance from the centre of their     column
-      the lowest row of its plateau of                  plateau, or the curvature resolution
-      five-layer roads, which holds 4 to 31             that the trigger group needs is
-      roads (median 19 over 500 tracks). The            stated and the masks narrowed to
-      model performance run finds a mean row            reach it.
-      offset of -7.1 and an efficiency of
-      0.059 within one column and one row,
-      without background.
-
-C15   The Ethernet domain, the                medium    Open. The specification states that   planned
-      reference-loss monitor and the standby            the PHY runs at 1000 Mb/s with its
-      PLL all run on the PHY receive clock              receive clock present without a
-      (8.1). That clock is 25 MHz at a 100              link, or the monitor runs from the
-      Mb/s link, where the standby PLL then             internal oscillator (OSCG) and the
-      makes 25.4 MHz, and some PHYs stop it             standby switch is refused without a
-      without a link. With the cable out, a             125 MHz receive clock.
-      reference loss is not seen and the
-      PLLs keep a stopped input.
-====  ======================================  ========  ====================================  ==================================
+D3    The first whole-image synthesis took 101,868  high      Open. No architecture that fits the device has  make synth, make pack-check, make
+      LUT4 and 3,269 CCU2C, 130 % of the device,              been found, and no whole-image figure has been  core-keep (fails above 50,000 LUT4)
+      and placement failed. The core is now 56,266            recorded since the core and receiver
+      LUT4 against its 50,000 budget, about 25                reductions.
+      LUT4 per road, and the resolver 16,950
+      against 3,000 in the build order.
+====  ============================================  ========  ==============================================  ========================================

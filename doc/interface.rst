@@ -20,31 +20,35 @@ lasts 1.9685 ns and a frame 31.496 ns.
 2. Ports
 ========
 
-Every top-level port is listed below. The pin, pair and bank of each port are
-given in the Pin and Bank Plan. The clock column names the clock that launches
-or samples the port, where an edge clock is the 254 MHz clock of the I/O cells
-on that side. Every LVDS pair is on a 2.5 V bank of the left or right side with
-on-chip differential termination on the inputs.
+The top-level ports are listed below. The pin, pair and bank of each port are
+given in the Pin and Bank Plan. Every LVDS pair is on a 2.5 V bank of the left
+or right side, and every LVDS input has on-chip 100 ohm termination.
 
-================  =========  ========  ================  ==========================================================
-Port              Direction  Standard  Clock             Function
-================  =========  ========  ================  ==========================================================
-reference_clock   input      LVDS      own, 127 MHz      Machine reference on timing pair 1, input of the PLLs
-timing_lane       input      LVDS      left edge         Machine timing word on timing pair 2
-accept_lane       input      LVDS      left edge         Accept word on timing pair 3
-link_lane[29:0]   input      LVDS      edge of its side  Data links 0 to 29, sides as in specification 3.3
-spare_lane[2:0]   input      LVDS      none              Reserved for data links 30 to 32, terminated and not read
-output_lane[3:0]  output     LVDS      left edge         Decision words to the global trigger
-rgmii_rxc         input      LVCMOS25  own, 125 MHz      PHY receive clock, source of the Ethernet domain
-rgmii_rx_ctl      input      LVCMOS25  rgmii_rxc         Receive control, both edges
-rgmii_rxd[3:0]    input      LVCMOS25  rgmii_rxc         Receive data, both edges
-rgmii_txc         output     LVCMOS25  Ethernet          Transmit clock, 125 MHz
-rgmii_tx_ctl      output     LVCMOS25  rgmii_txc         Transmit control, both edges
-rgmii_txd[3:0]    output     LVCMOS25  rgmii_txc         Transmit data, both edges
-phy_mdc           output     LVCMOS25  none              PHY management clock, held low
-phy_mdio          inout      LVCMOS25  none              PHY management data, not driven
-phy_reset_n       output     LVCMOS25  none              PHY reset, active low, held high
-================  =========  ========  ================  ==========================================================
+================  =========  ========  =================  ==========================================================
+Port              Direction  Standard  Clock              Function
+================  =========  ========  =================  ==========================================================
+reference_clock   input      LVDS      own, 127 MHz       Machine reference on timing pair 1, input of the PLLs
+timing_lane       input      LVDS      left edge          Machine timing word on timing pair 2
+accept_lane       input      LVDS      left edge          Accept word on timing pair 3
+link_lane[29:0]   input      LVDS      edge of its side   Data links 0 to 29
+spare_lane[2:0]   input      LVDS      none               Reserved for data links 30 to 32, terminated and not read
+output_lane[3:0]  output     LVDS      left edge          Decision words to the global trigger
+rgmii_rxc         input      LVCMOS25  own, 125 MHz       PHY receive clock, source of the Ethernet domain
+rgmii_rx_ctl      input      LVCMOS25  rgmii_rxc          Receive control, both edges
+rgmii_rxd[3:0]    input      LVCMOS25  rgmii_rxc          Receive data, both edges
+rgmii_txc         output     LVCMOS25  Ethernet domain    Transmit clock, 125 MHz, edge-aligned with the data
+rgmii_tx_ctl      output     LVCMOS25  rgmii_txc          Transmit control, both edges
+rgmii_txd[3:0]    output     LVCMOS25  rgmii_txc          Transmit data, both edges
+phy_mdc           output     LVCMOS25  none               PHY management clock, held low
+phy_mdio          inout      LVCMOS25  none               PHY management data, not driven
+phy_reset_n       output     LVCMOS25  none               PHY reset, active low, held high
+================  =========  ========  =================  ==========================================================
+
+An edge clock is the 254 MHz clock of the I/O cells of one side. The IDDRX2F
+and ODDRX2F cells of a side also take the 127 MHz capture clock divided from
+that edge clock, and the left divider phase is fixed against the timing word
+at start-up (Clock and Reset Plan, section 2). The PHY must run in RGMII-ID
+mode at 1 Gb/s.
 
 3. Lane Words
 =============
@@ -53,8 +57,7 @@ phy_reset_n       output     LVCMOS25  none              PHY reset, active low, 
 ---------------
 
 Every lane carries the word below once per frame, where f is the sender's frame
-number mod 4. The lock and loss rules of the receivers are those of the
-specification, section 3.2.
+number mod 4 and parity is the XOR of the bits named.
 
 ====  ========================================================
 Bits  Field
@@ -64,26 +67,35 @@ Bits  Field
 13:0  payload
 ====  ========================================================
 
+A receiver locks after 32 consecutive words at one bit offset whose f steps by
+one each time. A locked receiver expects f to step by one per word, and a word
+with another f is a check error. The link is declared lost at 4 check errors
+in any 8 consecutive words, or after 48 bit times without a transition on its
+lane. A live lane never holds one level for more than 38 bit times.
+
 3.2 Data Lanes
 --------------
 
 Payload bit b of data link n carries chip 14 (n mod 6) + b of layer
 floor(n / 6). Link 5 of every layer carries chips 70 to 79 on bits 0 to 9, and
-its bits 10 to 13 are not used. The data word for frame n may complete
-deserialization from 0.5 frame (15.75 ns) before to 1.5 frames (47.24 ns) after
-timing word n, which is the specification's cable-skew allowance.
+its bits 10 to 13 are not used. The sides of the links are given in the
+specification, section 3.3. The data word for frame n must complete
+deserialization between 0.5 frame (15.75 ns) before and 1.5 frames (47.24 ns)
+after timing word n completes.
 
-A lost link retrains alone and is locked again within 1,000 frames once its
-lane carries valid words. While it is not locked its 14 chip bits are read as
-0 and every decision that uses them has the links masked bit set. A retrain
-never stops the edge clocks, dividers or PLLs, so the other links and the
-output lanes are not disturbed.
+A word with a check error costs its frame's 14 chip bits, which are read as 0,
+and one count in CHECK_ERRORS. The links masked bit is not set for it. A lost
+link retrains alone, with a delay scan, bit alignment and lock, and is locked
+again within 1,000 frames of the loss when its lane carries valid words. While
+a link is not locked its 14 chip bits are read as 0 and every decision that
+uses them has the links masked bit set. A retrain never stops the edge clocks,
+dividers or PLLs, so the other links and the output lanes are not disturbed.
 
 3.3 Timing and Accept Words
 ---------------------------
 
 The payload bits of the timing word on timing_lane and of the accept word on
-accept_lane are listed below.
+accept_lane are listed below. Bits not listed are 0.
 
 ======  =====  ======================================================
 Word    Bits   Meaning
@@ -92,19 +104,29 @@ timing  13     Frame-zero marker
 timing  12     Resync, the next frame is number 0
 timing  11     Board reset request for the core and capture domains
 timing  10     Retrain every data link
-timing  9:0    0
 accept  13     Accept
 accept  12:10  Trigger type
 accept  9:0    Accepted frame number mod 1024
 ======  =====  ======================================================
 
-A resync sets the board frame counter to 0 for the frame after the word that
-carries it. The board frame counter is 32 bits wide, wraps after 2^32 frames
-(135.3 s) and keeps counting through a capture reset. A frame-zero marker whose
-frame number differs from that of the previous marker by other than
-ORBIT_LENGTH frames (default 1,282) increments the marker error count. A board
-reset request resets the core and both capture domains, and the control and
-Ethernet domains go on.
+Board frame n begins in the capture cycle in which timing word n has been
+completely received. The board frame counter is 32 bits wide and keeps
+counting through a capture reset. Before the timing receiver locks, the
+counter steps every four capture cycles. When the receiver locks, bits 1:0 of
+the counter are loaded from the f of the timing word, and from then on the
+counter steps once per timing word.
+
+A resync sets the counter to 0 for the frame after the word that carries it.
+The machine must send resync only in a frame n with n mod 4 = 3, where f does
+not jump. A resync in any other frame steps f on every lane, so every link,
+the timing link included, is declared lost and retrains. After a resync the
+output lanes send the no-decision word for L frames, and the decision for
+frame 0 is the first to be sent again.
+
+A frame-zero marker whose frame number differs from that of the previous
+marker by other than ORBIT_LENGTH frames increments MARKER_ERRORS. The first
+marker after a resync is only recorded. A board reset request resets the core
+and both capture domains.
 
 3.4 Output Lanes
 ----------------
@@ -113,11 +135,11 @@ Each output lane sends one word per frame, with f taken from the board frame
 in which the word is sent. The payloads are listed below. An empty road word
 is 14'h3FFF.
 
-======  ====  ========================================
+======  ====  ==============================================
 Lane    Bits  Field
-======  ====  ========================================
+======  ====  ==============================================
 0       13:9  Multiplicity, 0 to 16
-0       8:7   Saturating multiplicity, 0 to 3
+0       8:7   Saturating multiplicity, min(multiplicity, 3)
 0       6     Overflow
 0       5     Links masked
 0       4     Readout busy
@@ -125,27 +147,27 @@ Lane    Bits  Field
 0       2:0   Road word count, 0 to 3
 1 to 3  13:6  Road word column, 0 to 159
 1 to 3  5:0   Road word row, 0 to 33
-======  ====  ========================================
+======  ====  ==============================================
 
-The no-decision word is 14'h0000 on lane 0 and 14'h3FFF on lanes 1 to 3. It is
-sent, framed and checked like any other word, in every frame whose decision is
-not valid. That is the case while the core or the left capture domain is in
-reset, after a left capture reset until the timing receiver is locked again,
-after a core reset until the first frame read after it has passed the whole
-pipeline, and while the reference is lost.
+Overflow is reported only in its own bit and changes neither count. Readout
+busy is set while fewer than 4 events of space remain in the event FIFO.
+
+The no-decision word is 14'h0000 on lane 0 and 14'h3FFF on lanes 1 to 3, so it
+carries busy as 0. It is framed and checked like any other word. It is sent
+while the core or the left capture domain is in reset and for a time after
+those resets (section 6), for L frames after a resync, and while the
+reference is lost.
 
 4. Latency
 ==========
 
-The decision for input frame N is sent in board frame N + 16. Measured from the
-first bit of timing word N to the first bit of the decision on the output pins,
-the latency is therefore 16 frames (503.9 ns) plus the fixed delays of the
-timing lane receiver and the output serializer, which the specification does
-not yet state. It is the same after every reset, retrain and reference loss.
-The frame number stamped on the outgoing decision (DECISION_FRAME), the
-measured latency (LATENCY), the divider phase (CLOCK_STATUS) and the slot age
-of every link (LINK_STATE) can be read back, so the latency reached can be
-checked on a running board.
+The decision for input frame N is sent in board frame N + L, with L = 16. From
+the first bit of timing word N to the first bit of its decision at the output
+pins the top-level testbench measures 18.23 frames, which is L plus the
+timing word itself, its deserialization and the output serializer. This
+figure is the same after every reset, retrain, reference loss and PLL start
+phase. DECISION_FRAME, LATENCY, the divider phase in CLOCK_STATUS and the slot
+age in LINK_STATE let the latency reached be checked on a running board.
 
 5. Register Access
 ==================
@@ -154,26 +176,33 @@ checked on a running board.
 ------------
 
 Registers are read and written over UDP through the PHY, one 16-byte datagram
-per request and per reply. Each request carries a session number and a sequence
-number, and the board executes a request only when its number is one above the
-last one executed in the session. The datagram format, the session rules and
-the status codes are given in the Register Bus chapter of the specification,
-and the status codes named below are those of that chapter.
+per request and per reply. Each request carries a session number and a
+sequence number, and the board executes a request only when its number is one
+above the last one executed in the session. The datagram format, the Ethernet
+frame filter, the session rules and the status codes are given in the register
+bus chapter of the specification (section 14). The board answers neither ARP
+nor ICMP.
 
 5.2 Tables and Commit
 ---------------------
 
-Tables are written into shadow copies in the control domain through the table
-windows of the register map, and they take effect only through a commit. A
-write of F to COMMIT_FRAME names the first frame that uses the shadow contents.
+Tables, THRESHOLD and SHARING are written into shadow copies in the control
+domain and take effect only through a commit. A write of F to COMMIT_FRAME is
+a commit. It is accepted when no commit is pending, the core and left capture
+domains are out of reset, and F lies 8 to 1,048,576 frames after the board
+frame held by the control domain, in 32-bit modulo arithmetic. That copy trails
+the board frame counter by up to one frame, so a commit accepted at the minimum
+lies 7 to 8 frames ahead of the counter. The conditions are checked in that
+order, and the first that fails gives the status (PENDING, IN_RESET or
+FRAME_RANGE) and the result in COMMIT_STATUS.
+
 Each stage loads its active copies from the shadow at the first frame it
-processes that is F or later, and the shadow keeps its contents, so a later
-commit applies every edit made so far. F must lie 8 to 1,048,576 frames after
-the board frame held by the control domain, which trails the board frame
-counter by up to one frame. From the commit until every stage, the resolver
-included, has loaded, table writes and further commits are refused with PENDING
-(8'h14). The stage that uses each table is given in the specification, section
-12.
+processes that is F or later in serial order. Every frame before F is decided
+with the old tables and every frame from F with the new ones. The shadow keeps
+its contents, so a later commit applies every edit made so far. The commit is
+pending until every stage, the resolver included, has loaded, and while it is
+pending writes to the tables, THRESHOLD and SHARING and further commits are
+refused with PENDING. Reads are served.
 
 5.3 Register Map
 ----------------
@@ -183,110 +212,153 @@ included, has loaded, table writes and further commits are refused with PENDING
 6. Resets
 =========
 
-The effect of a reset of one clock domain alone is given in the specification,
-section 13, and the sources of every reset in the Clock and Reset Plan, section
-4. Each domain can be reset alone through RESET_REQUEST. The outcome of
-register accesses during and just after a reset is given in section 7, and the
-points where the specification and its Register Bus chapter still differ are
-listed in section 8.
+Each clock domain has its own reset. A domain is reset at power-up until its
+PLL locks and when RESET_REQUEST asks for it. The core and both capture
+domains are also reset by the board reset bit of the timing word and at the
+return to the reference after a loss. The effect of a reset of one domain
+alone is listed below.
+
+=============  ===============================================  ===============================================
+Domain         At the lanes                                     At the register bus
+=============  ===============================================  ===============================================
+capture left   The timing, accept and left data receivers       Words whose source is the left capture
+               retrain, and the left chips are masked. The      domain, and commits, are refused with
+               board frame counter keeps counting. The output   IN_RESET.
+               lanes send no-decision words until the timing
+               receiver is locked again.
+
+capture right  The right data receivers retrain and their       The link words of right links are refused
+               chips are masked.                                with IN_RESET.
+
+core           No-decision words are sent for every frame       DECISION_FRAME, LATENCY and commits are
+               whose decision had not reached the output        refused with IN_RESET. Table writes are
+               slots when the reset began, up to the board      served. A pending commit stays pending
+               frame in which the reset ends.                   (section 7), and COMMIT_STATUS bit 4 is set.
+
+control        The lanes run on.                                No request is taken while the reset is held.
+                                                                The session is closed and the stored reply
+                                                                discarded, so reads and writes are refused
+                                                                with SESSION until the next open. The session
+                                                                number, every RW word, the shadows and the
+                                                                commit frame, toggle and status are kept.
+
+ethernet       The lanes run on. The reference-loss monitor     The receiver and transmitter restart. A
+               restarts and the reference switch keeps its      datagram in a clock-crossing FIFO can be lost
+               state.                                           or presented again, which the sequence rules
+                                                                treat as a lost or repeated datagram.
+=============  ===============================================  ===============================================
+
+The control domain sees the reset of each other domain through a two-flop
+synchronizer, which lags the reset by one to two control cycles at both ends.
+An access in that window gets the state before the change.
 
 7. Requests That Meet
 =====================
 
-The outcome of every case in which two requests can meet on one address or
-resource is listed below.
+The outcome of each case in which two requests can meet on one address or
+resource is listed below. Status codes are those of the register bus chapter
+of the specification.
 
-====================================  ================================================================
-Case                                  Outcome
-====================================  ================================================================
-Table write while a commit is         Refused with PENDING (8'h14). The shadow keeps its contents.
-pending
+===================================  ==============================================================
+Case                                 Outcome
+===================================  ==============================================================
+Table, THRESHOLD or SHARING write    Refused with PENDING (8'h14). The shadow keeps its contents.
+while a commit is pending
 
-Second commit while a commit is       Refused with PENDING (8'h14). The pending commit is unchanged.
-pending
+Commit while a commit is pending     Refused with PENDING (8'h14), with result 3 in COMMIT_STATUS.
+                                     The pending commit and its F are unchanged.
 
-Commit arriving in core cycle 0, 1    No difference. Every frame before F is decided with the old
-or 2 of a frame                       tables in every stage and every frame from F with the new ones,
-                                      because F lies at least 7 frames ahead of the board frame
-                                      counter.
+Commit arriving in core cycle 0, 1   No difference. Every stage loads at the first frame at or
+or 2 of a frame                      after F, which lies at least 7 frames ahead of the board frame
+                                     counter.
 
-Commit naming a frame already past,   Refused with FRAME_RANGE (8'h15), and COMMIT_STATUS shows result
-or fewer than 8 or more than          4. Nothing is loaded.
-1,048,576 frames after the control
-domain's board frame
+Commit naming a past frame, or       Refused with FRAME_RANGE (8'h15), with result 4 in
+fewer than 8 or more than 1,048,576  COMMIT_STATUS. A past frame lies more than 1,048,576 frames
+frames ahead                         ahead in modulo arithmetic. COMMIT_FRAME keeps the last
+                                     accepted F.
 
-Commit while the core or the left     Refused with IN_RESET (8'h13), and COMMIT_STATUS shows result 5.
+Commit while the core or left        Refused with IN_RESET (8'h13), with result 5 in COMMIT_STATUS.
 capture domain is in reset
 
-Read of a status word whose source    Refused with IN_RESET (8'h13). Table windows and control words
-domain is in reset                    are served, because their source is the control domain.
+Core reset while a commit is         The commit stays pending and completes at the first frame at
+pending                              or after F that the core processes after the reset. A reset
+                                     held for more than 2^31 frames is not covered.
 
-Access in the one to two control      The order is free. Seen through its two-stage synchronizer, the
-cycles after a domain's reset begins  domain still reads its last values after the reset begins and is
-or ends                               still refused with IN_RESET after it ends. From the third cycle
-                                      on the access is refused during the reset and served with the
-                                      domain's values after it.
+Status read of a domain in reset     Refused with IN_RESET (8'h13). The check is made when the
+                                     request is taken, so a read already in its sampling cycles
+                                     returns the sampled word. Table windows and control words are
+                                     served.
 
-Two requests with the same sequence   The first is executed. A later one with the last executed number
-number in one session                 gets the stored reply and is not executed again, even when its
-                                      contents differ.
+Access in the one to two control     The domain's last values are returned.
+cycles after a domain's reset
+begins
 
-Request with another number           Refused with SEQUENCE (8'h02). The reply data holds the expected
-                                      number.
+Access in the first control cycle    Refused with IN_RESET (8'h13), because the synchronizer still
+after a capture or core reset ends   shows the reset. From the third cycle on the domain's reset
+                                     values are returned.
 
-Request of a closed or older session  Refused with SESSION (8'h01). The reply data holds the open flag
-                                      and the current session number.
+Access in the first control cycle    The request is taken at once. A datagram is refused with
+after a control reset ends           SESSION (8'h01), because the reset closed the session, and a
+                                     request at the register access port is served. THRESHOLD
+                                     and every other RW word still hold the values written before
+                                     the reset.
 
-Session-open request while a session  With the nonce of the current session, the board replies with
-is open                               that session and its last number and starts nothing. With any
-                                      other nonce it opens a new session, discards the stored reply
-                                      and refuses the old session from then on.
+Read of DOMAIN_STATE in the first    Bit 3 still reads 1.
+control cycle after an Ethernet
+reset ends
 
-Accepts in consecutive frames         Each accept makes its own event of five frames, and a frame
-                                      shared by two events is copied into both. An event that the FIFO
-                                      cannot hold whole is dropped, counted and flagged in the header
-                                      of the next event.
+Request cut by a control reset       No reply. A table write that reached its shadow before the
+                                     reset stays, so the host must read back what it needs.
 
-Retrain request for a link that is    The retrain starts again with the delay scan when the request
-retraining                            ends. The limit of 1,000 frames counts from the end of the last
-                                      request.
+Two requests with the same sequence  The first is executed. A later one with the last executed
+number in one session                number gets the stored reply and is not executed again, even
+                                     when its contents differ. The number taken from a session
+                                     open has no stored reply and is refused with SEQUENCE.
 
-Retrain of every link from the        Every data link starts its retrain again, as for a single
-timing word while some links retrain  request.
+Request with any other number        Refused with SEQUENCE (8'h02). The reply data holds the
+                                     expected number.
 
-Resync while a link retrains          The retrain goes on. Its lock count starts again at the step in
-                                      f, so lock may come up to 32 frames later, within the limit of
-                                      1,000 frames. Every locked link counts one check error at the
-                                      step.
+Request of a closed or older         Refused with SESSION (8'h01). The reply data holds the open
+session                              flag (bit 16) and the current session number (15:0).
 
-Resync and frame-zero marker in one   The resync takes effect and the marker is not recorded. The
-timing word                           first marker after the resync is recorded and not compared.
+Session open while a session is      With the nonce of the current session the board replies with
+open                                 that session and its last number and starts nothing. With any
+                                     other nonce it opens a new session and refuses the old one
+                                     from then on.
 
-Board reset request during a          The core and capture domains are reset. Status reads from them
-register access                       and commits are refused with IN_RESET until the reset ends, and
-                                      the control and Ethernet domains go on.
-====================================  ================================================================
+Accepts in consecutive frames        Each accept copies the records of its frames A - 2 to A + 2
+                                     into the event FIFO as its own event, so a frame shared by
+                                     two events is copied into both. An event that the FIFO cannot
+                                     hold whole is dropped, counted and flagged in the header of
+                                     the next event.
+
+Accept naming a frame no longer or   Ignored and counted.
+not yet in the accept ring
+
+Retrain request of the timing word   The retrain starts again with the delay scan when the request
+during a retrain                     ends, and the link is locked within 1,000 frames of that
+                                     point when its lane carries valid words.
+
+Resync during a link retrain         A resync in a frame n with n mod 4 = 3 leaves f stepping by
+                                     one, and the retrain goes on. A resync in any other frame
+                                     makes every locked link retrain, the timing link included,
+                                     and a link that is counting its 32 lock words starts the
+                                     count again.
+
+Resync and frame-zero marker in one  The resync takes effect and the marker is not recorded. The
+timing word                          first marker after the resync is recorded and not compared.
+
+Board reset request during a         The core and capture domains are reset, with the outcomes
+register access                      above for an access to a domain in reset. The control and
+                                     Ethernet domains go on.
+===================================  ==============================================================
 
 8. Outcomes Not Yet Fixed
 =========================
 
-The specification does not yet fix the outcome of the cases below, so they
-cannot be verified from this document. They are listed with their failing
-cases in the Design Review Findings, section 4.
+The specification does not fix the outcomes below, so they cannot be verified
+from this document. Each is listed in the Design Review Findings.
 
-- the chip bits used for a frame whose word fails its check (row C2)
-- the start of board frame n against timing word n, the fixed delays of section
-  4, and the board frame counter before the timing lane first locks and its
-  bits 1:0 after lock (rows C3, C4 and C11)
-- a resync while the core runs (row C5)
-- the active tables and a pending commit at a core reset, and the commit state
-  at a control reset, where section 13 of the specification and its Register
-  Bus chapter differ (rows C6 and C7)
-- an access in the first control cycles after a domain's reset ends, which
-  section 13 serves normally and the Register Bus chapter may refuse with
-  IN_RESET for up to two cycles
-- a reset of the Ethernet domain while the PLLs run on the standby clock (row
-  C8)
-- what an Ethernet reset does to readout events, and an accept that names a
-  frame no longer held in the accept ring (row C10)
-
+- a readout event in flight at an Ethernet reset (row C10)
+- a reference loss while the PHY receive clock runs at 25 MHz or has stopped
+  (row C15)

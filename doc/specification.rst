@@ -317,8 +317,9 @@ so the output lanes send no-decision words for the next L frames.
 
 The core keeps its own frame counter. After a core reset it samples the
 Gray-coded board frame counter through a two-stage synchronizer, waits for it
-to step, and starts its own frames so that core frame n begins between 1/3
-and 1 frame after board frame n, whatever phase the PLL dividers lock in.
+to step, and takes the cycle after the step is seen as the last band of
+core frame n. Core frame n therefore begins within 1/3 frame after board
+frame n, whatever phase the PLL dividers lock in.
 From then on it counts by itself, three core cycles per frame, since both
 clocks come from one PLL, and takes the count again from the board counter
 whenever the two disagree (after a resync). No signal crosses from capture to
@@ -418,18 +419,18 @@ The loadable tables are listed below. Each has a shadow copy in the control
 domain, written by the register bus, and an active copy in each stage that
 uses it.
 
-================  ===========================  =======  ===================
-Table             Size                         Reset    Active in stage
-================  ===========================  =======  ===================
-LINK_MAP          30 x 3 bits                  identity slot read
-PERMUTATION       30 x 14 x 4 bits             identity slot read
-RING_ADDRESS      5 x 80 x 2 bits              0        slot read
-CHIP_MASK         5 x 80 x 1 bit               0        slot read
-WINDOW_MASK M     8 x 5 x 34 x 2 x 3 bits      shadows  mapper
-FINE_SHIFT r      8 x 5 x 3 x 2 bits           0        mapper
-THRESHOLD T       3 bits (3 to 5)              4        threshold
-SHARING S         3 bits (2 to 5)              2        resolver
-================  ===========================  =======  ===================
+================  ===========================  ========  ===================
+Table             Size                         Reset     Active in stage
+================  ===========================  ========  ===================
+LINK_MAP          30 x 3 bits                  identity  slot read
+PERMUTATION       30 x 14 x 4 bits             identity  slot read
+RING_ADDRESS      5 x 80 x 2 bits              0         slot read
+CHIP_MASK         5 x 80 x 1 bit               0         slot read
+WINDOW_MASK M     8 x 5 x 34 x 2 x 3 bits      shadows   mapper
+FINE_SHIFT r      8 x 5 x 3 x 2 bits           0         mapper
+THRESHOLD T       3 bits (3 to 5)              4         threshold
+SHARING S         3 bits (2 to 5)              2         resolver
+================  ===========================  ========  ===================
 
 A commit names the first frame F that uses the shadow contents. Each stage
 loads its active copies from the shadow at the first frame it processes that

@@ -19,3 +19,9 @@ pack-check: $(TOP_DIR)/$(TOP).json
 # ---------------------------------------------------------------- planted faults
 mutations:
 	$(PYTHON) tools/mutation.py run --build $(BUILD)
+
+# ---------------------------------------------------------------- documents
+.PHONY: doc-check
+
+doc-check:
+	$(PYTHON) tools/doc_check.py $(sort $(wildcard doc/*.rst))

@@ -41,12 +41,13 @@ require_tools() {
             missing=1
         fi
     done
-    "$PYTHON" -c 'import numpy, tomllib, pytest' || missing=1
+    "$PYTHON" -c 'import numpy, tomllib, pytest, docutils' || missing=1
     return $missing
 }
 
 run_check tools            require_tools
 run_check generated        make -s gen-check
+run_check documents        make -s doc-check
 run_check framecheck       make -s framecheck
 run_check model-selftest   make -s model-selftest
 run_check pinplan          make -s pinplan-check
