@@ -46,6 +46,14 @@ require_tools() {
 }
 
 run_check tools            require_tools
+
+# Synthesis and packing take longer than every other check together, so
+# they run beside the rest and are counted at the end.
+synth_log="$BUILD/ci/synth-and-pack.log"
+synth_start=$SECONDS
+( make -s synth > "$BUILD/ci/synth.log" 2>&1 && echo synth-pass || echo synth-fail
+  make -s pack-check > "$BUILD/ci/pack.log" 2>&1 && echo pack-pass || echo pack-fail ) > "$synth_log" &
+synth_pid=$!
 run_check generated        make -s gen-check
 run_check documents        make -s doc-check
 run_check framecheck       make -s framecheck
@@ -54,9 +62,26 @@ run_check pinplan          make -s pinplan-check
 run_check lint             make -s lint
 run_check tb-unit          make -s tb-unit
 run_check tb-top-short     make -s tb-top-short
-run_check synth            make -s synth
-run_check pack             make -s pack-check
 run_check mutations        make -s mutations
+
+# ---------------------------------------------------------------- synthesis
+background_result() {
+    local name=$1
+    echo "---- $name"
+    if grep -qx "$name-pass" "$synth_log"; then
+        passed=$((passed + 1))
+        echo "     pass (run beside the other checks, $((SECONDS - synth_start)) s to here)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "     FAIL, last lines of $BUILD/ci/$name.log:"
+        tail -n 25 "$BUILD/ci/$name.log" 2>/dev/null | sed 's/^/     | /'
+    fi
+}
+
+wait "$synth_pid"
+background_result synth
+background_result pack
 
 echo
 for name in "${failures[@]}"; do

@@ -4,7 +4,9 @@
 # ============================================================================
 
 import argparse
+import concurrent.futures
 import csv
+import os
 import random
 import re
 import shutil
@@ -168,31 +170,34 @@ def command_run(arguments):
         return 1
     build = Path(arguments.build).resolve() / "mutants"
     build.mkdir(parents=True, exist_ok=True)
-    caught = 0
-    missed = []
-    for row in rows:
+
+    def run_row(row):
         destination = build / f"row{row['id']}"
         start = time.time()
         try:
             line_number, mutated = make_mutant(row, destination)
         except RuntimeError as error:
-            print(f"row {row['id']}: cannot plant: {error}")
-            missed.append(row["id"])
-            continue
+            return row, None, f"cannot plant: {error}", 0.0
         log = build / f"row{row['id']}.log"
         with log.open("w") as handle:
             result = subprocess.run(["bash", "-c", row["check"]], cwd=destination,
                                     stdout=handle, stderr=subprocess.STDOUT,
-                                    env=dict(__import__("os").environ, BUILD=str(destination / "build")))
-        seconds = time.time() - start
-        if result.returncode != 0:
-            caught += 1
-            print(f"row {row['id']}: caught by '{row['check']}' ({seconds:.0f} s): "
-                  f"{row['file']}:{line_number}: {mutated}")
-        else:
-            missed.append(row["id"])
-            print(f"row {row['id']}: MISSED by '{row['check']}' ({seconds:.0f} s): "
-                  f"{row['file']}:{line_number}: {mutated}")
+                                    env=dict(os.environ, BUILD=str(destination / "build")))
+        return row, result.returncode, f"{row['file']}:{line_number}: {mutated}", time.time() - start
+
+    caught = 0
+    missed = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        for row, status, text, seconds in pool.map(run_row, rows):
+            if status is None:
+                print(f"row {row['id']}: {text}")
+                missed.append(row["id"])
+            elif status != 0:
+                caught += 1
+                print(f"row {row['id']}: caught by '{row['check']}' ({seconds:.0f} s): {text}")
+            else:
+                missed.append(row["id"])
+                print(f"row {row['id']}: MISSED by '{row['check']}' ({seconds:.0f} s): {text}")
     print(f"{caught} caught, {len(missed)} missed")
     return 0 if not missed else 1
 
@@ -207,6 +212,7 @@ def main():
     draw.add_argument("files", nargs="+")
     run = commands.add_parser("run")
     run.add_argument("--build", default="build")
+    run.add_argument("--jobs", type=int, default=4, help="rows run side by side")
     arguments = parser.parse_args()
     if arguments.command == "draw":
         command_draw(arguments)
