@@ -39,3 +39,19 @@ database but never compared the committed LPF with what the table generates, so
 a hand edit of the LPF passed. The check now regenerates the LPF, the pin-out
 document and the bank package into a scratch folder and fails on any
 difference.
+
+## 4. Third Run
+
+To shorten CI, rows 1 and 2 now run the lint of their own unit
+(`resolver-lint`, `core-lint`) instead of the whole image's, and the rows run
+on four workers. The run on the tree of commit 70b1089 (the run copies the
+working tree, which also held uncommitted link and testbench edits of work in
+progress) caught all four rows in 6.5 min of
+wall time, against about 15 min before.
+
+| Row | Check | Result |
+|---|---|---|
+| 1 | make -s resolver-lint tb-unit | caught (392 s) |
+| 2 | make -s core-lint tb-unit | caught (175 s) |
+| 3 | make -s link-lint link-sim | caught (124 s) |
+| 4 | make -s pinplan-check | caught (1 s) |
