@@ -12,7 +12,8 @@ LINK_FABRIC   := rtl/link/link_scan_engine.sv rtl/link/link_receiver_logic.sv rt
 LINK_RTL      := $(LINK_FABRIC) rtl/link/link_receiver_group.sv rtl/link/link_receiver.sv \
                  rtl/link/frame_counter.sv rtl/link/output_slot_buffer.sv rtl/link/output_lane.sv
 LINK_MODELS   := $(wildcard sim/prims/*.sv)
-LINK_SOURCES  := $(LINK_PACKAGES) $(LINK_CDC) $(LINK_MODELS) $(LINK_RTL)
+LINK_CLOCKING := rtl/clocking/capture_phase_align.sv
+LINK_SOURCES  := $(LINK_PACKAGES) $(LINK_CDC) $(LINK_MODELS) $(LINK_CLOCKING) $(LINK_RTL)
 
 LINK_SEEDS    ?= 1 2 3 4 5 6 7 8
 LINK_PLUSARGS ?= +pll_lock_ns=2000
@@ -45,6 +46,7 @@ link-sim: $(LINK_BUILD)/link_receiver_tb/run $(LINK_BUILD)/link_group_tb/run $(L
 	for phase in 0 1; do $(LINK_BUILD)/output_path_tb/run $(LINK_PLUSARGS) +clkdivf_phase=$$phase || exit 1; done
 	for seed in $(LINK_SEEDS); do $(LINK_BUILD)/link_receiver_tb/run $(LINK_PLUSARGS) +seed=$$seed +clkdivf_seed=$$seed +pll_phase_seed=$$seed || exit 1; done
 	for seed in $(LINK_SEEDS); do $(LINK_BUILD)/link_group_tb/run $(LINK_PLUSARGS) +seed=$$seed +clkdivf_seed=$$seed +pll_phase_seed=$$seed || exit 1; done
+	for seed in $(LINK_SEEDS); do $(LINK_BUILD)/link_group_tb/run $(LINK_PLUSARGS) +seed=$$seed +clkdivf_seed=$$seed +pll_phase_seed=$$seed +phase_slip=1 || exit 1; done
 
 link-sim-icarus:
 	@mkdir -p $(LINK_BUILD)
@@ -56,6 +58,7 @@ link-sim-icarus:
 	vvp -n $(LINK_BUILD)/link_receiver_tb.vvp $(LINK_PLUSARGS) +seed=1
 	iverilog -g2012 -s link_group_tb -o $(LINK_BUILD)/link_group_tb.vvp $(LINK_SOURCES) tb/link/link_group_tb.sv
 	vvp -n $(LINK_BUILD)/link_group_tb.vvp $(LINK_PLUSARGS) +seed=1
+	vvp -n $(LINK_BUILD)/link_group_tb.vvp $(LINK_PLUSARGS) +seed=1 +phase_slip=1
 
 # ---------------------------------------------------------------- synthesis
 # read_slang needs the cell library to know the pad cell parameters.

@@ -5,8 +5,8 @@
 module link_receiver_fabric #(
   parameter int LANES         = 1,
   parameter bit TIMING_LANE   = 1'b0,
-  parameter int SCAN_STEP     = 6,
-  parameter int SCAN_POINTS   = 22,
+  parameter int SCAN_STEP     = 12,
+  parameter int SCAN_POINTS   = 11,
   parameter int MIN_EYE       = 2,
   parameter int DEAD_LIMIT    = 3,
   parameter int DWELL_WORDS   = 6,

@@ -4,8 +4,8 @@
 
 module link_scan_engine #(
   parameter int LANES         = 1,
-  parameter int SCAN_STEP     = 6,
-  parameter int SCAN_POINTS   = 22,
+  parameter int SCAN_STEP     = 12,
+  parameter int SCAN_POINTS   = 11,
   parameter int MIN_EYE       = 2,
   parameter int DEAD_LIMIT    = 3,
   parameter int DWELL_WORDS   = 6,
@@ -131,6 +131,10 @@ module link_scan_engine #(
     RELEASE
   } state_t;
 
+  // The defaults scan 11 points 12 taps apart, about 1.5 UI at 25 ps a tap,
+  // in about 170 frames. A three-lane group then relocks whole in about 600
+  // frames, which leaves room at start-up for the retrain after a capture
+  // phase slip.
   localparam int LAST_POINT   = SCAN_POINTS - 1;
   localparam int END_TAP      = LAST_POINT * SCAN_STEP;
   localparam int DWELL_CYCLES = 4 * DWELL_WORDS;

@@ -14,6 +14,11 @@ module link_group_tb;
   localparam real FRAME_TIME       = 4.0 * REFERENCE_PERIOD;
   localparam int  RELOCK_LIMIT     = 1000;
 
+  // The top-level scenarios give the start-up 1,024 frames, of which the
+  // PLL lock and the start sequencer take about 70 and the first slot read
+  // a few more.
+  localparam int  START_LIMIT      = 900;
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -22,6 +27,7 @@ module link_group_tb;
   logic clk_vco_edge;
   logic clk_edge;
   logic clk_capture;
+  logic clk_control;
   logic pll_lock;
 
   initial forever #(REFERENCE_PERIOD / 2.0) reference = ~reference;
@@ -40,20 +46,39 @@ module link_group_tb;
     .PHASESEL1 (1'b0), .PHASESEL0 (1'b0), .PHASEDIR (1'b0), .PHASESTEP (1'b0),
     .PHASELOADREG (1'b0), .STDBY (1'b0), .PLLWAKESYNC (1'b0), .RST (1'b0),
     .ENCLKOP (1'b0), .ENCLKOS (1'b0), .ENCLKOS2 (1'b0), .ENCLKOS3 (1'b0),
-    .CLKOP (clk_vco_edge), .CLKOS (), .CLKOS2 (), .CLKOS3 (), .LOCK (pll_lock),
+    .CLKOP (clk_vco_edge), .CLKOS (), .CLKOS2 (clk_control), .CLKOS3 (), .LOCK (pll_lock),
     .INTLOCK (), .REFCLK (), .CLKINTFB ()
   );
 
   ECLKSYNCB edge_sync (.ECLKI (clk_vco_edge), .STOP (1'b0), .ECLKO (clk_edge));
 
+  logic divider_slip;
+  logic capture_hold;
+
   CLKDIVF #(.DIV ("2.0")) divider (
-    .CLKI (clk_edge), .RST (!pll_lock), .ALIGNWD (1'b0), .CDIVX (clk_capture)
+    .CLKI (clk_edge), .RST (!pll_lock), .ALIGNWD (divider_slip), .CDIVX (clk_capture)
   );
 
   logic rst_capture;
   logic rst_board = 1'b1;
 
-  cdc_reset_sync capture_reset (.clk (clk_capture), .rst_async (rst_board), .rst (rst_capture));
+  cdc_reset_sync capture_reset (.clk (clk_capture), .rst_async (rst_board || capture_hold), .rst (rst_capture));
+
+  // ---------------------------------------------------------------- capture phase
+  // With +phase_slip=1 the start-up slips the divider once the timing
+  // receiver locks, as the image does for a timing word in the second half
+  // of a capture cycle, and the group trains again.
+  bit   phase_slip = 1'b0;
+  logic timing_locked;
+
+  capture_phase_align align (
+    .clk_sequencer       (clk_control),
+    .clocks_ready        (!rst_board),
+    .timing_locked       (timing_locked),
+    .word_in_second_half (phase_slip),
+    .divider_slip        (divider_slip),
+    .capture_hold        (capture_hold)
+  );
 
   // ==========================================================================
   // Serial sources, one per lane with its own skew
@@ -126,6 +151,38 @@ module link_group_tb;
     .bit_offset        (bit_offset)
   );
 
+  // Lane 0 doubles as the timing pair. Every output is connected, because
+  // Icarus writes no code for an open vector output assigned in a reset.
+  logic [3:0][13:0] timing_slot_payload;
+  logic [1:0]       timing_last_slot_gray;
+  logic             timing_word_valid;
+  logic [15:0]      timing_word;
+  logic [1:0]       timing_word_frame;
+  logic [7:0]       timing_check_errors;
+  logic [7:0]       timing_loss_count;
+  logic [7:0]       timing_retrain_count;
+  logic [6:0]       timing_delay_tap;
+  logic [3:0]       timing_bit_offset;
+
+  link_receiver #(.TIMING_LANE (1'b1)) timing_receiver (
+    .clk_edge          (clk_edge),
+    .clk_capture       (clk_capture),
+    .rst_capture       (rst_capture),
+    .lane              (lane[0]),
+    .retrain_request   (1'b0),
+    .locked            (timing_locked),
+    .slot_payload      (timing_slot_payload),
+    .last_slot_gray    (timing_last_slot_gray),
+    .word_valid        (timing_word_valid),
+    .word              (timing_word),
+    .word_frame        (timing_word_frame),
+    .check_error_count (timing_check_errors),
+    .loss_count        (timing_loss_count),
+    .retrain_count     (timing_retrain_count),
+    .delay_tap         (timing_delay_tap),
+    .bit_offset        (timing_bit_offset)
+  );
+
   // ==========================================================================
   // Checks
   // ==========================================================================
@@ -135,7 +192,7 @@ module link_group_tb;
 
   // Every lock lands within 15 taps of the first lock's tap, modulo one bit
   // time. An eye cut by the end of the scan range moves the centre by up to
-  // 13 taps, and an eye cut short by a lane that came back mid-scan by up to
+  // 14 taps, and an eye cut short by a lane that came back mid-scan by up to
   // half an eye.
   localparam real UI_TAPS = BIT_TIME / 0.025;
 
@@ -205,11 +262,12 @@ module link_group_tb;
   end
 
   // Frames from the start until every listed lane is locked, each lane timed alone
-  task automatic time_locks(input string label, input logic [LANES-1:0] lanes);
+  task automatic time_locks(input string label, input logic [LANES-1:0] lanes, input int limit = RELOCK_LIMIT,
+                            input real since = -1.0);
     real begun;
     real taken [LANES];
     logic [LANES-1:0] done;
-    begun = $realtime;
+    begun = since < 0.0 ? $realtime : since;
     done  = ~lanes;
     while (done != '1 && $realtime - begun < 2.0 * RELOCK_LIMIT * FRAME_TIME) begin
       @(posedge clk_capture);
@@ -229,8 +287,8 @@ module link_group_tb;
           $display("%-30s lane %0d locked after %6.1f frames, tap %3d, offset %2d",
                    label, n, taken[n], delay_tap[n], bit_offset[n]);
           if (taken[n] > worst) worst = taken[n];
-          if (taken[n] > RELOCK_LIMIT)
-            fail($sformatf("%s: lane %0d took %0.1f frames", label, n, taken[n]));
+          if (taken[n] > limit)
+            fail($sformatf("%s: lane %0d took %0.1f frames, limit %0d", label, n, taken[n], limit));
         end
       end
     end
@@ -247,12 +305,24 @@ module link_group_tb;
     for (int n = 0; n < LANES; n++) skew[n] = ($urandom % 8000) / 1000.0 * BIT_TIME;
     $display("seed %0d, skews %0.3f %0.3f %0.3f ns", seed, skew[0], skew[1], skew[2]);
 
-    // Every lane of the group starts at once at reset
+    // Every lane of the group starts at once at reset. A start with a phase
+    // slip is timed from the first release, and the second reset is awaited
+    // first, because the lanes locked before it are lost in it.
+    if ($value$plusargs("phase_slip=%d", value)) phase_slip = value != 0;
     wait (pll_lock);
     repeat (8) @(posedge clk_capture);
     rst_board = 1'b0;
     wait (!rst_capture);
-    time_locks("from reset", '1);
+    if (phase_slip) begin
+      real released;
+      released = $realtime;
+      wait (capture_hold);
+      wait (!capture_hold && !rst_capture);
+      $display("phase slip ended %0.1f frames after the first release", ($realtime - released) / FRAME_TIME);
+      time_locks("from reset with a phase slip", '1, START_LIMIT, released);
+    end else begin
+      time_locks("from reset", '1);
+    end
 
     // Every lane lost at once, valid words again after 10 frames
     #(100.0 * FRAME_TIME);

@@ -349,6 +349,10 @@ module link_receiver_tb;
     bit_error_rate = 1.0e-4;
     wait_frames(4000);
     bit_error_rate = 0.0;
+
+    // Words sent just before the rate returned to zero are still in the
+    // receiver, so their errors are counted here and not in the next case.
+    wait_frames(4);
     $display("%-28s %0d check errors, %0d losses", "bit errors 1e-4",
              check_error_count - errors_before, loss_count - losses_before);
     if (check_error_count == errors_before) fail("bit errors: none counted");
