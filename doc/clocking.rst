@@ -111,9 +111,12 @@ those resets.
 
 The output slot read sends the no-decision word from the loss until the
 return strobe. The standby clock has no phase relation to the reference, so
-the PLL outputs step in phase at both switches, and the words sent while a
-PLL follows the step can be cut short or stretched. The words after them are
-framed again.
+the PLL input steps in phase at both switches. Each PLL pulls its outputs to
+the new phase through its loop, by at most 39 ps per reference period toward
+the nearer edge (an assumed loop figure, Specification section 15), so the
+output lanes keep their word framing. With a frequency offset between the
+standby clock and the reference, the phase at the return is arbitrary, and the
+board frame counter realigns once when the timing receiver locks again.
 
 4. Resets
 =========

@@ -221,17 +221,42 @@ D1    Strongest-first collection needs about 8,000  high      None. Block order 
       and 0.885 at 5 % occupancy, against 0.998
       and 0.984.
 
-D2    One scan engine serves up to three lanes of   medium    None. The 1,000-frame limit of 3.2 is met and   make link-sim (link_group_tb, fails
-      a side, which cuts the 32 receivers from                the design target is not.                       above 1,000 frames), make link-timing
-      11,931 to 6,489 LUT4 and lets them meet 169
-      MHz out of context. With a whole group lost
-      the worst retrain is about 930 frames,
+D2    One scan engine serves up to three lanes of   medium    The scan takes 11 points 12 taps apart (about   make link-sim (link_group_tb, fails
+      a side, which cuts the 32 receivers from                1.5 UI) instead of 22 points 6 taps apart, so   above 1,000 frames, and its phase_slip
+      11,931 to 6,489 LUT4 and lets them meet 169             a whole group relocks within 606 frames and     case above 900 frames), make
+      MHz out of context. With a whole group lost             every lane locks within 827 frames of a start   link-timing
+      the worst retrain was about 930 frames,                 with a capture phase slip.
       against the 700-frame design target.
 
-D3    The first whole-image synthesis took 101,868  high      Open. No architecture that fits the device has  make synth, make pack-check, make
-      LUT4 and 3,269 CCU2C, 130 % of the device,              been found, and no whole-image figure has been  core-keep (fails above 50,000 LUT4)
-      and placement failed. The core is now 56,266            recorded since the core and receiver
-      LUT4 against its 50,000 budget, about 25                reductions.
-      LUT4 per road, and the resolver 16,950
-      against 3,000 in the build order.
+D3    The first whole-image synthesis took 101,868  high      Open. The image now takes 86,316 LUT4, 2,633    make synth, make pack-check, make pnr
+      LUT4 and 3,269 CCU2C, 134 % of the logic                CCU2C and 73,898 FF, which pack into 94,880
+      cells, and placement failed.                            logic cells (113 %), and placement still
+                                                              fails (runs/full-pnr). The core is 56,266
+                                                              LUT4 against its 50,000 budget and the
+                                                              resolver 16,950 against 6,000 in the plan.
+
+D4    A link whose phase drifts by 0.35 UI over     medium    Open. A fixed delay tap holds a link only       top drifting_phase (known miss)
+      hundreds of frames is lost 5 to 165 frames              within about 0.4 UI of its eye position at
+      after each lock, so some link is always                 lock, and each lane has one sampling point.
+      retraining and every decision is masked.                Tracking needs a second sampling point per
+                                                              lane.
+
+D5    At PLL start phases 0, 3 and 6 the left       high      Fixed by the shorter scan of row D2. Every      top pll_phases_0 to pll_phases_7, make
+      divider slips after the timing receiver                 link is locked 136 frames before the first      link-sim (link_group_tb phase_slip)
+      locks, the left receivers train again, and              slot read.
+      the third lane of each group was still
+      scanning when frame 0 was read.
+
+D6    The switch back to the reference moved the    high      The PLL model now pulls its phase toward the    top reference_loss_high,
+      PLL outputs by three bits in one cycle in               new input by at most 39 ps per reference        reference_loss_low (the checker fails on
+      the PLL model, and the output words were                period (an assumed loop figure, 15), and the    any framing error in the loss window)
+      misframed. A real loop cannot step so fast.             checker requires framed words through both
+                                                              switches. Open: with a frequency offset the
+                                                              phase at the return is arbitrary, which the
+                                                              testbench does not simulate.
+
+D7    The core frame timer reached only 81 to 91    medium    The decode and compares are split into kept     make core-ooc (four seeds at 127 MHz)
+      MHz out of context, because an increment                nibble groups and the increment is taken from
+      and two chained 32-bit compares followed the            the frame register, giving 156 to 167 MHz.
+      Gray decode.
 ====  ============================================  ========  ==============================================  ========================================

@@ -493,7 +493,18 @@ no-decision word, the reference leg of the PLL input switch is forced low
 after its gate, and then the standby gate opens. The standby clock is
 127.000 MHz made by a third PLL from the PHY receive clock. The PLL output
 enables stay set, so the lanes keep sending framed no-decision words and the
-register bus stays reachable. When the reference has been present for 1,024
+register bus stays reachable.
+
+At each switch the PLL input steps in phase, because the standby clock has no
+phase relation to the reference. Each PLL pulls its outputs toward the nearer
+input edge by at most 0.5 % of a reference period (39 ps) per reference
+period, an assumed figure for the EHXPLLL loop, and reports lock one lock time
+after the phase has been pulled in. No output bit is then shortened or
+lengthened by more than 39 ps, so every output word from the loss until the
+board has settled on the returned reference is framed. Every clock must meet
+timing with its shortest cycle 39 ps below nominal.
+
+When the reference has been present for 1,024
 frames the switch returns to it, and the board resynchronizes as after a
 capture and core reset. The switch state is reset only at configuration, so an
 Ethernet reset while the board runs on the standby clock keeps it there.

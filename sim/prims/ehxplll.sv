@@ -98,10 +98,12 @@ module EHXPLLL #(
                     (FEEDBACK_OUT == 3) ? CLKOS3 : CLKOP;
 
   // ---------------------------------------------------------------- settings
-  // The 50 us lock time and the 200 ppm step that drops LOCK are assumed.
-  // Tests shorten the lock time with +pll_lock_ns=<n>.
+  // The 50 us lock time, the 200 ppm step that drops LOCK and the phase pull
+  // of 0.5 % of an input period per comparison are assumed. Tests shorten
+  // the lock time with +pll_lock_ns=<n>.
   real    lock_ns       = 50000.0;
   real    tolerance     = 200.0e-6;
+  real    pull          = 5000.0e-6;
   integer forced_phase  = -1;
   integer seed          = 0;
 
@@ -117,6 +119,7 @@ module EHXPLLL #(
     if (HALF_STEPS <= 0) $fatal(1, "EHXPLLL %m: bad divider settings");
     if ($value$plusargs("pll_lock_ns=%d", value))       lock_ns      = value;
     if ($value$plusargs("pll_tolerance_ppm=%d", value)) tolerance    = value * 1.0e-6;
+    if ($value$plusargs("pll_pull_ppm=%d", value))      pull         = value * 1.0e-6;
     if ($value$plusargs("pll_phase=%d", value))         forced_phase = value;
     if ($value$plusargs("pll_phase_seed=%d", value))
       seed = value ^ path_hash($sformatf("%m"));
@@ -126,8 +129,12 @@ module EHXPLLL #(
   end
 
   // ---------------------------------------------------------------- input watch
+  // The VCO period is taken only from two equal input periods in a row, so
+  // the gap of an input switch never sets it.
   real    last_edge_ns    = -1.0;
+  real    last_align_ns   = -1.0;
   real    input_period_ns = 0.0;
+  real    settled_ns      = 0.0;
   real    stable_since_ns = 0.0;
   integer input_edges     = 0;
   event   align_edge;
@@ -140,15 +147,22 @@ module EHXPLLL #(
     now_ns = $realtime;
     if (last_edge_ns >= 0.0) begin
       period_ns = now_ns - last_edge_ns;
-      if (input_period_ns == 0.0 ||
-          period_ns > input_period_ns * (1.0 + tolerance) ||
-          period_ns < input_period_ns * (1.0 - tolerance))
+      if (input_period_ns != 0.0 &&
+          period_ns <= input_period_ns * (1.0 + tolerance) &&
+          period_ns >= input_period_ns * (1.0 - tolerance)) begin
+        settled_ns = period_ns;
+      end else begin
         stable_since_ns = now_ns;
+        if (settled_ns == 0.0) settled_ns = period_ns;
+      end
       input_period_ns = period_ns;
     end
     last_edge_ns = now_ns;
     input_edges  = input_edges + 1;
-    if (input_edges % CLKI_DIV == 0) -> align_edge;
+    if (input_edges % CLKI_DIV == 0) begin
+      last_align_ns = now_ns;
+      -> align_edge;
+    end
   end
 
   always @(posedge RST or posedge STDBY) stable_since_ns = $realtime;
@@ -198,45 +212,47 @@ module EHXPLLL #(
   endtask
 
   // ---------------------------------------------------------------- vco
-  // The VCO phase is pulled to the input at every CLKI_DIV-th input edge.
-  // When the input stops, LOCK drops and the outputs keep running at the
-  // last input period. The device drifts instead, and its slew after an
-  // input step is not modelled either, since the outputs follow at once.
+  // The VCO phase is compared with the input at every CLKI_DIV-th input
+  // edge, and an edge within the pull of the feedback edge sets it exactly.
+  // After an input step the phase moves toward the nearest input edge by
+  // the pull at each comparison, because the loop filter slews the device,
+  // so no output cycle is cut short or stretched by more than the pull.
+  // LOCK stays low until the phase has been pulled in. When the input stops,
+  // LOCK drops and the VCO runs on at its last period.
   initial begin
-    bit  aligned;
-    bit  holdover;
     real step_ns;
-    real wait_ns;
+    real limit_ns;
+    real due_ns;
+    real error_ns;
+    bit  present;
     @(align_edge);
-    while (input_period_ns == 0.0) @(align_edge);
-    holdover = 1'b0;
+    while (settled_ns == 0.0) @(align_edge);
     forever begin
-      step_ns = input_period_ns * CLKI_DIV / HALF_STEPS;
+      step_ns  = settled_ns * CLKI_DIV / HALF_STEPS;
+      limit_ns = pull * settled_ns;
       for (int h = 0; h < HALF_STEPS; h++) begin
         vco_half_step();
         if (h < HALF_STEPS - 1) #(step_ns);
       end
 
-      // An input that has come back is given a whole period to show its
-      // next edge, so the VCO pulls in at once instead of beating against it.
-      if (!holdover)
-        wait_ns = 1.5 * step_ns;
-      else if (last_edge_ns >= 0.0 && $realtime - last_edge_ns < 2.0 * input_period_ns)
-        wait_ns = input_period_ns * CLKI_DIV;
-      else
-        wait_ns = step_ns;
-
-      aligned = 1'b0;
-      fork
-        begin @(align_edge); aligned = 1'b1; end
-        #(wait_ns);
-      join_any
-      disable fork;
-
-      holdover = !aligned;
-      if (holdover) begin
+      // Feedback edge against the nearest expected input edge
+      due_ns   = $realtime + step_ns;
+      present  = last_align_ns >= 0.0 && due_ns - last_align_ns < 1.5 * settled_ns * CLKI_DIV;
+      error_ns = due_ns - last_align_ns;
+      error_ns = error_ns - settled_ns * CLKI_DIV * $floor(error_ns / (settled_ns * CLKI_DIV) + 0.5);
+      if (!present || error_ns > limit_ns || error_ns < -limit_ns)
         stable_since_ns = $realtime;
-        last_edge_ns    = -1.0;
+
+      if (!present)
+        #(step_ns);
+      else if (error_ns > limit_ns)
+        #(step_ns - limit_ns);
+      else begin
+        fork
+          @(align_edge);
+          #(step_ns + limit_ns);
+        join_any
+        disable fork;
       end
     end
   end

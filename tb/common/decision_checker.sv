@@ -60,6 +60,12 @@ module decision_checker #(
   int  first_valid;
   int  last_masked;
 
+  // Timing-free window
+  bit  in_window;
+  int  window_first;
+  int  window_last;
+  int  window_faults [4];
+
   lane_word_t pending [4][$];
 
   for (genvar k = 0; k < 4; k++) begin : lane
@@ -160,6 +166,35 @@ module decision_checker #(
     return "";
   endfunction
 
+  // ---------------------------------------------------------------- framing
+  // Framing errors and losses of word lock of one output lane so far.
+  function automatic int lane_faults(input int k);
+    case (k)
+      0:       return lane[0].framing_errors + lane[0].losses;
+      1:       return lane[1].framing_errors + lane[1].losses;
+      2:       return lane[2].framing_errors + lane[2].losses;
+      default: return lane[3].framing_errors + lane[3].losses;
+    endcase
+  endfunction
+
+  // The latency is not held in a timing-free window, which covers a
+  // reference loss and both clock switches, but every word in it must still
+  // be framed. The lane counts are taken when the first and the last frame
+  // of the window are grouped, and the decoders run four to five frames ahead.
+  function automatic void open_window(input int frame);
+    in_window    = 1'b1;
+    window_first = frame;
+    for (int k = 0; k < 4; k++) window_faults[k] = lane_faults(k);
+  endfunction
+
+  function automatic void close_window();
+    in_window = 1'b0;
+    for (int k = 0; k < 4; k++)
+      if (lane_faults(k) != window_faults[k])
+        fail($sformatf("frames %0d to %0d: output lane %0d shows %0d framing errors or losses of word lock",
+                       window_first, window_last, k, lane_faults(k) - window_faults[k]));
+  endfunction
+
   // ---------------------------------------------------------------- grouping
   // Lane 0 words anchor each group. Lanes 1 to 3 must start within half a
   // frame of them.
@@ -222,6 +257,13 @@ module decision_checker #(
     rule = int'(policy[frame]);
     if ((rule & 15) == POLICY_UNCHECKED) return;
     groups++;
+
+    if ((rule & FLAG_TIMING_FREE) != 0) begin
+      if (!in_window) open_window(frame);
+      window_last = frame;
+    end else if (in_window) begin
+      close_window();
+    end
 
     // Framing and timing
     if (!complete) begin
@@ -331,6 +373,9 @@ module decision_checker #(
     previous_frame   = -1;
     first_valid      = -1;
     last_masked      = -1;
+    in_window        = 1'b0;
+    window_first     = -1;
+    window_last      = -1;
     forever begin
       #(FRAME_PS);
       while (lane[0].decoder.words.size() > 0) pending[0].push_back(lane[0].decoder.words.pop_front());
@@ -346,6 +391,7 @@ module decision_checker #(
   task automatic finish(input int expect_first, input int expect_last);
     int unseen;
     unseen = 0;
+    if (in_window) close_window();
     for (int n = expect_first; n <= expect_last && n < frames; n++)
       if ((int'(policy[n]) & 15) != POLICY_UNCHECKED && (int'(policy[n]) & FLAG_TIMING_FREE) == 0
           && !seen[n]) begin

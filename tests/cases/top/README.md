@@ -100,7 +100,9 @@ time the reset is held. After the reference stops, the output is free for
 the 16 frames that its detection may take and must then be the no-decision
 word until the reference returns. Decisions may then be masked or missing
 until the board has switched back to the reference, 1,024 frames later, and
-every link has had time to retrain. The access of a reset fails its scenario when
+every link has had time to retrain. From a reference loss until the board
+has settled on the returned reference, every output lane must keep its word
+lock, with no framing error, through both clock switches. The access of a reset fails its scenario when
 another register access of the scenario still holds the port at that time.
 
 The skew scenario places links of both sides at each end of the cable-skew
