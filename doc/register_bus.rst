@@ -150,10 +150,12 @@ reg_response_rdata     out        32     read data, or the status code on error
 reg_response_error     out        1      request refused (code in rdata 7:0)
 =====================  =========  =====  ========================================
 
-A control register or a table write is answered 2 cycles after it is taken, and
-a table read 3 cycles after. A status word comes from another clock domain
-without timing constraints, so it is sampled every cycle and returned once two
-successive samples agree, 6 to 18 cycles after the request. The ready signal is
+A request is decoded in the cycle after it is taken and executed in the cycle
+after that, with the domain resets and the commit state as they were when it
+was taken. A control register or a table write is answered 4 cycles after it
+is taken, and a table read 5 cycles after. A status word comes from another
+clock domain without timing constraints, so it is sampled every cycle and
+returned once two successive samples agree, 8 to 20 cycles after the request. The ready signal is
 low during a control reset.
 
 14.6 Resets

@@ -93,6 +93,17 @@ module register_file
     done_sync <= {done_sync[0], commit_done_toggle};
   end
 
+  // ---------------------------------------------------------------- request
+  // A request is captured when taken, decoded in the next cycle and executed
+  // in the cycle after, so that the address decode has a cycle of its own.
+  // The domain resets and the commit state are sampled when the request is
+  // taken, which is the moment the outcomes of the interface document refer to.
+  logic [15:0] req_address;
+  logic [31:0] req_wdata;
+  logic        req_write;
+  logic [3:0]  req_in_reset;
+  logic        req_pending;
+
   // ---------------------------------------------------------------- decode
   table_t      table_select;
   logic [11:0] table_offset;
@@ -102,7 +113,7 @@ module register_file
 
   always_comb begin
     logic [15:0] address;
-    address        = reg_request_address;
+    address        = req_address;
     table_select   = TABLE_NONE;
     table_offset   = 12'h000;
     table_limit    = 4'd0;
@@ -141,8 +152,8 @@ module register_file
     end
 
     // Fine shift 2'b10 has no meaning and is refused.
-    table_value_ok = (reg_request_wdata[31:4] == 28'h0) && (reg_request_wdata[3:0] <= table_limit)
-                  && !(table_select == TABLE_FINE_SHIFT && reg_request_wdata[1:0] == 2'b10);
+    table_value_ok = (req_wdata[31:4] == 28'h0) && (req_wdata[3:0] <= table_limit)
+                  && !(table_select == TABLE_FINE_SHIFT && req_wdata[1:0] == 2'b10);
   end
 
   // ---------------------------------------------------------------- status words
@@ -171,9 +182,9 @@ module register_file
   logic        status_select;
   int          status_domain;
 
-  assign status_select = (reg_request_address == ADDRESS_CLOCK_STATUS)
-                      || (status_domain_of(reg_request_address) >= 0);
-  assign status_domain = status_domain_of(reg_request_address);
+  assign status_select = (req_address == ADDRESS_CLOCK_STATUS)
+                      || (status_domain_of(req_address) >= 0);
+  assign status_domain = status_domain_of(req_address);
   assign held_link     = link_of(held_address);
 
   always_comb begin
@@ -270,38 +281,87 @@ module register_file
   assign commit_toggle   = commit_toggle_register;
   assign commit_frame    = commit_frame_register;
   assign commit_pending  = commit_toggle_register ^ done_sync[1];
-  assign commit_distance = reg_request_wdata - frame_seen;
+  assign commit_distance = req_wdata - frame_seen;
 
   // ---------------------------------------------------------------- access
-  typedef enum logic [1:0] { READY, TABLE_READ, STATUS_SETTLE, RESPOND } state_t;
+  typedef enum logic [2:0] { READY, DECODE, EXECUTE, TABLE_READ, STATUS_SETTLE, RESPOND } state_t;
 
   state_t      state;
   logic        accept;
   logic [31:0] sample [3];
   logic [3:0]  settle_count;
   logic [3:0]  reset_stretch [5];
+  logic        execute;
 
   assign reg_request_ready = (state == READY) && !rst_control;
   assign accept            = reg_request_valid && reg_request_ready;
-
-  logic table_write;
-  assign table_write = accept && reg_request_write && table_select != TABLE_NONE
-                    && table_value_ok && !commit_pending;
+  assign execute           = state == EXECUTE;
 
   always_ff @(posedge clk_control) begin
-    if (table_write) begin
-      mirror[mirror_index] <= reg_request_wdata[3:0];
-      case (table_select)
-        TABLE_WINDOW_MASK:  window_mask[table_offset*3 +: 3]  <= reg_request_wdata[2:0];
-        TABLE_FINE_SHIFT:   fine_shift[table_offset*2 +: 2]   <= reg_request_wdata[1:0];
-        TABLE_LINK_MAP:     link_map[table_offset*3 +: 3]     <= reg_request_wdata[2:0];
-        TABLE_PERMUTATION:  permutation[table_offset*4 +: 4]  <= reg_request_wdata[3:0];
-        TABLE_RING_ADDRESS: ring_address[table_offset*2 +: 2] <= reg_request_wdata[1:0];
-        TABLE_CHIP_MASK:    chip_mask[9'(table_offset)]         <= reg_request_wdata[0];
+    if (accept) begin
+      req_address  <= reg_request_address;
+      req_wdata    <= reg_request_wdata;
+      req_write    <= reg_request_write;
+      req_in_reset <= in_reset;
+      req_pending  <= commit_pending;
+    end
+  end
+
+  // Decode registered in the DECODE state
+  table_t      decoded_select;
+  logic [11:0] decoded_offset;
+  logic [11:0] decoded_mirror;
+  logic        decoded_value_ok;
+  logic        decoded_status;
+  logic        decoded_domain_valid;
+  logic [1:0]  decoded_domain;
+
+  always_ff @(posedge clk_control) begin
+    decoded_select       <= table_select;
+    decoded_offset       <= table_offset;
+    decoded_mirror       <= mirror_index;
+    decoded_value_ok     <= table_value_ok;
+    decoded_status       <= status_select;
+    decoded_domain_valid <= status_domain >= 0;
+    decoded_domain       <= 2'(status_domain);
+  end
+
+  logic table_write;
+  assign table_write = execute && req_write && decoded_select != TABLE_NONE
+                    && decoded_value_ok && !req_pending;
+
+  // A table write is applied one cycle after its request is taken, so that
+  // the address decode does not sit in front of the enables of every shadow
+  // bit. The port takes no request in that cycle, because the state machine
+  // is then in RESPOND, so no read or commit can see the shadow before it.
+  logic        write_armed;
+
+  initial write_armed = 1'b0;
+  table_t      write_select;
+  logic [11:0] write_offset;
+  logic [11:0] write_mirror;
+  logic [3:0]  write_value;
+
+  always_ff @(posedge clk_control) begin
+    write_armed  <= table_write;
+    write_select <= decoded_select;
+    write_offset <= decoded_offset;
+    write_mirror <= decoded_mirror;
+    write_value  <= req_wdata[3:0];
+
+    if (write_armed) begin
+      mirror[write_mirror] <= write_value;
+      case (write_select)
+        TABLE_WINDOW_MASK:  window_mask[write_offset*3 +: 3]  <= write_value[2:0];
+        TABLE_FINE_SHIFT:   fine_shift[write_offset*2 +: 2]   <= write_value[1:0];
+        TABLE_LINK_MAP:     link_map[write_offset*3 +: 3]     <= write_value[2:0];
+        TABLE_PERMUTATION:  permutation[write_offset*4 +: 4]  <= write_value;
+        TABLE_RING_ADDRESS: ring_address[write_offset*2 +: 2] <= write_value[1:0];
+        TABLE_CHIP_MASK:    chip_mask[9'(write_offset)]       <= write_value[0];
         default: ;
       endcase
     end
-    mirror_data <= mirror[mirror_index];
+    mirror_data <= mirror[decoded_mirror];
   end
 
   always_ff @(posedge clk_control) begin
@@ -311,26 +371,26 @@ module register_file
     if (commit_pending && in_reset[DOMAIN_CORE])
       commit_reset_seen <= 1'b1;
 
-    if (accept && reg_request_write) begin
-      case (reg_request_address)
+    if (execute && req_write) begin
+      case (req_address)
         ADDRESS_ORBIT_LENGTH:
-          if (reg_request_wdata != 32'h0) orbit <= reg_request_wdata;
+          if (req_wdata != 32'h0) orbit <= req_wdata;
         ADDRESS_THRESHOLD:
-          if (!commit_pending && reg_request_wdata >= 32'd3 && reg_request_wdata <= 32'd5)
-            threshold <= reg_request_wdata[2:0];
+          if (!req_pending && req_wdata >= 32'd3 && req_wdata <= 32'd5)
+            threshold <= req_wdata[2:0];
         ADDRESS_SHARING:
-          if (!commit_pending && reg_request_wdata >= 32'd2 && reg_request_wdata <= 32'd5)
-            sharing <= reg_request_wdata[2:0];
+          if (!req_pending && req_wdata >= 32'd2 && req_wdata <= 32'd5)
+            sharing <= req_wdata[2:0];
         ADDRESS_COMMIT_FRAME:
-          if (commit_pending)
+          if (req_pending)
             commit_result <= COMMIT_REFUSED_PENDING;
-          else if (in_reset[DOMAIN_CORE] || in_reset[DOMAIN_CAPTURE_LEFT])
+          else if (req_in_reset[DOMAIN_CORE] || req_in_reset[DOMAIN_CAPTURE_LEFT])
             commit_result <= COMMIT_REFUSED_RESET;
           else if (commit_distance < COMMIT_MIN_AHEAD || commit_distance > COMMIT_MAX_AHEAD)
             commit_result <= COMMIT_REFUSED_RANGE;
           else begin
             commit_toggle_register <= ~commit_toggle_register;
-            commit_frame_register  <= reg_request_wdata;
+            commit_frame_register  <= req_wdata;
             commit_result          <= COMMIT_ACCEPTED;
             commit_reset_seen      <= 1'b0;
           end
@@ -361,26 +421,30 @@ module register_file
         if (reset_stretch[i] != 4'd0) reset_stretch[i] <= reset_stretch[i] - 4'd1;
 
       case (state)
-        READY: if (accept) begin
-          held_address       <= reg_request_address;
+        READY: if (accept) state <= DECODE;
+
+        DECODE: state <= EXECUTE;
+
+        EXECUTE: begin
+          held_address       <= req_address;
           state              <= RESPOND;
           reg_response_error <= 1'b0;
           reg_response_rdata <= 32'h0;
 
-          if (table_select != TABLE_NONE) begin
-            if (!reg_request_write) state <= TABLE_READ;
-            else if (commit_pending) begin
+          if (decoded_select != TABLE_NONE) begin
+            if (!req_write) state <= TABLE_READ;
+            else if (req_pending) begin
               reg_response_error <= 1'b1;
               reg_response_rdata <= code(STATUS_PENDING);
-            end else if (!table_value_ok) begin
+            end else if (!decoded_value_ok) begin
               reg_response_error <= 1'b1;
               reg_response_rdata <= code(STATUS_VALUE);
             end
-          end else if (status_select) begin
-            if (reg_request_write) begin
+          end else if (decoded_status) begin
+            if (req_write) begin
               reg_response_error <= 1'b1;
               reg_response_rdata <= code(STATUS_ACCESS);
-            end else if (status_domain >= 0 && in_reset[status_domain]) begin
+            end else if (decoded_domain_valid && req_in_reset[decoded_domain]) begin
               reg_response_error <= 1'b1;
               reg_response_rdata <= code(STATUS_IN_RESET);
             end else begin
@@ -388,47 +452,47 @@ module register_file
               state        <= STATUS_SETTLE;
             end
           end else begin
-            case (reg_request_address)
-              ADDRESS_ID:            if (!reg_request_write) reg_response_rdata <= ID_VALUE;
-              ADDRESS_VERSION:       if (!reg_request_write) reg_response_rdata <= VERSION_VALUE;
-              ADDRESS_DOMAIN_STATE:  if (!reg_request_write) reg_response_rdata <= {28'h0, in_reset};
-              ADDRESS_ORBIT_LENGTH:  reg_response_rdata <= reg_request_write ? 32'h0 : orbit;
-              ADDRESS_THRESHOLD:     reg_response_rdata <= reg_request_write ? 32'h0 : {29'h0, threshold};
-              ADDRESS_SHARING:       reg_response_rdata <= reg_request_write ? 32'h0 : {29'h0, sharing};
-              ADDRESS_COMMIT_FRAME:  reg_response_rdata <= reg_request_write ? 32'h0 : commit_frame_register;
-              ADDRESS_COMMIT_STATUS: if (!reg_request_write)
-                reg_response_rdata <= {27'h0, commit_reset_seen, commit_result, commit_pending};
-              ADDRESS_RESET_REQUEST: if (!reg_request_write) reg_response_rdata <= 32'h0;
+            case (req_address)
+              ADDRESS_ID:            if (!req_write) reg_response_rdata <= ID_VALUE;
+              ADDRESS_VERSION:       if (!req_write) reg_response_rdata <= VERSION_VALUE;
+              ADDRESS_DOMAIN_STATE:  if (!req_write) reg_response_rdata <= {28'h0, req_in_reset};
+              ADDRESS_ORBIT_LENGTH:  reg_response_rdata <= req_write ? 32'h0 : orbit;
+              ADDRESS_THRESHOLD:     reg_response_rdata <= req_write ? 32'h0 : {29'h0, threshold};
+              ADDRESS_SHARING:       reg_response_rdata <= req_write ? 32'h0 : {29'h0, sharing};
+              ADDRESS_COMMIT_FRAME:  reg_response_rdata <= req_write ? 32'h0 : commit_frame_register;
+              ADDRESS_COMMIT_STATUS: if (!req_write)
+                reg_response_rdata <= {27'h0, commit_reset_seen, commit_result, req_pending};
+              ADDRESS_RESET_REQUEST: if (!req_write) reg_response_rdata <= 32'h0;
               default: begin
                 reg_response_error <= 1'b1;
                 reg_response_rdata <= code(STATUS_ADDRESS);
               end
             endcase
 
-            if (reg_request_write) begin
-              case (reg_request_address)
+            if (req_write) begin
+              case (req_address)
                 ADDRESS_ID, ADDRESS_VERSION, ADDRESS_DOMAIN_STATE, ADDRESS_COMMIT_STATUS: begin
                   reg_response_error <= 1'b1;
                   reg_response_rdata <= code(STATUS_ACCESS);
                 end
-                ADDRESS_ORBIT_LENGTH: if (reg_request_wdata == 32'h0) begin
+                ADDRESS_ORBIT_LENGTH: if (req_wdata == 32'h0) begin
                   reg_response_error <= 1'b1;
                   reg_response_rdata <= code(STATUS_VALUE);
                 end
                 ADDRESS_THRESHOLD, ADDRESS_SHARING:
-                  if (commit_pending) begin
+                  if (req_pending) begin
                     reg_response_error <= 1'b1;
                     reg_response_rdata <= code(STATUS_PENDING);
-                  end else if (reg_request_wdata > 32'd5 ||
-                               reg_request_wdata < ((reg_request_address == ADDRESS_THRESHOLD) ? 32'd3 : 32'd2)) begin
+                  end else if (req_wdata > 32'd5 ||
+                               req_wdata < ((req_address == ADDRESS_THRESHOLD) ? 32'd3 : 32'd2)) begin
                     reg_response_error <= 1'b1;
                     reg_response_rdata <= code(STATUS_VALUE);
                   end
                 ADDRESS_COMMIT_FRAME:
-                  if (commit_pending) begin
+                  if (req_pending) begin
                     reg_response_error <= 1'b1;
                     reg_response_rdata <= code(STATUS_PENDING);
-                  end else if (in_reset[DOMAIN_CORE] || in_reset[DOMAIN_CAPTURE_LEFT]) begin
+                  end else if (req_in_reset[DOMAIN_CORE] || req_in_reset[DOMAIN_CAPTURE_LEFT]) begin
                     reg_response_error <= 1'b1;
                     reg_response_rdata <= code(STATUS_IN_RESET);
                   end else if (commit_distance < COMMIT_MIN_AHEAD || commit_distance > COMMIT_MAX_AHEAD) begin
@@ -436,12 +500,12 @@ module register_file
                     reg_response_rdata <= code(STATUS_FRAME_RANGE);
                   end
                 ADDRESS_RESET_REQUEST:
-                  if (reg_request_wdata[31:5] != 27'h0) begin
+                  if (req_wdata[31:5] != 27'h0) begin
                     reg_response_error <= 1'b1;
                     reg_response_rdata <= code(STATUS_VALUE);
                   end else begin
                     for (int i = 0; i < 5; i++)
-                      if (reg_request_wdata[i]) reset_stretch[i] <= 4'd15;
+                      if (req_wdata[i]) reset_stretch[i] <= 4'd15;
                   end
                 default: ;
               endcase

@@ -26,8 +26,6 @@ module frame_counter (
   output logic [9:0]  accept_frame
 );
 
-  import cdc_gray_pkg::binary_to_gray;
-
   localparam int FRAME_ZERO_BIT  = 13;
   localparam int RESYNC_BIT      = 12;
   localparam int BOARD_RESET_BIT = 11;
@@ -70,11 +68,38 @@ module frame_counter (
   // bits. The carry into the upper bits is added ahead, which holds because
   // the number stays for at least four cycles. The resync word begins its own
   // frame, and the frame after it is number 0.
-  always_ff @(posedge clk_capture) upper_next <= frame_number[31:2] + 30'd1;
+  //
+  // The Gray copies of both upper parts are formed ahead as well, and the
+  // wrap test of the low bits is written out, because a compare mapped to
+  // a carry chain sat in front of the Gray register.
+  logic [29:0] upper_next_gray;
+  logic [29:0] upper_same_gray;
+  logic        wraps;
 
-  assign next_frame = resync_pending                 ? 32'd0                  :
-                      next_low <= frame_number[1:0] ? {upper_next, next_low} :
-                                                       {frame_number[31:2], next_low};
+  always_ff @(posedge clk_capture) begin
+    upper_next      <= frame_number[31:2] + 30'd1;
+    upper_next_gray <= upper_next ^ (upper_next >> 1);
+    upper_same_gray <= frame_number[31:2] ^ (frame_number[31:2] >> 1);
+  end
+
+  assign wraps = !(( next_low[1] && !frame_number[1]) ||
+                   ( next_low[1] == frame_number[1] && next_low[0] && !frame_number[0]));
+
+  assign next_frame = resync_pending ? 32'd0                  :
+                      wraps          ? {upper_next, next_low} :
+                                       {frame_number[31:2], next_low};
+
+  // Gray code of next_frame from the copies formed ahead
+  logic [31:0] next_gray;
+
+  always_comb begin
+    if (resync_pending)
+      next_gray = 32'd0;
+    else if (wraps)
+      next_gray = {upper_next_gray, upper_next[0] ^ next_low[1], next_low[1] ^ next_low[0]};
+    else
+      next_gray = {upper_same_gray, frame_number[2] ^ next_low[1], next_low[1] ^ next_low[0]};
+  end
 
   always_ff @(posedge clk_capture or posedge rst_capture) begin
     if (rst_capture) begin
@@ -95,7 +120,7 @@ module frame_counter (
 
       if (frame_last) begin
         frame_number   <= next_frame;
-        frame_gray     <= binary_to_gray(next_frame);
+        frame_gray     <= next_gray;
         frame_cycle    <= '0;
         resync_pending <= resync;
       end else begin
