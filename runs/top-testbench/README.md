@@ -1,0 +1,72 @@
+# Top-Level Testbench Runs
+
+## 1. Run
+
+The short scenarios of tests/cases/top were run at commit d57eb89 with the
+command below. Verilator 5.046 built the image with the behavioural models
+of sim/prims in 426 s, and the 24 runs took 448 s of wall time on 14 workers.
+
+```
+make tb-top-short
+```
+
+Every scenario drives the 32 serial input lanes at 508 Mb/s from the pins,
+decodes the four output lanes at the pins and compares every output word with
+the reference model. The checks are listed in tests/cases/top/README.md.
+
+## 2. Results
+
+The table gives the outcome and the latency from the first bit of timing word
+N to the first bit of its decision at the output pins.
+
+| Scenario | Outcome | Pin latency, frames |
+|---|---|---:|
+| bit_errors | PASS | 18.2292 |
+| commit_each_cycle | PASS | 18.2292 |
+| drifting_phase | MISS | 18.2292 |
+| dropout_relock | PASS | 18.2292 |
+| frame_zero_period | PASS | 18.2292 |
+| pll_phases_0 | PASS | 18.2292 |
+| pll_phases_1 | PASS | 18.2292 |
+| pll_phases_2 | PASS | 18.2292 |
+| pll_phases_3 | PASS | 18.2292 |
+| pll_phases_4 | PASS | 18.2292 |
+| pll_phases_5 | PASS | 18.2292 |
+| pll_phases_6 | PASS | 18.2292 |
+| pll_phases_7 | PASS | 18.2292 |
+| reference_loss_high | PASS | 18.2292 |
+| reference_loss_low | PASS | 18.2292 |
+| reset_capture_left_midtraffic | PASS | 18.2292 |
+| reset_capture_right_midtraffic | PASS | 18.2292 |
+| reset_control_midtraffic | PASS | 18.2292 |
+| reset_core_midtraffic | PASS | 18.2292 |
+| reset_ethernet_midtraffic | PASS | 18.2292 |
+| resync_renumber | PASS | 18.2292 |
+| skewed_links | PASS | 18.2292 |
+| stuck_lanes | PASS | 18.2292 |
+| tracks_background | PASS | 18.2292 |
+
+```
+known miss drifting_phase: a fixed delay tap holds a link only within about 0.4 UI of its eye position at lock, and the 0.35 UI drift moves the eye by up to 0.7 UI, so links are lost 50 to 165 frames after each lock
+1 known miss
+23 passed, 0 failed
+```
+
+The latency was 18.2292 frames in every scenario and every frame measured,
+passing or not.
+
+## 3. Earlier Runs and Fixes
+
+| Tree | Passed | Known misses | Change that followed |
+|---|---:|---:|---|
+| 057d70f | 16 | 8 | Core frame timer restarted within 1/3 frame of board frame n, markers taken against their own frame |
+| 3db1e96 | 18 | 6 | skewed_links and frame_zero_period pass; shorter delay scan and PLL phase pull written |
+| 3db1e96 with the PLL model and checker change only | 20 | 4 | pll_phases_0, 3 and 6 still miss until the shorter delay scan is added |
+| c1e8927 and fd257fb together | 23 | 1 | Request decode pipeline in the control block, Gray copy formed ahead |
+| d57eb89 without DOMAIN_STATE from acceptance | 22 | 1, and 1 failed | reset_ethernet_midtraffic read bit 3 as 0 in the first cycle after the reset; DOMAIN_STATE is now taken from the state at acceptance |
+| d57eb89 | 23 | 1 | |
+
+## 4. Not Run
+
+The long runs (`make tb-top-long`, including the sweep of 48 PLL and divider
+phase combinations), the gate-level run and the four-state run were not made.
