@@ -228,12 +228,12 @@ D2    One scan engine serves up to three lanes of   medium    The scan takes 11 
       the worst retrain was about 930 frames,                 with a capture phase slip.
       against the 700-frame design target.
 
-D3    The first whole-image synthesis took 101,868  high      Open. The image now takes 86,316 LUT4, 2,633    make synth, make pack-check, make pnr
-      LUT4 and 3,269 CCU2C, 134 % of the logic                CCU2C and 73,898 FF, which pack into 94,880
-      cells, and placement failed.                            logic cells (113 %), and placement still
-                                                              fails (runs/full-pnr). The core is 56,266
-                                                              LUT4 against its 50,000 budget and the
-                                                              resolver 16,950 against 6,000 in the plan.
+D3    The first whole-image synthesis took 101,868  high      Open. The image now takes 86,389 LUT4, 2,613    make synth, make pack-check, make pnr
+      LUT4 and 3,269 CCU2C, 134 % of the logic                CCU2C and 74,016 FF, which pack into 94,917
+      cells, and placement failed.                            logic cells (113 %), and placement still fails
+                                                              (runs/full-pnr). The road mapper units take
+                                                              35,288 LUT4 and the resolver about 17,000
+                                                              against 6,000 in the plan.
 
 D4    A link whose phase drifts by 0.35 UI over     medium    Open. A fixed delay tap holds a link only       top drifting_phase (known miss)
       hundreds of frames is lost 5 to 165 frames              within about 0.4 UI of its eye position at
