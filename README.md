@@ -26,14 +26,15 @@ The test command is
 
     make test
 
-It runs tools/ci_checks.sh: tool presence, generated-file check, frame-format
-search, model self-tests, pin plan check, lint, unit acceptance benches, the
-short top-level testbench, synthesis of the whole image, packing for the
-device and the planted-fault checks. Each check's log is kept in
-build/ci/. The last line reads `N passed, M failed`. `.ci/run` installs the
-Debian packages it needs and calls `make test`. Yosys, Verilator, Icarus,
-nextpnr-ecp5 and ecppack are taken from the machine image (/usr/local/bin)
-and a missing one fails the first check.
+It runs tools/ci_checks.sh: tool presence, generated-file check, document
+markup check, frame-format search, model self-tests, pin plan check, lint,
+unit acceptance benches, the short top-level testbench, the planted-fault
+checks, and, beside all of these, synthesis of the whole image and packing
+for the device. Each check's log is kept in build/ci/. The last line reads
+`N passed, M failed`. `.ci/run` installs the Debian packages it needs and
+calls `make test`. Yosys, Verilator, Icarus, nextpnr-ecp5 and ecppack are
+taken from the machine image (/usr/local/bin), and a missing one fails the
+first check.
 
 Release runs outside CI:
 
@@ -41,22 +42,107 @@ Release runs outside CI:
 |---|---|
 | make model | Rumur models of the register protocol and the commit pipeline (apt package rumur) |
 | make performance | Efficiency, fake-road and multiplicity figures from the model alone |
+| make pnr | Full place and route, one seed (SEED=1 by default) |
 | make pnr-seeds | Full place and route, seeds 1 to 4 side by side |
 | make tb-top-long | Long top-level runs |
 | make tb-gate | Smoke test on the synthesized netlist |
 | make tb-x | Four-state run in Icarus |
+
+`make release` runs tools/release.sh, which rebuilds every recorded result
+from the committed files: the CI sequence, the protocol models, the model
+performance, the block timings, the bring-up and whole-image place and route
+and the long top-level runs, with a closing line `N passed, M failed`. It has
+not been run as a whole; its steps were run one by one for the records in
+runs/.
 
 build/ is a link to a folder under /var/cache made by hand, so CI and a
 release run begin empty.
 
 ## 3. Status
 
-Figures name the commit and run they come from.
+Figures name the commit and run they come from. Run records are in runs/.
 
 ### 3.1 Met
 
-To be filled at the end of the integration runs.
+| Item | Figure | Commit, run |
+|---|---|---|
+| Frame format | No false lock at any wrong bit offset with the crossed parity groups; the uncrossed grouping locks 8,192 constant payloads at offset 8 and fails the check | 366a9a2, runs/frame-format |
+| Model performance | Efficiency 1.000 without background, 0.990 at 0.5 %, 0.9635 at 2 %, 0.885 at 5 % occupancy; no road fires from a noisy layer alone | 0f5fc1e, runs/model-performance |
+| Protocol models | `make model`: register messages 3,136,972 states in 16 s, request pipeline 51,045,423 states in 34 s, no error; each of the 8 flipped design choices of `make model-variants` fails with its named error | 3db1e96, runs/murphi-models |
+| Top-level testbench | 23 of 24 short scenarios pass against the model, 1 listed miss (3.2); every PLL start phase, skew, bit errors, dropouts, stuck lanes, resets of each domain with a first-cycle access, commits in each core cycle and the reference lost high and low | d57eb89, runs/top-testbench |
+| Latency | L = 16 frames from board frame N to its decision, 18.2292 frames pin to pin in every scenario, within the 32-frame limit | d57eb89, runs/top-testbench |
+| Retrain | Worst relock of a whole three-lane receiver group 606 frames (limit 1,000, design target 700); every lane locked within 827 frames of a start with a capture phase slip | c1e8927 and d57eb89, `make link-sim` |
+| Unit benches | 8 of 8 unit cases pass: 3 against the model and 5 that must catch a planted error in the expected data | ba07377, CI dry run |
+| Block timing out of context | Core blocks 155.6 to 314.4 MHz and resolver 130.31 MHz at a 127 MHz target, capture fabric 177.7 to 186.4 MHz at 169.35 MHz, control block 90.48 MHz at 84.7 MHz | f4980a9 and d57eb89, runs/block-timing |
+| Clock and I/O bring-up | All 37 LVDS pairs with IDDRX2F/ODDRX2F, DELAYF, ECLKSYNCB, CLKDIVF and three PLLs placed, routed and packed | 71d9942, runs/bringup |
+| Planted faults | 4 of 4 planted faults caught by their checks | fe0ec6c, runs/planted-faults |
+| CI | `bash .ci/run` on a clean clone with an empty HOME: 12 passed, 0 failed in 30.7 min (synthesis and packing beside the other checks) | ba07377, CI dry run |
 
 ### 3.2 Known Issues
 
-To be filled at the end of the integration runs.
+1. The image does not fit the device. Synthesis gives 86,389 LUT4, 2,613
+   CCU2C and 74,016 FF, and packing needs 94,917 of 83,640 logic cells
+   (113 %). Placement fails, so no whole-image Fmax, hold or worst-path
+   figure exists (d57eb89, runs/full-pnr).
+   The plan estimated 84 %. Two reductions (the core's vote slots and ring
+   builder in placed cells, shared scan engines in the receivers) took the
+   image from 134 % to about 113 %. About 11,000 more cells must go before it
+   fits at all.
+2. nextpnr-ecp5 reports no hold figure, so hold is not checked anywhere.
+3. The top-level scenario drifting_phase is a listed miss. A fixed delay tap
+   holds a link only within about 0.4 UI of its eye position at lock, and the
+   scenario's 0.35 UI drift moves the eye by up to 0.7 UI, so links are lost
+   5 to 165 frames after each lock and every decision has links masked set.
+   Tracking the eye needs a second sampling point per lane.
+4. The switch between the reference and the standby clock relies on an
+   assumed PLL loop that pulls its phase by at most 39 ps per reference period
+   (Specification, section 15). The hardware loop is not characterized, the
+   39 ps shortening of a clock cycle is not in any timing run, and the
+   testbench runs the standby clock at exactly the reference frequency. With
+   a frequency offset the phase at the return is arbitrary and the board frame
+   counter realigns once. The committed reference-loss scenarios repeat the
+   loss before the links retrain, so decisions after the return are checked
+   only by a scratch single-loss run.
+5. The block-order quota of two candidates per unit costs efficiency
+   (0.9635 at 2 % and 0.885 at 5 % occupancy, against 0.998 and 0.984 with the
+   two strongest peaks) and adds fake roads (0.228 per frame at 5 %). Keeping
+   the strongest peaks needs about 8,000 more LUT4 (0f5fc1e,
+   runs/model-performance).
+6. Equal strengths are ranked by scan order, so the road word of a track lies
+   about 7 rows below its true curvature row on average (runs/model-performance).
+7. Unit sizes above the plan: resolver 16,950 LUT4 (plan 6,000), control
+   block 6,322 LUT4 and 12,279 FF (plan 3,500 LUT for MAC, UDP readout and
+   register bus together), road mapper units 4,412 LUT4 each.
+8. The register link (Ethernet domain) has no block timing figure, because
+   its ODDRX1F cells cannot be packed without pads. The resolver meets its
+   out-of-context target by only 0.2 ns.
+9. Not built: accept pipeline and event builder, chip rate counters,
+   playback and spy RAM, UDP readout, MDIO access to the PHY. The readout busy
+   bit is sent as 0.
+10. The four-state run (`make tb-x`) fails because Icarus cannot compile the
+    unpacked array parameters of the generated packages and the automatic
+    variables of the core. The gate-level run (`make tb-gate`), the long
+    top-level runs (`make tb-top-long`, with the 48-combination phase sweep)
+    and code coverage have not been run.
+11. A detector whose layers hold other than 80 chips needs a new image,
+    because the 80-position rings are wired into the RTL.
+12. The Ethernet domain, the reference-loss monitor and the standby PLL run
+    on the PHY receive clock, which some PHYs stop without a link or run at
+    25 MHz at 100 Mb/s. The image does not configure the PHY.
+13. In the top-level testbench the register accesses are made at the
+    control-domain port below the session sequencer, because the MAC is not
+    driven from the pins there.
+14. CI took 30.7 min in its last dry run (ba07377), against a 20-minute aim.
+    Whole-image synthesis alone takes 21 to 31 min and sets that time.
+15. The later change to 40 input pairs is not built. The pin plan reserves 3
+    spare pairs for three more links.
+16. synth_ecp5 prints 64 ABC "Transformation has failed" messages whose
+    cause has not been found.
+17. The DELAYF step of 25 ps, the IDDRX2F sampling window and the PLL pull
+    rate used by the behavioural models are assumptions, not device data.
+18. The divider phase and latency bits of the status registers are held at
+    0.
+19. Interface timing budgets for the LVDS inputs and the RGMII port are not
+    written.
+20. `make release` has not been run as a whole, and its whole-image place and
+    route step fails while the image does not fit.
