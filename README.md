@@ -69,7 +69,7 @@ Figures name the commit and run they come from. Run records are in runs/.
 | Frame format | No false lock at any wrong bit offset with the crossed parity groups; the uncrossed grouping locks 8,192 constant payloads at offset 8 and fails the check | 366a9a2, runs/frame-format |
 | Model performance | Efficiency 1.000 without background, 0.990 at 0.5 %, 0.9635 at 2 %, 0.885 at 5 % occupancy; no road fires from a noisy layer alone | 0f5fc1e, runs/model-performance |
 | Protocol models | `make model`: register messages 3,136,972 states in 16 s, request pipeline 51,045,423 states in 34 s, no error; each of the 8 flipped design choices of `make model-variants` fails with its named error | 3db1e96, runs/murphi-models |
-| Top-level testbench | 23 of 24 short scenarios pass against the model, 1 listed miss (3.2); every PLL start phase, skew, bit errors, dropouts, stuck lanes, resets of each domain with a first-cycle access, commits in each core cycle and the reference lost high and low | d57eb89, runs/top-testbench |
+| Top-level testbench | 24 of 25 short scenarios pass against the model, 1 listed miss (3.2); every PLL start phase, skew, bit errors, dropouts, stuck lanes, resets of each domain with a first-cycle access, commits in each core cycle, the reference lost high and low, and decisions after its return | d57eb89 and the final commit, runs/top-testbench |
 | Latency | L = 16 frames from board frame N to its decision, 18.2292 frames pin to pin in every scenario, within the 32-frame limit | d57eb89, runs/top-testbench |
 | Retrain | Worst relock of a whole three-lane receiver group 606 frames (limit 1,000, design target 700); every lane locked within 827 frames of a start with a capture phase slip | c1e8927 and d57eb89, `make link-sim` |
 | Unit benches | 8 of 8 unit cases pass: 3 against the model and 5 that must catch a planted error in the expected data | ba07377, CI dry run |
@@ -100,9 +100,7 @@ Figures name the commit and run they come from. Run records are in runs/.
    39 ps shortening of a clock cycle is not in any timing run, and the
    testbench runs the standby clock at exactly the reference frequency. With
    a frequency offset the phase at the return is arbitrary and the board frame
-   counter realigns once. The committed reference-loss scenarios repeat the
-   loss before the links retrain, so decisions after the return are checked
-   only by a scratch single-loss run.
+   counter realigns once.
 5. The block-order quota of two candidates per unit costs efficiency
    (0.9635 at 2 % and 0.885 at 5 % occupancy, against 0.998 and 0.984 with the
    two strongest peaks) and adds fake roads (0.228 per frame at 5 %). Keeping

@@ -66,6 +66,15 @@ passing or not.
 | d57eb89 without DOMAIN_STATE from acceptance | 22 | 1, and 1 failed | reset_ethernet_midtraffic read bit 3 as 0 in the first cycle after the reset; DOMAIN_STATE is now taken from the state at acceptance |
 | d57eb89 | 23 | 1 | |
 
+The scenario reference_loss_return was added after the d57eb89 run, because
+the other two reference-loss scenarios repeat the loss before the links have
+retrained and so never reach a strictly checked frame after the return. It
+has one loss from frame 100 to 300 and runs 3,000 frames. Run alone on the
+image of d57eb89 (`tools/tb_run.py --filter reference_loss_return`), it
+passed in 49 s: 3,000 frames checked, 1,560 valid decisions equal to the
+model, the last masked decision for frame 1,880, and the pin latency 18.2292
+frames with a spread of 39.4 ps from the PLL phase pull.
+
 ## 4. Not Run
 
 The long runs (`make tb-top-long`, including the sweep of 48 PLL and divider
