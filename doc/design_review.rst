@@ -126,9 +126,9 @@ B4    The shadow contents after a commit, and       medium    Stages load from t
       writes made before frame F is reached, were             contents, and writes and commits are refused    (writes_refused_pending), top
       undefined.                                              until every stage has loaded (12, 14.7).        commit_each_cycle
 
-B5    A reference that stops high leaves its gate   high      The reference gate is cleared asynchronously    top reference_loss_high
-      open, so a switch that waits for that gate              from the Ethernet domain before the standby
-      to close never reaches the standby clock.               gate opens (15).
+B5    A reference that stops high leaves its gate   high      The reference gate is cleared asynchronously    top reference_loss_high,
+      open, so a switch that waits for that gate              from the Ethernet domain before the standby     reference_loss_low,
+      to close never reaches the standby clock.               gate opens (15).                                reference_loss_return
 
 B6    A restarted host begins again at sequence     medium    A session open is accepted at any time, and     make model, make ctrl-sim
       number 1 and is refused from then on.                   refusals carry the expected number (14.3).      (open_by_nonce, stale_open,

@@ -69,14 +69,14 @@ Figures name the commit and run they come from. Run records are in runs/.
 | Frame format | No false lock at any wrong bit offset with the crossed parity groups; the uncrossed grouping locks 8,192 constant payloads at offset 8 and fails the check | 366a9a2, runs/frame-format |
 | Model performance | Efficiency 1.000 without background, 0.990 at 0.5 %, 0.9635 at 2 %, 0.885 at 5 % occupancy; no road fires from a noisy layer alone | 0f5fc1e, runs/model-performance |
 | Protocol models | `make model`: register messages 3,136,972 states in 16 s, request pipeline 51,045,423 states in 34 s, no error; each of the 8 flipped design choices of `make model-variants` fails with its named error | 3db1e96, runs/murphi-models |
-| Top-level testbench | 24 of 25 short scenarios pass against the model, 1 listed miss (3.2); every PLL start phase, skew, bit errors, dropouts, stuck lanes, resets of each domain with a first-cycle access, commits in each core cycle, the reference lost high and low, and decisions after its return | d57eb89 and the final commit, runs/top-testbench |
+| Top-level testbench | 24 of 25 short scenarios pass against the model, 1 listed miss (3.2); every PLL start phase, skew, bit errors, dropouts, stuck lanes, resets of each domain with a first-cycle access, commits in each core cycle, the reference lost high and low, and decisions after its return | d57eb89 and 6638e47, runs/top-testbench |
 | Latency | L = 16 frames from board frame N to its decision, 18.2292 frames pin to pin in every scenario, within the 32-frame limit | d57eb89, runs/top-testbench |
 | Retrain | Worst relock of a whole three-lane receiver group 606 frames (limit 1,000, design target 700); every lane locked within 827 frames of a start with a capture phase slip | c1e8927 and d57eb89, `make link-sim` |
-| Unit benches | 8 of 8 unit cases pass: 3 against the model and 5 that must catch a planted error in the expected data | ba07377, CI dry run |
+| Unit benches | 8 of 8 unit cases pass: 3 against the model and 5 that must catch a planted error in the expected data | 6638e47, CI dry run |
 | Block timing out of context | Core blocks 155.6 to 314.4 MHz and resolver 130.31 MHz at a 127 MHz target, capture fabric 177.7 to 186.4 MHz at 169.35 MHz, control block 90.48 MHz at 84.7 MHz | f4980a9 and d57eb89, runs/block-timing |
 | Clock and I/O bring-up | All 37 LVDS pairs with IDDRX2F/ODDRX2F, DELAYF, ECLKSYNCB, CLKDIVF and three PLLs placed, routed and packed | 71d9942, runs/bringup |
 | Planted faults | 4 of 4 planted faults caught by their checks | fe0ec6c, runs/planted-faults |
-| CI | `bash .ci/run` on a clean clone with an empty HOME: 12 passed, 0 failed in 30.7 min (synthesis and packing beside the other checks) | ba07377, CI dry run |
+| CI | `bash .ci/run` on a clean clone with an empty HOME: 12 passed, 0 failed in 29.7 min (synthesis and packing beside the other checks); its short top-level run gave 24 passed, 1 known miss | 6638e47, CI dry run |
 
 ### 3.2 Known Issues
 
@@ -130,7 +130,7 @@ Figures name the commit and run they come from. Run records are in runs/.
 13. In the top-level testbench the register accesses are made at the
     control-domain port below the session sequencer, because the MAC is not
     driven from the pins there.
-14. CI took 30.7 min in its last dry run (ba07377), against a 20-minute aim.
+14. CI took 29.7 min in its last dry run (6638e47), against a 20-minute aim.
     Whole-image synthesis alone takes 21 to 31 min and sets that time.
 15. The later change to 40 input pairs is not built. The pin plan reserves 3
     spare pairs for three more links.
