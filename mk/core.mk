@@ -34,10 +34,11 @@ core-lint:
 	verilator --lint-only -Wall -DSYNTHESIS rtl/core/core_lint.vlt $(CORE_SOURCES) --top-module trigger_core
 
 # ---------------------------------------------------------------- out of context
-# Each block is timed alone at 127 MHz, a third above the core clock.
+# Each block is timed alone at 127.5 MHz, a third above the core clock's
+# shortest cycle (specification section 15.1).
 # read_slang flattens while elaborating and drops keep_hierarchy unless it is
 # given --keep-hierarchy, and the replicated registers then merge.
-CORE_OOC_FREQ   = 127
+CORE_OOC_FREQ   = 127.5
 CORE_OOC_BLOCKS = ring_builder road_mapper_unit peak_finder core_frame_timer
 
 CORE_PARAMETERS_road_mapper_unit = -G UNIT=0
@@ -56,8 +57,8 @@ $(CORE_BUILD)/ooc/%.netlist.json: $(CORE_SOURCES)
 CORE_OOC_SEEDS = 1 2 3 4
 
 # The mapper's select port runs on the control clock (63.5 MHz), which is
-# timed with the same margin at 84.7 MHz.
-CORE_OOC_CONTROL_FREQ = 84.7
+# timed with the same margin at 84.9 MHz.
+CORE_OOC_CONTROL_FREQ = 84.9
 CORE_OOC_OPTIONS_road_mapper_unit = --pre-pack $(CORE_BUILD)/ooc/control_clock.py
 
 $(CORE_BUILD)/ooc/control_clock.py:

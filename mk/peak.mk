@@ -36,9 +36,9 @@ $(PEAK_BUILD)/ooc/unit%.pack.report: $(PEAK_BUILD)/ooc/unit%.netlist.json
 # Timing takes two units joined at both edges, inside a shell that registers
 # every port, so the paths between units are timed as well. A flattened pair
 # merges the registered edge copies of the two units, so this run is not used
-# for the cell count. The target is 127 MHz, a third above the core clock.
+# for the cell count. The target is 127.5 MHz, a third above the core clock.
 # Seeds run three at a time.
-PEAK_OOC_FREQ  = 127
+PEAK_OOC_FREQ  = 127.5
 PEAK_OOC_SEEDS = 1 2 3 4
 
 $(PEAK_BUILD)/ooc/pair.json: $(PEAK_SOURCES) rtl/core/ecp5_logic_cells.sv tb/peak_dev/peak_finder_ooc.sv

@@ -71,7 +71,7 @@ $(READOUT_BUILD)/ooc/routed: $(READOUT_BUILD)/ooc/shell.json tb/readout_dev/read
 	rm -f $@ $(@D)/seed*.report.json
 	printf '%s\n' $(READOUT_OOC_SEEDS) | xargs -P 3 -I SEED sh -c \
 	    'nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
-	        --freq 127 --pre-pack tb/readout_dev/readout_clocks.py --seed SEED --json $< \
+	        --freq 127.5 --pre-pack tb/readout_dev/readout_clocks.py --seed SEED --json $< \
 	        --report $(@D)/seedSEED.report.json -l $(@D)/seedSEED.pnr.log -q \
 	        || echo "readout seed SEED: nextpnr exit status $$?"'
 	touch $@

@@ -28,10 +28,10 @@ resolver-lint:
 	    $(RESOLVER_SOURCES) --top-module resolver
 
 # ---------------------------------------------------------------- out of context
-# The resolver is timed alone at 127 MHz, a third above the core clock,
+# The resolver is timed alone at 127.5 MHz, a third above the core clock,
 # inside a shell that registers every port and holds no logic cells. Four
 # seeds run three at a time, and two of them must meet the clock.
-RESOLVER_OOC_FREQ  = 127
+RESOLVER_OOC_FREQ  = 127.5
 RESOLVER_OOC_SEEDS = 1 2 3 4
 
 $(RESOLVER_BUILD)/ooc/resolver_ooc.json: $(RESOLVER_SOURCES) tb/resolver_dev/resolver_ooc.sv

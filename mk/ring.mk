@@ -53,10 +53,10 @@ ring-equiv:
 	done
 
 # ---------------------------------------------------------------- out of context
-# The flattened netlist is placed and timed at 127 MHz, a third above the
+# The flattened netlist is placed and timed at 127.5 MHz, a third above the
 # core clock. A second synthesis keeps every cell module, only to count the
 # cells of each.
-RING_OOC_FREQ  = 127
+RING_OOC_FREQ  = 127.5
 RING_OOC_SEEDS = 1 2 3 4
 
 $(RING_BUILD)/ooc/ring_builder.json: $(RING_SOURCES)

@@ -65,9 +65,19 @@ PHY_PORTS = [
 ]
 
 CLOCK_FREQUENCIES = [
-    ("reference_clock", "127.000000"),
-    ("rgmii_rxc", "125.000000"),
-    ("phy_clock", "125.000000"),
+    ("reference_clock", "127.632162"),
+    ("rgmii_rxc", "125.612360"),
+    ("phy_clock", "125.612360"),
+]
+
+
+# Nominal periods of 8.000, 7.874, 10.499 and 15.748 ns, less 39 ps
+PLL_OUTPUT_FREQUENCIES = [
+    ("clk_capture_left",  "127.632162"),
+    ("clk_capture_right", "127.632162"),
+    ("clk_core",          "95.605149"),
+    ("clk_control",       "63.657648"),
+    ("standby_clock",     "127.632162"),
 ]
 
 
@@ -308,7 +318,14 @@ def write_lpf(path, rows):
             out.append("")
             out.append("# The main PLLs take their input from the fabric switch, which nextpnr")
             out.append("# does not trace a clock through, so the switched net is constrained here.")
-            out.append(f'FREQUENCY NET  {chr(34) + "pll_input" + chr(34):<{width}} 127.000000 MHZ;')
+            out.append(f'FREQUENCY NET  {chr(34) + "pll_input" + chr(34):<{width}} 127.632162 MHZ;')
+            out.append("")
+            out.append("# A switch of the PLL input shortens an output cycle by up to 39 ps, so")
+            out.append("# every clock is timed at its nominal period less 39 ps. The PLL outputs")
+            out.append("# are set by name, because the ratio that nextpnr derives from the input")
+            out.append("# would take the 39 ps off the input period instead.")
+            for net, frequency in PLL_OUTPUT_FREQUENCIES:
+                out.append(f'FREQUENCY NET  {f"{chr(34)}{net}{chr(34)}":<{width}} {frequency} MHZ;')
             out.append("")
             out.append("# The monitor clock comes from the on-chip oscillator, nominally 62 MHz,")
             out.append("# and is timed at the fastest frequency its rules allow.")

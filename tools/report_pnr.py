@@ -15,6 +15,7 @@ RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D
 STEP_TYPES = {"clk-to-q", "routing", "logic", "setup", "hold", "source", "clk-to-clk", "clk-skew"}
 STEP_KEYS = {"delay", "from", "to", "net", "sources", "type"}
 FREQUENCY_TOLERANCE = 0.001
+PERIOD_GRID_PS = 1.0
 
 
 class ReportError(Exception):
@@ -161,8 +162,11 @@ def derived_clocks(path):
     return derived
 
 
+# A clock may be timed faster than its target by up to 0.1 %, and slower only
+# by the rounding of its period to the picosecond grid of nextpnr.
 def close(value, target):
-    return abs(value - target) <= FREQUENCY_TOLERANCE * target
+    period, target_period = 1e6 / value, 1e6 / target
+    return -FREQUENCY_TOLERANCE * target_period <= period - target_period <= PERIOD_GRID_PS
 
 
 # ---------------------------------------------------------------- one run

@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 # Every clock of the unit with its target, a third above its image frequency
-TARGETS = {"clk_core": 127.0, "clk_ethernet": 166.67, "clk_capture": 169.33, "clk_control": 84.67}
+TARGETS = {"clk_core": 127.5, "clk_ethernet": 167.5, "clk_capture": 170.2, "clk_control": 84.9}
 
 
 def load(path, sections):

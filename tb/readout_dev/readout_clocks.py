@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Every clock is timed a third faster than its frequency in the image.
-ctx.addClock("clk_capture", 169.33)
-ctx.addClock("clk_core", 127.0)
-ctx.addClock("clk_control", 84.67)
-ctx.addClock("clk_ethernet", 166.67)
+ctx.addClock("clk_capture", 170.2)
+ctx.addClock("clk_core", 127.5)
+ctx.addClock("clk_control", 84.9)
+ctx.addClock("clk_ethernet", 167.5)
