@@ -105,9 +105,16 @@ module ethernet_receiver
       if (datagram_valid && datagram_ready) datagram_valid <= 1'b0;
 
       case (state)
+        // A receive error in the preamble or the start delimiter drops the
+        // frame as an error in its data does.
         IDLE:
-          if (byte_valid && byte_data == PREAMBLE_BYTE) state <= PREAMBLE;
-          else if (byte_valid) state <= DROP;
+          if (byte_valid && byte_data == PREAMBLE_BYTE) begin
+            state   <= PREAMBLE;
+            errored <= byte_error;
+          end else if (byte_valid) begin
+            state <= DROP;
+            if (byte_error) dropped_count <= dropped_count + 16'd1;
+          end
 
         PREAMBLE:
           if (!byte_valid) state <= IDLE;
@@ -117,8 +124,12 @@ module ethernet_receiver
             crc        <= 32'hFFFF_FFFF;
             header_sum <= 16'h0000;
             header_ok  <= 1'b1;
-            errored    <= 1'b0;
-          end else if (byte_data != PREAMBLE_BYTE) state <= DROP;
+            errored    <= errored || byte_error;
+          end else if (byte_data != PREAMBLE_BYTE) begin
+            state <= DROP;
+            if (errored || byte_error) dropped_count <= dropped_count + 16'd1;
+          end else if (byte_error)
+            errored <= 1'b1;
 
         FRAME:
           if (byte_valid) begin

@@ -197,8 +197,11 @@ module ethernet_transmitter
 
   // ---------------------------------------------------------------- sender
   always_ff @(posedge clk_ethernet) begin
+    // A reset may cut a frame on the wire, so the sender leaves it through
+    // the interframe gap.
     if (rst_ethernet) begin
-      state          <= IDLE;
+      state          <= GAP;
+      index          <= 7'd0;
       early_valid    <= 1'b0;
       early_check    <= 1'b0;
       last_was_reply <= 1'b0;

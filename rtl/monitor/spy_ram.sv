@@ -219,13 +219,16 @@ module spy_ram
   end
 
   // ---------------------------------------------------------------- decision writes
-  // The age is formed on five bits, so ages 24 to 31 stand for frames not
-  // taken yet, and those decisions are not stored.
-  logic [4:0] decided_age;
-  logic [7:0] decided_frame;
+  // Ages count from the newest frame held, which is the frame being taken
+  // in its own cycle. The age is formed on five bits, so ages 24 to 31 stand
+  // for frames not taken yet, and those decisions are not stored.
+  logic [9:0]  newest_frame;
+  logic [4:0]  decided_age;
+  logic [7:0]  decided_frame;
 
+  assign newest_frame  = take_frame ? chunk_frame[9:0] : current_frame[9:0];
   assign decided_frame = {decision_output_frame[7:4] - 4'd1, decision_output_frame[3:0]};
-  assign decided_age   = current_frame[4:0] - decided_frame[4:0];
+  assign decided_age   = newest_frame[4:0] - decided_frame[4:0];
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) decision_store <= 1'b0;
@@ -288,7 +291,7 @@ module spy_ram
       end else if (triggered) begin
         state           <= TRIGGERED;
         event_kind      <= command_hit ? 3'b001 : accept_hit ? 3'b010 : 3'b100;
-        event_age       <= command_hit ? 10'd0 : accept_hit ? current_frame[9:0] - accept_frame
+        event_age       <= command_hit ? 10'd0 : accept_hit ? newest_frame - accept_frame
                                                             : {5'd0, decided_age};
         frames_to_write <= post_frames;
         settle          <= 4'd15;

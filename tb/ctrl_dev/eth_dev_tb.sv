@@ -89,8 +89,17 @@ module eth_dev_tb;
     return seed + 8'(position * 37);
   endfunction
 
+  // The readout offers a datagram cut by an Ethernet reset again from its
+  // first byte, at the earliest in the first cycle after the reset.
   always @(posedge clk_ethernet) begin
-    if (readout_valid && readout_ready) begin
+    if (rst_ethernet) begin
+      if (readout_valid) begin
+        readout_valid   <= 1'b0;
+        readout_last    <= 1'b0;
+        stream_position <= 0;
+        stream_pause    <= 1;
+      end
+    end else if (readout_valid && readout_ready) begin
       if (readout_last) begin
         readout_valid   <= 1'b0;
         readout_last    <= 1'b0;
@@ -121,6 +130,34 @@ module eth_dev_tb;
     readout_valid  = 1'b1;
     stream_offered = stream_offered + 1;
   endtask
+
+  // ---------------------------------------------------------------- interframe gap
+  // Every stretch of idle line between two frames on the transmit pins must
+  // last 96 bit times, 96 ns at 1 Gb/s (IEEE 802.3, clause 4).
+  localparam realtime GAP_MINIMUM = 96.0;
+
+  logic    tx_previous   = 1'b0;
+  bit      tx_ended      = 1'b0;
+  realtime tx_end_time   = 0.0;
+  realtime gap_shortest  = 1.0e9;
+  int      gaps_seen     = 0;
+  int      gaps_short    = 0;
+
+  always @(rgmii_tx_ctl) begin
+    if (tx_previous === 1'b1 && rgmii_tx_ctl === 1'b0) begin
+      tx_ended    = 1'b1;
+      tx_end_time = $realtime;
+    end else if (tx_previous === 1'b0 && rgmii_tx_ctl === 1'b1 && tx_ended) begin
+      gaps_seen++;
+      if ($realtime - tx_end_time < gap_shortest) gap_shortest = $realtime - tx_end_time;
+      if ($realtime - tx_end_time < GAP_MINIMUM) begin
+        gaps_short++;
+        $display("FAIL interframe gap of %0.1f ns before the frame starting at %0.1f ns",
+                 $realtime - tx_end_time, $realtime);
+      end
+    end
+    tx_previous = rgmii_tx_ctl;
+  end
 
   // ---------------------------------------------------------------- host
   localparam logic [47:0] HOST_MAC  = 48'h02_00_00_00_00_01;
@@ -172,7 +209,9 @@ module eth_dev_tb;
     for (int i = 0; i < 4; i++) frame.push_back(crc[i*8 +: 8]);
   endtask
 
-  task automatic send_frame();
+  // Byte error_byte of the wire bytes (0 is the first preamble byte) carries
+  // a receive error, RX_CTL high at the rising and low at the falling edge.
+  task automatic send_frame_error(input int error_byte);
     logic [7:0] wire_bytes [$];
     logic [7:0] value;
     wire_bytes = frame;
@@ -187,11 +226,16 @@ module eth_dev_tb;
       @(posedge clk_ethernet);
       #2;
       rgmii_rxd    = value[7:4];
+      if (i == error_byte) rgmii_rx_ctl = 1'b0;
     end
     @(negedge clk_ethernet);
     #2;
     rgmii_rx_ctl = 1'b0;
     rgmii_rxd    = 4'h0;
+  endtask
+
+  task automatic send_frame();
+    send_frame_error(-1);
   endtask
 
   // Replies are decoded from the pins: low nibble in the high phase of TXC,
@@ -326,6 +370,75 @@ module eth_dev_tb;
 
 
 
+  // ---------------------------------------------------------------- Ethernet reset in a frame
+  int cut_points [4]    = '{3, 200, 427, 431};
+  int reset_lengths [3] = '{1, 3, 6};
+
+  // The reset is asserted cut cycles after TX_CTL rises for a datagram, for
+  // length cycles. With the stream repeating, the frames after the reset
+  // are the cut datagram whole, then the next one.
+  task automatic cut_stream(input string name, input logic [7:0] seed, input int cut, input int length,
+                            input int first_kind);
+    int kinds [3];
+    int kind;
+    stream_repeat = 1'b1;
+    collect_frames(3);
+    offer_stream(seed);
+    @(posedge rgmii_tx_ctl);
+    repeat (cut) @(posedge clk_ethernet);
+    @(negedge clk_ethernet) rst_ethernet = 1'b1;
+    repeat (length) @(negedge clk_ethernet);
+    rst_ethernet = 1'b0;
+    @(collect_done);
+    stream_repeat = 1'b0;
+    seen.delete();
+    for (int j = 0; j < collected_size[0] && j < 512; j++) seen.push_back(collected[0][j]);
+    kinds[0] = seen.size() == STREAM_WIRE_LENGTH ? 2 : 0;
+    if (first_kind == 2) check_stream({name, " datagram before the reset"}, collected_seen[0], seed);
+    // The kind passes through a scalar, because Icarus crashes on an element
+    // of an automatic array given as an output argument.
+    for (int i = 1; i < 3; i++) begin
+      check_collected(i, $sformatf("%s, frame %0d", name, i), seed, '0, kind);
+      kinds[i] = kind;
+    end
+    check({name, " frames"}, 64'({16'(kinds[0]), 16'(kinds[1]), 16'(kinds[2])}),
+          64'({16'(first_kind), 16'd2, 16'd2}));
+    wait (!readout_valid && stream_pause == 0);
+    repeat (40) @(posedge clk_ethernet);
+  endtask
+
+  // ---------------------------------------------------------------- receive error
+  // A write whose wire byte error_byte carries a receive error, then 12 byte
+  // times later the same sequence number with another value. Only the second
+  // may be executed, and the first is counted as dropped.
+  task automatic errored_write(input string name, input int error_byte, input logic [15:0] session,
+                               input logic [31:0] number, input logic [31:0] errored_value,
+                               input logic [31:0] value);
+    logic [15:0] dropped_before;
+    int          replies;
+    dropped_before = dropped_count;
+    collect_frames(2);
+    build_frame(make(8'h03, 8'h00, session, number, ADDRESS_ORBIT_LENGTH, errored_value),
+                REGISTER_PORT_DEFAULT, 1'b0);
+    send_frame_error(error_byte);
+    repeat (11) @(negedge clk_ethernet);
+    build_frame(make(8'h03, 8'h00, session, number, ADDRESS_ORBIT_LENGTH, value), REGISTER_PORT_DEFAULT, 1'b0);
+    send_frame();
+    @(collect_done);
+    replies = 0;
+    for (int i = 0; i < 2; i++)
+      if (collected_seen[i]) begin
+        replies++;
+        seen.delete();
+        for (int j = 0; j < collected_size[i] && j < 512; j++) seen.push_back(collected[i][j]);
+        check_reply($sformatf("%s, reply %0d", name, i), 1'b1,
+                    make(8'h83, 8'h00, session, number, ADDRESS_ORBIT_LENGTH, 32'h0));
+      end
+    check({name, " replies"}, 64'(replies), 64'd1);
+    check({name, " orbit length"}, 64'(orbit_length), 64'(value));
+    check({name, " dropped"}, 64'(dropped_count - dropped_before), 64'd1);
+  endtask
+
   // ---------------------------------------------------------------- cases
   initial begin
     logic [15:0] dropped_before;
@@ -334,6 +447,7 @@ module eth_dev_tb;
     logic [15:0] header [10];
     logic        received;
     int          kinds [4];
+    logic [15:0] session_new;
 
     // Known vectors, so that a fault shared by the device and this bench shows
     crc = 32'hFFFF_FFFF;
@@ -432,6 +546,55 @@ module eth_dev_tb;
           64'({16'd2, 16'd1, 16'd2, 16'd2}));
     wait (!readout_valid);
     check("no gap inside a datagram", 64'(stream_gaps), 64'd0);
+    repeat (40) @(posedge clk_ethernet);
+
+    // Ethernet resets of 1, 3 and 6 cycles in the preamble, the data, the
+    // frame check sequence and the gap after a datagram
+    foreach (cut_points[c])
+      foreach (reset_lengths[r])
+        cut_stream($sformatf("reset of %0d cycles %0d cycles into a datagram", reset_lengths[r], cut_points[c]),
+                   8'(8'h40 + 8'(4 * c + r)), cut_points[c], reset_lengths[r], cut_points[c] < 430 ? 0 : 2);
+
+    // A reply waits while a datagram is sent, and an Ethernet reset cuts the
+    // datagram. The reply leaves first after the reset, then the datagram.
+    foreach (reset_lengths[r]) begin
+      collect_frames(3);
+      offer_stream(8'h66);
+      build_frame(make(8'h02, 8'h00, 16'h1, 32'd8, ADDRESS_ID, 32'h0), REGISTER_PORT_DEFAULT, 1'b0);
+      repeat (60) @(posedge clk_ethernet);
+      send_frame();
+      repeat (150) @(posedge clk_ethernet);
+      @(negedge clk_ethernet) rst_ethernet = 1'b1;
+      repeat (reset_lengths[r]) @(negedge clk_ethernet);
+      rst_ethernet = 1'b0;
+      @(collect_done);
+      kinds[0] = collected_size[0] < STREAM_WIRE_LENGTH ? 0 : 2;
+      for (int i = 1; i < 3; i++)
+        check_collected(i, $sformatf("reply waiting at a reset of %0d cycles, frame %0d", reset_lengths[r], i),
+                        8'h66, make(8'h82, 8'h01, 16'h1, 32'd8, ADDRESS_ID, 32'h0000_0001), kinds[i]);
+      check($sformatf("reply waiting at a reset of %0d cycles, frames", reset_lengths[r]),
+            64'({16'(kinds[0]), 16'(kinds[1]), 16'(kinds[2])}), 64'({16'd0, 16'd1, 16'd2}));
+      wait (!readout_valid && stream_pause == 0);
+      repeat (40) @(posedge clk_ethernet);
+    end
+
+    // Receive errors in the third preamble byte and in the start delimiter,
+    // in a session of their own
+    session_new = session_current + 16'd1;
+    exchange("open for receive errors", make(8'h01, 8'h00, 16'h0, 32'd100, 16'h0, 32'h5EED), REGISTER_PORT_DEFAULT,
+             1'b0, 1'b1, make(8'h81, 8'h00, session_new, 32'd100, 16'h0, 32'h5EED));
+    errored_write("receive error in the preamble", 2, session_new, 32'd101, 32'd9999, 32'd5000);
+    exchange("read back after a receive error in the preamble",
+             make(8'h02, 8'h00, session_new, 32'd102, ADDRESS_ORBIT_LENGTH, 32'h0), REGISTER_PORT_DEFAULT, 1'b0, 1'b1,
+             make(8'h82, 8'h00, session_new, 32'd102, ADDRESS_ORBIT_LENGTH, 32'd5000));
+    errored_write("receive error in the start delimiter", 7, session_new, 32'd103, 32'd7777, 32'd4000);
+    exchange("read back after a receive error in the start delimiter",
+             make(8'h02, 8'h00, session_new, 32'd104, ADDRESS_ORBIT_LENGTH, 32'h0), REGISTER_PORT_DEFAULT, 1'b0, 1'b1,
+             make(8'h82, 8'h00, session_new, 32'd104, ADDRESS_ORBIT_LENGTH, 32'd4000));
+
+    $display("%0d interframe gaps, shortest %0.1f ns", gaps_seen, gap_shortest);
+    check("interframe gaps seen", 64'(gaps_seen > 40), 64'd1);
+    check("interframe gaps shorter than 96 ns", 64'(gaps_short), 64'd0);
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "eth_dev_tb failed");

@@ -115,6 +115,7 @@ class Run:
         self.taps = {}
         self.played = []
         self.decisions = {}
+        self.decision_writes = []
         self.accepts = []
         self.accesses = []
         self.marks = []
@@ -130,8 +131,11 @@ class Run:
                 self.played.append(int(fields[1], 16))
             elif kind == "decision":
                 self.decisions[int(fields[1], 16)] = int(fields[2], 16)
+                self.decision_writes.append({"frame": int(fields[1], 16), "lanes": int(fields[2], 16),
+                                             "core_frame": int(fields[3], 16), "phase": int(fields[4])})
             elif kind == "accept":
-                self.accepts.append((int(fields[1], 16), int(fields[2]), int(fields[3], 16)))
+                self.accepts.append({"core_frame": int(fields[1], 16), "type": int(fields[2]),
+                                     "frame": int(fields[3], 16), "phase": int(fields[4])})
             elif kind == "access":
                 port, write, address, wdata, rdata, error, requested, answered = fields[1:]
                 self.accesses.append({
@@ -150,6 +154,13 @@ class Run:
                 last = self.marks[i + 1][2] if i + 1 < len(self.marks) else len(self.accesses)
                 return self.accesses[first:last]
         raise SystemExit(f"dump has no section {name}")
+
+    def section_frames(self, name):
+        """Core frames of the mark of a section and of the mark after it"""
+        for i, (mark, frame, _) in enumerate(self.marks):
+            if mark == name and i + 1 < len(self.marks):
+                return frame, self.marks[i + 1][1]
+        raise SystemExit(f"dump has no closed section {name}")
 
 
 class Check:
@@ -370,6 +381,12 @@ def check_rates(run, check):
 
 
 # ---------------------------------------------------------------- spy
+def accepted(accept):
+    """Full number of the frame an accept names with its ten low bits"""
+    core_frame = accept["core_frame"]
+    return frame_add(core_frame, -(((core_frame & 0x3FF) - accept["frame"]) & 0x3FF))
+
+
 def spy_record(accesses):
     status = [a for a in accesses if a["address"] == SPY_STATUS and not a["write"] and not a["error"]]
     last = [a for a in accesses if a["address"] == SPY_LAST and not a["write"]]
@@ -396,7 +413,7 @@ def check_spy(run, check, name, payloads_of):
     age, full, index = (status >> 6) & 0x3FF, (status >> 16) & 1, status >> 24
     post = config >> 24
     if not check.expect(state == 3 and not empty, f"spy {name}: not stopped ({status:08x})"):
-        return
+        return None
     held = RECORD_FRAMES if full else index + 1
     check.count("spy records read")
     for j in range(held):
@@ -406,7 +423,7 @@ def check_spy(run, check, name, payloads_of):
         for k in range(3):
             word = payload.get(3 * ring + k)
             if not check.expect(word is not None, f"spy {name}: word {3 * ring + k} not read"):
-                return
+                return None
             links = range(CHUNK_LINKS * k, CHUNK_LINKS * (k + 1))
             expected_chunk = sum((payloads[n] if n < LINKS and locked[n] else 0) << (PAYLOAD_BITS * (n - 11 * k))
                                  for n in links)
@@ -430,12 +447,40 @@ def check_spy(run, check, name, payloads_of):
         check.expect(-6 <= frame_diff(freeze_frame, command["requested"]) <= 3,
                      f"spy {name}: freeze frame {freeze_frame:08x} against the command at "
                      f"{command['requested']:08x}")
-    elif name == "spy_accept":
-        core_frame, _, accepted = [a for a in run.accepts if a[1] == 5][-1]
-        accepted_frame = frame_add(core_frame, -(((core_frame & 0x3FF) - accepted) & 0x3FF))
+    elif name == "spy_accept" or name.startswith("spy_phase_accept"):
+        begin, end = run.section_frames(name)
+        fired = [a for a in run.accepts if a["type"] == 5
+                 and frame_diff(a["core_frame"], begin) >= 0 and frame_diff(a["core_frame"], end) <= 0]
+        if not check.expect(len(fired) == 1, f"spy {name}: {len(fired)} accepts of type 5"):
+            return None
+        accepted_frame = accepted(fired[0])
         check.expect(kind == 2 and freeze_frame == accepted_frame,
-                     f"spy {name}: freeze frame {freeze_frame:08x}, accept of {accepted_frame:08x}")
+                     f"spy {name}: freeze frame {freeze_frame:08x} (S {last:08x}, P {post}, a {age}), "
+                     f"accept of {accepted_frame:08x} in tap phase {fired[0]['phase']}")
         check.expect(0 <= frame_diff(last, accepted_frame) < held, f"spy {name}: accepted frame not held")
+        if name.startswith("spy_phase_accept"):
+            return "accept", fired[0]["phase"]
+    elif name.startswith("spy_phase_multiplicity"):
+        limit = (config >> 16) & 0x1F
+        armed = [a for a in accesses if a["write"] and a["address"] == SPY_CONTROL and a["wdata"] == 1][-1]
+        window = [w for w in run.decision_writes if frame_diff(w["core_frame"], armed["requested"]) >= 0
+                  and frame_diff(w["core_frame"], armed["answered"]) <= 0]
+        above = [w for w in window if (w["lanes"] & 0x3FFF) >> 9 > limit]
+        if not check.expect(window and not above,
+                            f"spy {name}: {len(above)} decisions above limit {limit} while the arm was served"):
+            return None
+        _, end = run.section_frames(name)
+        later = [w for w in run.decision_writes if frame_diff(w["core_frame"], armed["answered"]) > 0
+                 and frame_diff(w["core_frame"], end) <= 0 and (w["lanes"] & 0x3FFF) >> 9 > limit]
+        if not check.expect(later, f"spy {name}: no decision above limit {limit} after the arm"):
+            return None
+        first = later[0]
+        lane0 = run.decisions.get(freeze_frame, 0) & 0x3FFF
+        check.expect(kind == 4 and freeze_frame == first["frame"],
+                     f"spy {name}: freeze frame {freeze_frame:08x} (S {last:08x}, P {post}, a {age}) with "
+                     f"multiplicity {lane0 >> 9}, first above limit {limit} {first['frame']:08x} with "
+                     f"{(first['lanes'] & 0x3FFF) >> 9} in tap phase {first['phase']}")
+        return "multiplicity", first["phase"]
     elif name == "spy_multiplicity":
         armed = [a for a in accesses if a["write"] and a["address"] == SPY_CONTROL and a["wdata"] == 1][-1]
         lane0 = run.decisions.get(freeze_frame, 0) & 0x3FFF
@@ -445,6 +490,7 @@ def check_spy(run, check, name, payloads_of):
                    if 0 <= frame_diff(f, frame_add(armed["answered"], -8)) < frame_diff(freeze_frame, frame_add(armed["answered"], -8))
                    and (lanes & 0x3FFF) >> 9 > 2]
         check.expect(not earlier, f"spy {name}: {len(earlier)} earlier decisions above the limit")
+    return None
 
 
 # ---------------------------------------------------------------- refusals and resets
@@ -494,6 +540,16 @@ def main():
     check_rates(run, check)
     for name in ("spy_command", "spy_accept", "spy_multiplicity", "play_count"):
         check_spy(run, check, name, payloads_of)
+    phases = set()
+    for case in ("multiplicity_1", "multiplicity_2", "accept"):
+        for band in range(3):
+            fired = check_spy(run, check, f"spy_phase_{case}_{band}", payloads_of)
+            if fired:
+                phases.add(fired)
+                check.count(f"spy {fired[0]} triggers in tap phase {fired[1]}")
+    for source in ("multiplicity", "accept"):
+        missing = [p for p in range(3) if (source, p) not in phases]
+        check.expect(not missing, f"spy {source} triggers: tap phases {missing} not covered")
     check_refusals(run, check)
 
     for name, value in check.counts.items():

@@ -141,7 +141,9 @@ module monitor_dev_tb;
 
   // ---------------------------------------------------------------- decisions
   // The decision of data frame n is written in core frame n + 10 with the
-  // model's lanes for the payload the slot read took.
+  // model's lanes for the payload the slot read took. It is formed in band
+  // decision_band and written in the cycle after, and a new band takes
+  // effect at the end of a frame, so no frame is skipped or repeated.
   logic [63:0]       played;
   logic [63:0][7:0]  played_position;
   logic              run_open;
@@ -161,12 +163,18 @@ module monitor_dev_tb;
     end
   end
 
+  logic [1:0] decision_band         = 2'd0;
+  logic [1:0] decision_band_request = 2'd0;
+
+  always_ff @(posedge clk_core)
+    if (core_band == 2'd2) decision_band <= decision_band_request;
+
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       decision_write <= 1'b0;
     end else begin
-      decision_write <= core_running && core_band == 2'd0 && !resolver_quiet;
-      if (core_band == 2'd0) begin
+      decision_write <= core_running && core_band == decision_band && !resolver_quiet;
+      if (core_band == decision_band) begin
         decision_output_frame <= core_frame - 32'd10 + 32'd16;
         decision_payload      <= played[6'(core_frame - 32'd10)]
                                    ? pattern_lanes[played_position[6'(core_frame - 32'd10)]]
@@ -189,6 +197,17 @@ module monitor_dev_tb;
   logic       accept_valid = 1'b0;
   logic [2:0] accept_type  = 3'd0;
   logic [9:0] accept_frame = 10'd0;
+
+  // ---------------------------------------------------------------- tap phase
+  // Core cycles since the first cycle of the payload tap, dumped with every
+  // decision and accept so that the check sees which phases a trigger met.
+  logic [1:0] tap_count = 2'd0;
+  logic [1:0] tap_phase;
+
+  assign tap_phase = tap_write ? 2'd0 : tap_count;
+
+  always_ff @(posedge clk_core)
+    tap_count <= tap_phase == 2'd2 ? 2'd0 : tap_phase + 2'd1;
 
   // ---------------------------------------------------------------- monitor
   logic [2:0]       reg_request_valid;
@@ -255,9 +274,10 @@ module monitor_dev_tb;
     if (core_band == 2'd0 && play_active)
       $fdisplay(dump, "play %08x", core_frame - 32'd2);
     if (decision_write)
-      $fdisplay(dump, "decision %08x %014x", decision_output_frame - 32'd16, decision_payload);
+      $fdisplay(dump, "decision %08x %014x %08x %0d", decision_output_frame - 32'd16, decision_payload,
+                core_frame, tap_phase);
     if (accept_valid)
-      $fdisplay(dump, "accept %08x %0d %03x", core_frame, accept_type, accept_frame);
+      $fdisplay(dump, "accept %08x %0d %03x %0d", core_frame, accept_type, accept_frame, tap_phase);
   end
 
   // ==========================================================================
@@ -402,6 +422,52 @@ module monitor_dev_tb;
         read_register(SPY_PORT, SPY_DECISIONS + 16'(4 * f + h), rdata);
   endtask
 
+  // ---------------------------------------------------------------- spy phases
+  // An arm write is served within about five frames, and the decisions that
+  // can arrive meanwhile must stay at or below the limit, or the frame that
+  // fires would depend on when the arm took effect. Their highest
+  // multiplicity must reach peak, so that the spy can be armed among tracks.
+  function automatic bit quiet_ahead(input logic [31:0] frame, input int limit, input int peak);
+    int highest;
+    highest = 0;
+    for (int k = -11; k <= -2; k++)
+      if (int'(live_lanes[live_index(frame + 32'(k))][13:9]) > highest)
+        highest = int'(live_lanes[live_index(frame + 32'(k))][13:9]);
+    return highest <= limit && highest >= peak;
+  endfunction
+
+  task automatic spy_multiplicity_phase(input int band, input int limit, input int peak, input int post);
+    decision_band_request = 2'(band);
+    write_register(SPY_PORT, SPY_CONFIG, {8'(post), 3'd0, 5'(limit), 8'h00, 5'd0, 3'b100});
+    wait_frames(2);
+    do @(negedge clk_core);
+    while (!quiet_ahead(core_frame, limit, peak));
+    write_register(SPY_PORT, SPY_CONTROL, 32'd1);
+    spy_read_out();
+  endtask
+
+  // The accept signals change on the falling edge, so the accept of type 5
+  // is seen in band accept_band exactly.
+  task automatic spy_accept_phase(input int accept_band, input int post);
+    write_register(SPY_PORT, SPY_CONFIG, {8'(post), 3'd0, 5'd0, 8'h20, 5'd0, 3'b010});
+    write_register(SPY_PORT, SPY_CONTROL, 32'd1);
+    wait_frames(60);
+    @(negedge clk_core);
+    accept_valid = 1'b1;
+    accept_type  = 3'd2;
+    accept_frame = 10'(core_frame - 32'd25);
+    @(negedge clk_core);
+    accept_valid = 1'b0;
+    wait_frames(3);
+    @(negedge clk_core iff core_band == 2'(accept_band));
+    accept_valid = 1'b1;
+    accept_type  = 3'd5;
+    accept_frame = 10'(core_frame - 32'd25);
+    @(negedge clk_core);
+    accept_valid = 1'b0;
+    spy_read_out();
+  endtask
+
   // ---------------------------------------------------------------- playback
   task automatic load_pattern();
     for (int i = 0; i < pattern_length; i++)
@@ -422,6 +488,7 @@ module monitor_dev_tb;
 
   logic [31:0] scratch;
   bit          scratch_error;
+  int          phase_post [3] = '{10, 17, 30};
 
   // ---------------------------------------------------------------- side processes
   event start_reader;
@@ -528,6 +595,19 @@ module monitor_dev_tb;
     write_register(SPY_PORT, SPY_CONFIG, {8'd10, 3'd0, 5'd2, 8'h00, 5'd0, 3'b100});
     write_register(SPY_PORT, SPY_CONTROL, 32'd1);
     spy_read_out();
+
+    // Triggers in every phase against the payload tap, at limit 1 from a
+    // stretch without tracks and at limit 2 among tracks
+    for (int band = 0; band < 3; band++) begin
+      mark($sformatf("spy_phase_multiplicity_1_%0d", band));
+      spy_multiplicity_phase(band, 1, 0, phase_post[band]);
+      mark($sformatf("spy_phase_multiplicity_2_%0d", band));
+      spy_multiplicity_phase(band, 2, 2, phase_post[(band + 1) % 3]);
+      mark($sformatf("spy_phase_accept_%0d", band));
+      spy_accept_phase(band, phase_post[(band + 2) % 3]);
+    end
+    decision_band_request = 2'd0;
+    wait_frames(2);
 
     // Playback of a counted pattern, recorded by the spy and counted
     mark("play_count");
