@@ -66,9 +66,9 @@ ctrl-synth:
 	grep -A5 "Logic utilisation before packing" $(CTRL_DIR)/synth/register_link-pack.log
 
 # ---------------------------------------------------------------- out of context
-# The control block alone at a third above its 63.5 MHz clock, four seeds,
+# The control block alone at a third above its 63.66 MHz clock, four seeds,
 # three at a time. At least two seeds must meet the target.
-CTRL_FREQ  ?= 84.7
+CTRL_FREQ  ?= 84.9
 CTRL_SEEDS ?= 1 2 3 4
 
 .PHONY: ctrl-ooc
@@ -90,9 +90,9 @@ ctrl-ooc:
 	[ $$passes -ge 2 ]
 
 # ---------------------------------------------------------------- transmitter out of context
-# The Ethernet transmitter between registers at a third above 125 MHz, four
+# The Ethernet transmitter between registers at a third above 125.61 MHz, four
 # seeds, three at a time. At least two seeds must meet the target.
-TX_FREQ  ?= 166.7
+TX_FREQ  ?= 167.5
 TX_SEEDS ?= 1 2 3 4
 
 .PHONY: transmitter-ooc
@@ -159,10 +159,10 @@ clock-status-ooc:
 	yosys -q -l $(CTRL_DIR)/clock-status/synth.log \
 	  -p "read_slang -v $(CELL_LIBRARY) $(CLOCK_STATUS_RTL) --top clock_status_ooc; synth_ecp5 -nowidelut -top clock_status_ooc -json $(CTRL_DIR)/clock-status/clock_status.json; tee -o $(CTRL_DIR)/clock-status/clock_status.stat stat"
 	printf '%s\n' \
-	  'ctx.addClock("clk_monitor", 124.0)' 'ctx.addClock("reference_clock", 169.3)' \
-	  'ctx.addClock("standby_clock", 169.3)' 'ctx.addClock("clk_ethernet", 166.7)' \
-	  'ctx.addClock("clk_capture_left", 169.3)' 'ctx.addClock("clk_capture_right", 169.3)' \
-	  'ctx.addClock("clk_core", 127.0)' 'ctx.addClock("clk_control", 84.7)' \
+	  'ctx.addClock("clk_monitor", 124.0)' 'ctx.addClock("reference_clock", 170.2)' \
+	  'ctx.addClock("standby_clock", 170.2)' 'ctx.addClock("clk_ethernet", 167.5)' \
+	  'ctx.addClock("clk_capture_left", 170.2)' 'ctx.addClock("clk_capture_right", 170.2)' \
+	  'ctx.addClock("clk_core", 127.5)' 'ctx.addClock("clk_control", 84.9)' \
 	  > $(CTRL_DIR)/clock-status/clocks.py
 	nextpnr-ecp5 $(DEVICE_FLAGS) --out-of-context --placer static --seed 1 \
 	  --pre-pack $(CTRL_DIR)/clock-status/clocks.py --json $(CTRL_DIR)/clock-status/clock_status.json \

@@ -58,8 +58,8 @@ monitor-sim: $(MONITOR_BUILD)/sim/obj/monitor_dev_tb
 # a third above the core and control clocks, four seeds, three at a time. A
 # seed that misses timing still writes its report, and the summary judges:
 # two must meet.
-MONITOR_CORE_FREQ    = 127
-MONITOR_CONTROL_FREQ = 84.7
+MONITOR_CORE_FREQ    = 127.5
+MONITOR_CONTROL_FREQ = 84.9
 MONITOR_SEEDS        = 1 2 3 4
 
 $(MONITOR_BUILD)/ooc/%.netlist.json: $(MONITOR_SOURCES) rtl/core/ecp5_logic_cells.sv tb/monitor_dev/monitor_ooc.sv
