@@ -131,7 +131,43 @@ The budget of 4,000 cells therefore needs a change of function or interface
 (a narrower peak-finder output, or a duplicate test that needs no hit chips),
 and the unit stays a listed miss with its best figure.
 
-## 6. Not Run
+## 6. Targets at the Shortened Periods
+
+Every clock is now timed at its nominal period less the 39 ps by which a
+switch of the PLL input can shorten a cycle (specification, section 15.1),
+so the out-of-context targets, a third above each clock, moved with them
+(85f0f5e, c99a21a): core 127.5 MHz, capture 170.2, control 84.9, Ethernet
+167.5. The blocks changed since their last timing run were timed again at
+the new targets on the tree of 28275eb (`make monitor-ooc`, `make
+transmitter-ooc`, `make ctrl-ooc`, `make readout-ooc`).
+
+| Block | Clock | Target | Fmax, seeds 1 to 4 | Result |
+|---|---|---:|---|---|
+| Monitoring | core | 127.5 MHz | 129.2, 125.3, 122.3, 131.1 | 2 of 4, the rule of the target (2 needed) |
+| Monitoring | control | 84.9 MHz | 115.0, 117.1, 116.3, 112.2 | 4 of 4 |
+| Ethernet transmitter | Ethernet | 167.5 MHz | 177.8, 178.4, 176.8, 181.0 | 4 of 4 |
+| Control block | control | 84.9 MHz | 102.7, 101.4, 105.3, 105.1 | 4 of 4 |
+| Readout in its shell | core | 127.5 MHz | 145.7, 146.6, 157.6, 142.0 | 4 of 4 |
+| Readout in its shell | Ethernet | 167.5 MHz | 206.1, 185.2, 206.6, 207.7 | 4 of 4 |
+| Readout in its shell | capture | 170.2 MHz | 277.8, 285.0, 277.5, 296.1 | 4 of 4 |
+| Readout in its shell | control | 84.9 MHz | 185.3, 195.0, 192.6, 195.6 | 4 of 4 |
+
+The monitoring unit packs to 2,778 cells alone with 31 EBR (budget 3,200 and
+33), the readout to 1,359 cells with 19 EBR (2,000 and 22). The other blocks were not run again. Their last figures set against the
+new targets are listed below. Each lies above the new target where it lay
+above the old one, because no old figure fell between the two.
+
+| Block | Clock | Old target | New target | Lowest of its last run | Commit |
+|---|---|---:|---:|---:|---|
+| Road mapper unit | core | 127 | 127.5 | 173.4 | 9fe89f5 |
+| Road mapper select port | control | 84.7 | 84.9 | 96.7 | 992d1a8 |
+| Peak finder, two units | core | 127 | 127.5 | 170.1 | 21ffedd |
+| Ring builder with playback switch | core | 127 | 127.5 | 149.9 | 326e8d8 |
+| Core frame timer | core | 127 | 127.5 | 142.0 | 9fe89f5 |
+| Resolver with shell | core | 127 | 127.5 | 128.4 | d12ffea |
+| Capture fabric, 32 lanes | capture | 169.35 | 170.2 | 177.1 | b03f4b9 |
+
+## 7. Not Run
 
 The register link (Ethernet domain, 125 MHz) could not be packed alone,
 because its ODDRX1F cells must drive top-level outputs
