@@ -178,7 +178,7 @@ module rgmii_host #(
       @(posedge rgmii_rxc);
       #(CLOCK_PS / 4.0);
       rgmii_rxd    = wire_bytes[i][7:4];
-      rgmii_rx_ctl = (i == error_byte + 8) ? 1'b0 : 1'b1;
+      rgmii_rx_ctl = (error_byte >= 0 && i == error_byte + 8) ? 1'b0 : 1'b1;
       @(negedge rgmii_rxc);
       #(CLOCK_PS / 4.0);
       if (i + 1 < wire_bytes.size()) begin
