@@ -60,8 +60,15 @@ DETECTION_FRAMES = 8
 RETRAIN_FRAMES = 1000
 REFERENCE_DETECTION_FRAMES = 16
 REFERENCE_RETURN_FRAMES = 1024
+# A window after a reference return is sent as first * 2^20 + last.
+WINDOW_SHIFT = 20
 # Slot read of frame n happens in core frame n + 3.
 SLOT_READ = 3
+# The decision of frame n is in its output slot by the end of core frame
+# n + L - 3, at most 4/3 frames after board frame n + L - 3 begins. Board
+# frame m begins no later than its output word starts at the pins, 2.23
+# frames after the first bit of timing word m, taken here as 2.25.
+SLOT_WRITTEN_FRAMES = LATENCY - 3 + 4.0 / 3.0 + 2.25
 # Control cycles from a write request to its reply. A register table turns
 # its whole shift chain once per write, and a SELECT write reads, modifies
 # and writes one word of the select RAM. Writes ahead of a commit are given
@@ -173,6 +180,7 @@ class Scenario:
         self.startup_reset = bool(traffic.get("startup_core_reset", False))
         self.resync_strict = bool(traffic.get("resync_strict", False))
         self.marker_period = int(traffic.get("marker_period", 1282))
+        self.phy_clock_ppm = int(traffic.get("phy_clock_ppm", 0))
         self.events = list(self.text.get("events", []))
         self.lanes = list(self.text.get("lanes", []))
         self.planted = list(self.text.get("planted", []))
@@ -338,6 +346,7 @@ class Plan:
         self.committed = None
         self.timing_extra = {}
         self.played = {}
+        self.return_windows = []
 
     def action(self, frame, offset_ps, name, *numbers):
         numbers = list(numbers) + [0] * (ACTION_NUMBERS - len(numbers))
@@ -355,15 +364,17 @@ class Plan:
             self.core_reset_window(4, 200000)
             self.action(4, 0, "reset", DOMAINS["core"], 200000)
 
-    def core_reset_window(self, r, duration_ps, slack=0, longest_ps=None):
-        # Decisions read before the reset and due after it are flushed, and
-        # frames whose slots are read during the reset are never decided. The
-        # margins cover the lag of the core behind the timing pair and its
+    def core_reset_window(self, r, duration_ps, slack=0, longest_ps=None, offset=0.0):
+        # Decisions already in the output slots when the reset begins are
+        # sent in their frames. Decisions still in the pipeline are flushed,
+        # and frames whose slots are read during the reset are never decided.
+        # The margins cover the lag of the core behind the timing pair and its
         # restart on the board counter. A reset whose length is known only
         # within a range requires the no-decision word for the shortest.
         held = int(np.ceil(duration_ps / FRAME_PS))
         longest = int(np.ceil((longest_ps or duration_ps) / FRAME_PS))
-        self.policy.loosen(r - 20 - slack, r + longest + 4 + slack, NODEC_ALLOWED)
+        written = int(np.floor(r + offset - slack - SLOT_WRITTEN_FRAMES))
+        self.policy.loosen(written + 1, r + longest + 4 + slack, NODEC_ALLOWED)
         self.policy.loosen(r - 12 + slack, r - 7 - slack, NODEC_REQUIRED)
         self.policy.loosen(r + 1 + slack, r + held - 3 - slack, NODEC_REQUIRED)
 
@@ -453,7 +464,7 @@ class Plan:
 
         self.action(frame + slack + int(np.ceil(longest_ps / FRAME_PS)) + STATUS_SETTLE_FRAMES[domain], 0, "status")
         if domain == "core":
-            self.core_reset_window(frame, held_ps, slack, longest_ps)
+            self.core_reset_window(frame, held_ps, slack, longest_ps, 0.0 if probe else offset / FRAME_PS)
         elif domain == "capture_left":
             self.policy.loosen(frame - LATENCY - 4, frame + DETECTION_FRAMES + RETRAIN_FRAMES, NODEC_OR_MASK)
         elif domain == "capture_right":
@@ -476,6 +487,14 @@ class Plan:
         self.policy.loosen(frame + REFERENCE_DETECTION_FRAMES - LATENCY + 1, back - LATENCY, NODEC_REQUIRED)
         self.policy.loosen(back - LATENCY + 1, settled, NODEC_OR_MASK)
         self.policy.flag(frame - LATENCY, settled, TIMING_FREE | FRAME_JUMP)
+
+        # The board frame counter may realign once after the switch back, so
+        # the words are not timed, but the testbench times every valid
+        # decision from the return on and needs at least one.
+        first = back - LATENCY + 1
+        if first >= self.scenario.frames:
+            raise ScenarioError(f"the reference returned at frame {back} leaves no checked frame after it")
+        self.return_windows.append((first, min(settled, self.scenario.frames - 1)))
 
     def register_event(self, event, current):
         frame = int(event["frame"])
@@ -939,11 +958,14 @@ def prepare(scenario, out, corrupt_expected):
         handle.write(f"preamble {scenario.preamble}\nframes {scenario.frames}\n"
                      f"stimulus {scenario.stimulus}\nseed {scenario.seed}\n"
                      f"resync_strict {int(scenario.resync_strict)}\n"
+                     f"phy_clock_ppm {scenario.phy_clock_ppm}\n"
                      f"readout {int(bool(scenario.readout))}\n"
                      f"readout_drops {int(scenario.readout.get('expect_drops', 0))}\n"
                      f"readout_busy {int(scenario.readout.get('expect_busy', 0))}\n")
         for first, last in scenario.readout.get("pauses", []):
             handle.write(f"readout_pause {int(first) * 65536 + int(last)}\n")
+        for first, last in plan.return_windows:
+            handle.write(f"return_window {(first << WINDOW_SHIFT) + last}\n")
     summary = {
         "name": scenario.name,
         "frames": scenario.frames,

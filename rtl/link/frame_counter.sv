@@ -18,6 +18,7 @@ module frame_counter (
   output logic [1:0]  frame_cycle,
   output logic        frame_last,
   output logic        realign,
+  output logic        aligned,
   output logic [15:0] marker_error_count,
   output logic        board_reset_request,
   output logic        retrain_all_request,
@@ -43,7 +44,6 @@ module frame_counter (
   // number that stays for at least four cycles, and the Gray copy for the
   // core at least three.
   logic [1:0]  timing_frame;
-  logic        aligned;
   logic        skipping;
   logic        resync;
   logic        resync_pending;

@@ -6,7 +6,6 @@ module output_slot_buffer
   import l1t_pkg::*;
 (
   input  logic                 clk_core,
-  input  logic                 rst_core,
   input  logic                 write_enable,
   input  logic [2:0]           write_index,
   input  logic [31:0]          write_output_frame,
@@ -21,21 +20,33 @@ module output_slot_buffer
 );
 
   // ---------------------------------------------------------------- storage
+  // A core reset keeps the decisions already in the slots. The write is
+  // taken through registers without reset, so a reset that cuts the write
+  // strobe leaves a whole write or none. The strobe then has one core cycle
+  // to settle. The filled flags start clear from configuration and keep the
+  // power-up contents of the store from matching frame 0.
   logic [55:0] payload_store [OUTPUT_SLOT_DEPTH];
   logic [31:0] frame_tag     [OUTPUT_SLOT_DEPTH];
   logic [OUTPUT_SLOT_DEPTH-1:0] filled;
 
-  always_ff @(posedge clk_core) begin
-    if (write_enable) begin
-      payload_store[write_index] <= write_payload;
-      frame_tag[write_index]     <= write_output_frame;
-    end
-  end
+  initial filled = '0;
 
-  // The filled flags keep power-up contents of the store from matching frame 0.
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core)          filled <= '0;
-    else if (write_enable) filled[write_index] <= 1'b1;
+  logic        store_enable;
+  logic [2:0]  store_index;
+  logic [31:0] store_frame;
+  logic [55:0] store_payload;
+
+  always_ff @(posedge clk_core) begin
+    store_enable  <= write_enable;
+    store_index   <= write_index;
+    store_frame   <= write_output_frame;
+    store_payload <= write_payload;
+
+    if (store_enable) begin
+      payload_store[store_index] <= store_payload;
+      frame_tag[store_index]     <= store_frame;
+      filled[store_index]        <= 1'b1;
+    end
   end
 
   // ---------------------------------------------------------------- read

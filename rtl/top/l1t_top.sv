@@ -192,6 +192,7 @@ module l1t_top
   logic [1:0]  frame_cycle;
   logic        frame_last;
   logic        frame_realign;
+  logic        frame_aligned;
   logic [15:0] marker_error_count;
   logic        retrain_all_request;
 
@@ -253,6 +254,7 @@ module l1t_top
     .frame_cycle         (frame_cycle),
     .frame_last          (frame_last),
     .realign             (frame_realign),
+    .aligned             (frame_aligned),
     .marker_error_count  (marker_error_count),
     .board_reset_request (board_reset_request),
     .retrain_all_request (retrain_all_request),
@@ -552,13 +554,14 @@ module l1t_top
   end
 
   // A realigned frame may skip numbers, so its slot lookup is not trusted.
-  assign force_idle = lost_capture || !timing_locked || frame_realign || resync_seen ||
-                      quiet_frames != '0;
+  // Until the counter has taken its first timing word after a lock, its
+  // frames run at the phase that it had before, so none of them is sent.
+  assign force_idle = lost_capture || !timing_locked || !frame_aligned || frame_realign ||
+                      resync_seen || quiet_frames != '0;
 
   // Output slot m is loaded in the last capture cycle of board frame m - 1.
   output_slot_buffer output_slots (
     .clk_core           (clk_core),
-    .rst_core           (rst_core),
     .write_enable       (decision_write),
     .write_index        (decision_index),
     .write_output_frame (decision_frame),

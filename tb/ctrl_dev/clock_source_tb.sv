@@ -190,7 +190,6 @@ module clock_source_tb;
 
   output_slot_buffer output_slots (
     .clk_core           (clk_core),
-    .rst_core           (rst_core),
     .write_enable       (!rst_core),
     .write_index        (write_frame[2:0]),
     .write_output_frame (write_frame),

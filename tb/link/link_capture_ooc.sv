@@ -138,6 +138,7 @@ module link_capture_ooc
     .frame_cycle         (frame_cycle),
     .frame_last          (frame_last),
     .realign             (realign),
+    .aligned             (),
     .marker_error_count  (marker_errors),
     .board_reset_request (commands[0]),
     .retrain_all_request (commands[1]),
@@ -150,7 +151,6 @@ module link_capture_ooc
 
   output_slot_buffer slots (
     .clk_core           (clk_core),
-    .rst_core           (rst_core),
     .write_enable       (core_write),
     .write_index        (core_index),
     .write_output_frame (core_frame),

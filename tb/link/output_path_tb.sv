@@ -166,6 +166,7 @@ module output_path_tb;
     .frame_cycle         (frame_cycle),
     .frame_last          (frame_last),
     .realign             (realign),
+    .aligned             (),
     .marker_error_count  (marker_error_count),
     .board_reset_request (board_reset_request),
     .retrain_all_request (retrain_all_request),
@@ -209,7 +210,6 @@ module output_path_tb;
 
   output_slot_buffer slots (
     .clk_core           (clk_core),
-    .rst_core           (rst_core),
     .write_enable       (core_write),
     .write_index        (core_tag[2:0]),
     .write_output_frame (core_tag),

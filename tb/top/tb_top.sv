@@ -88,13 +88,16 @@ module tb_top;
   end
 
   // The PHY's reference output runs on its own crystal, so it starts at
-  // another phase and keeps running when the receive clock stops.
+  // another phase and keeps running when the receive clock stops. A crystal
+  // off by some ppm moves the board against the reference while it runs on
+  // the standby clock, so that it returns at another phase.
   logic phy_clock;
+  real  phy_half_ps = ETHERNET_PS / 2.0;
 
   initial begin
     phy_clock = 1'b0;
     #(ETHERNET_PS / 3.0);
-    forever #(ETHERNET_PS / 2.0) phy_clock = ~phy_clock;
+    forever #(phy_half_ps) phy_clock = ~phy_clock;
   end
 
   // ==========================================================================
@@ -169,6 +172,120 @@ module tb_top;
     failures++;
     $display("[%t] FAIL %s", $realtime, message);
   endfunction
+
+  // ---------------------------------------------------------------- reference return
+  // The checker does not time the words from a reference return until the
+  // links have retrained, because the board frame counter may realign once
+  // in that span. Every valid decision in it must still leave at the run's
+  // latency and in the board frame of its number, so a second decoder on
+  // lane 0 times them. Each window must time at least one.
+  localparam int  WINDOW_SHIFT = 20;
+  localparam int  RULE_ANY     = 6;
+  localparam real WINDOW_DELAY_FRAMES = 5.0;
+
+  int  window_first [$];
+  int  window_last [$];
+  int  window_timed [$];
+  int  window_timed_first [$];
+  int  window_timed_last [$];
+  real return_offset_min_ps;
+  real return_offset_max_ps;
+
+  logic        watch_locked;
+  int          watch_count;
+  logic [1:0]  watch_f;
+  logic [13:0] watch_payload;
+  real         watch_start_ps;
+  int          watch_framing_errors;
+  int          watch_losses;
+  int          watch_glitches;
+
+  serial_lane_decoder #(.LANE(0)) return_watch (
+    .lane           (output_lane[0]),
+    .locked         (watch_locked),
+    .word_count     (watch_count),
+    .word_f         (watch_f),
+    .word_payload   (watch_payload),
+    .word_start_ps  (watch_start_ps),
+    .framing_errors (watch_framing_errors),
+    .losses         (watch_losses),
+    .glitches       (watch_glitches)
+  );
+
+  task automatic time_valid_decision(input lane_word_t word);
+    int  board;
+    int  frame;
+    real deviation;
+    if (!word.payload[3] || !decisions.have_offset) return;
+    board     = int'($floor((word.start_ps - ORIGIN_PS - decisions.offset_ps) / FRAME_PS + 0.5)) - preamble;
+    frame     = board - LATENCY;
+    deviation = word.start_ps - ORIGIN_PS - (board + preamble) * FRAME_PS - decisions.offset_ps;
+    if (fault_demo == "return_frame") word.f += 2'd1;
+    foreach (window_first[i]) begin
+      if (frame < window_first[i] || frame > window_last[i]) continue;
+      if ((int'(decisions.policy[frame]) & 15) == RULE_ANY) return;
+      if (deviation > 0.5 * BIT_PS || deviation < -0.5 * BIT_PS)
+        fail($sformatf("frame %0d: valid decision after the reference return at %.4f frames, the run's latency is %.4f",
+                       frame, (word.start_ps - ORIGIN_PS) / FRAME_PS - preamble - frame,
+                       decisions.offset_ps / FRAME_PS + LATENCY));
+      else if (word.f != 2'(board))
+        fail($sformatf("frame %0d: valid decision after the reference return sent with frame number %0d in board frame %0d",
+                       frame, word.f, board));
+      else begin
+        if (window_timed[i] == 0) window_timed_first[i] = frame;
+        window_timed_last[i] = frame;
+        window_timed[i]++;
+        if (deviation + decisions.offset_ps < return_offset_min_ps) return_offset_min_ps = deviation + decisions.offset_ps;
+        if (deviation + decisions.offset_ps > return_offset_max_ps) return_offset_max_ps = deviation + decisions.offset_ps;
+      end
+      return;
+    end
+  endtask
+
+  // Words are taken a few frames late, once the checker has timed its first.
+  initial begin
+    return_offset_min_ps = 1.0e12;
+    return_offset_max_ps = -1.0e12;
+    forever begin
+      #(FRAME_PS);
+      while (return_watch.words.size() > 0
+             && return_watch.words[0].start_ps < $realtime - WINDOW_DELAY_FRAMES * FRAME_PS)
+        time_valid_decision(return_watch.words.pop_front());
+    end
+  end
+
+  task automatic return_summary();
+    foreach (window_first[i]) begin
+      if (window_timed[i] == 0)
+        fail($sformatf("frames %0d to %0d after a reference return: no valid decision was timed", window_first[i],
+                       window_last[i]));
+      else
+        $display("reference return: frames %0d to %0d, %0d valid decisions timed from frame %0d to %0d",
+                 window_first[i], window_last[i], window_timed[i], window_timed_first[i], window_timed_last[i]);
+    end
+    if (return_offset_max_ps >= return_offset_min_ps)
+      $display("reference return: latency %.4f to %.4f frames", return_offset_min_ps / FRAME_PS + LATENCY,
+               return_offset_max_ps / FRAME_PS + LATENCY);
+  endtask
+
+  // Frames the checker timed, for the record of the run
+  task automatic timed_summary();
+    int count;
+    int first;
+    int last;
+    count = 0;
+    first = -1;
+    last  = -1;
+    for (int n = 0; n < frames; n++)
+      if (decisions.seen[n]) begin
+        count++;
+        if (first < 0) first = n;
+        last = n;
+      end
+    if (decisions.have_offset)
+      $display("timed frames: %0d from %0d to %0d, latency %.4f to %.4f frames", count, first, last,
+               decisions.offset_min_ps / FRAME_PS + LATENCY, decisions.offset_max_ps / FRAME_PS + LATENCY);
+  endtask
 
   // ---------------------------------------------------------------- probes
   // The register port below the sequencer and the datagram crossing are
@@ -1460,6 +1577,14 @@ module tb_top;
         "readout_drops": readout_expect_drops    = value != 0;
         "readout_busy":  readout_expect_busy     = value != 0;
         "readout_pause": readout_pauses.push_back(int'(value));
+        "phy_clock_ppm": phy_half_ps = ETHERNET_PS / 2.0 / (1.0 + real'(value) * 1.0e-6);
+        "return_window": begin
+          window_first.push_back(int'(value >> WINDOW_SHIFT));
+          window_last.push_back(int'(value & ((64'd1 << WINDOW_SHIFT) - 1)));
+          window_timed.push_back(0);
+          window_timed_first.push_back(-1);
+          window_timed_last.push_back(-1);
+        end
         default:         fail($sformatf("unknown setting %s", key));
       endcase
     end
@@ -1702,6 +1827,8 @@ module tb_top;
     #(ORIGIN_PS + (stimulus_frames - 1) * FRAME_PS - $realtime);
     copy_coverage();
     decisions.finish(0, frames - 1);
+    timed_summary();
+    return_summary();
     readout_analysis();
     if (!register_stream_done) fail("register actions were still running when the run ended");
     failures += decisions.failures + host.failures;

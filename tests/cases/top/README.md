@@ -24,6 +24,7 @@ The keys of the `[traffic]` table are listed below.
 | `marker_period`      | frames between frame-zero markers                         | 1282    |
 | `startup_core_reset` | reset the core 4 frames after the resync                  | false   |
 | `resync_strict`      | require a valid decision for every frame from frame 0     | false   |
+| `phy_clock_ppm`      | frequency offset of the PHY's reference output, which the standby PLL follows | 0 |
 
 A `[[lanes]]` table sets static skew (`skew_frames`, `skew_ps`), a sinusoidal
 phase drift (`drift_ui`, `drift_period`) or a random bit error rate
@@ -256,14 +257,31 @@ frames is the customer's limit.
 
 Frames whose input slots are read while the core is held in reset must carry
 the no-decision word, and the window around a core reset grows with the
-time the reset is held. After the reference stops, the output is free for
+time the reset is held. Decisions already in the output slots when the
+reset begins must be sent in their frames. The decision of frame n is taken
+to be there when the reset is requested 16.6 frames or more after the first
+bit of timing word n: it is written by the end of core frame n + 13, 4/3
+frames after board frame n + 13 begins, and a board frame begins no later
+than its output word starts at the pins, 2.25 frames after the first bit of
+its timing word. After the reference stops, the output is free for
 the 16 frames that its detection may take and must then be the no-decision
 word until the reference returns. Decisions may then be masked or missing
 until the board has switched back to the reference, 1,024 frames later, and
 every link has had time to retrain. From a reference loss until the board
 has settled on the returned reference, every output lane must keep its word
-lock, with no framing error, through both clock switches. The access of a reset fails its scenario when
-another register access of the scenario still holds the port at that time.
+lock, with no framing error, through both clock switches. The access of a
+reset fails its scenario when another register access of the scenario still
+holds the port at that time.
+
+A standby clock off in frequency brings the board back at another phase
+against the timing word, and the board frame counter then realigns once
+after the switch back. The checker therefore does not time the words from
+the return until the links have retrained. A
+second decoder on lane 0 times every valid decision in that span instead.
+Each must leave at the run's latency, in the board frame of its number, and
+every return must be followed by at least one, so a run that ends before
+the board decides again fails. The testbench prints the frames it timed and
+the latency range it measured over them.
 
 The skew scenario places links of both sides at each end of the cable-skew
 allowance, 0.5 frame early and 1.5 frames late against the timing word.
