@@ -44,7 +44,9 @@ the upper right PLL, where nextpnr places it.
 The monitor clock is nominally 62 MHz, 310 MHz / 5 as nextpnr derives it for
 the OSCG cell. Its tolerance is not taken from device data. Every rule that
 it times is therefore made to hold from 31 to 93 MHz, and the constraint
-file times the domain at 93 MHz.
+file times the domain at 93 MHz. Every other clock is timed at its nominal
+period less 39 ps, the most by which a switch of the PLL input can shorten a
+cycle (Specification, section 15.1).
 
 =======  ========  =========  ========  =========  =========  ==========  =======
 PLL      CLKI_DIV  CLKFB_DIV  Feedback  CLKOP_DIV  CLKOS_DIV  CLKOS2_DIV  VCO
@@ -59,6 +61,13 @@ that side. Either PLL of a side can drive both, and no PLL can drive an edge
 clock on the other side. One CLKDIVF per side divides the upper bank's edge
 clock by two, and its output clocks the IDDRX2F and ODDRX2F cells of both
 banks of the side.
+
+The bring-up image (bringup_top) holds the clocking, the resets and every
+planned serial lane with its DELAYF and IDDRX2F or ODDRX2F cell. Its output
+lanes carry signatures of the captured bits and of the core and control
+clocks, which only keep that logic from being removed, and rgmii_txd shows
+standby PLL lock (3), reference lost (2), on standby (1) and both main PLLs
+locked (0). It has no function to verify beyond its place and route.
 
 2. Start-up
 ===========
@@ -130,11 +139,13 @@ resets the capture and core domains, and the board resynchronizes as after
 those resets.
 
 The output slot read sends the no-decision word from the loss until the
-return strobe. The standby clock has no phase relation to the reference, so
-the PLL input steps in phase at both switches. Each PLL pulls its outputs to
-the new phase through its loop, by at most 39 ps per reference period toward
-the nearer edge (an assumed loop figure, Specification section 15), so the
-output lanes keep their word framing. With a frequency offset between the
+return strobe, and after it until the board frame counter has taken its first
+timing word after the timing receiver locks again. The standby clock has no
+phase relation to the reference, so the PLL input steps in phase at both
+switches. Each PLL pulls its outputs to the new phase through its loop, by at
+most 39 ps per reference period toward the nearer edge (an assumed loop
+figure, Specification section 15), so the output lanes keep their word
+framing. With a frequency offset between the
 standby clock and the reference, the phase at the return is arbitrary, and the
 board frame counter realigns once when the timing receiver locks again.
 

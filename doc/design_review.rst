@@ -40,7 +40,7 @@ The findings and their present state are listed below.
 Row   Failing case                                  Severity  Fix or reason for none                          Covered by
 ====  ============================================  ========  ==============================================  ========================================
 A1    With check bit 15 over payload bits 13:7,     high      Parity groups crossed (3.1). The search finds   make framecheck, which also requires the
-      8,192 of the 16,384 constant payloads,                  no false lock at any wrong offset (17).         8,192 false locks with --uncrossed
+      8,192 of the 16,384 constant payloads,                  no false lock at any wrong offset (18).         8,192 false locks with --uncrossed
       14'h0000 among them, lock at an 8-bit offset
       and decode an f that counts up.
 
@@ -54,8 +54,8 @@ A3    A no-decision word of 14'h3FFF on every lane  high      Lane 0 sends 14'h0
       multiplicity 31, overflow and seven road                                                                reset_capture_left_midtraffic,
       words.                                                                                                  reference_loss_high
 
-A4    Clearing the PLL output enables after a       high      The reference divided by 8 is counted in the    top reference_loss_high,
-      reference loss leaves the lanes static for              Ethernet domain, the PLL input switches         reference_loss_low, make bringup-pnr
+A4    Clearing the PLL output enables after a       high      The reference divided by 16 is counted on the   top reference_loss_high,
+      reference loss leaves the lanes static for              monitor clock, the PLL input switches           reference_loss_low, make bringup-pnr
       the whole lock time, since the PLL has no               glitch-free to a 127.000 MHz standby clock,
       holdover. Sampling the 127 MHz reference at             the output enables stay set and framed
       125 MHz shows only a 2 MHz beat.                        no-decision words are sent (15).
@@ -78,7 +78,7 @@ A7    The fill comes to about 70,000 LUTs (84 %)    high      Estimate corrected
       then miss 95.25 MHz.
 
 A8    The loadable map expresses only maps that     high      LINK_MAP, PERMUTATION, RING_ADDRESS and         make model-selftest, make core-dev
-      repeat every chip, so two chips swapped                 per-unit WINDOW_MASK and FINE_SHIFT (4, 5).     (random tables committed mid-run), top
+      repeat every chip, so two chips swapped                 per-unit SELECT and FINE_SHIFT (4, 5).          (random tables committed mid-run), top
       inside a link, or a sector offset by one                                                                case with swapped chips planned
       chip, need a new image.
 
@@ -129,7 +129,7 @@ B4    The shadow contents after a commit, and       medium    Stages load from t
       undefined.                                              until every stage has loaded (12, 14.7).        commit_each_cycle
 
 B5    A reference that stops high leaves its gate   high      The reference gate is cleared asynchronously    top reference_loss_high,
-      open, so a switch that waits for that gate              from the Ethernet domain before the standby     reference_loss_low,
+      open, so a switch that waits for that gate              from the monitor domain before the standby      reference_loss_low,
       to close never reaches the standby clock.               gate opens (15).                                reference_loss_return
 
 B6    A restarted host begins again at sequence     medium    A session open is accepted at any time, and     make model, make ctrl-sim
@@ -186,14 +186,15 @@ C9    With the first two peaks in scan order taken  high      Overflow no longer
       frames, and the strongest peak was lost in
       158 of 1,000 tracks.
 
-C10   An accept more than 253 frames late, or       low       An accept naming a frame outside the ring is    planned
-      naming a frame not yet recorded, and an                 ignored and counted (16). Open for an event in
-      event in flight at an Ethernet reset had no             flight at an Ethernet reset, which the
-      stated outcome.                                         specification does not cover.
+C10   An accept more than 253 frames late, or       low       An accept naming a frame outside the ring is    make readout-sim (Ethernet reset in a
+      naming a frame not yet recorded, and an                 ignored and counted (16.3). An event in flight  datagram), top readout_ring_edges
+      event in flight at an Ethernet reset had no             at an Ethernet reset is sent again whole after
+      stated outcome.                                         the reset (16.8).
 
 C11   L was defined both as a board-frame offset    low       L = 16 is the board-frame offset (1, 9). At     every top scenario measures the pin
-      and from first input bit to first output                the pins 18.23 frames are measured from timing  latency of every frame
-      bit, which differ by about one frame.                   word N to its decision (9).
+      and from first input bit to first output                the pins, from timing word N to its decision,   latency of every frame
+      bit, which differ by about one frame.                   it lies between about 18.10 and 18.23 frames
+                                                              by the timing word's bit offset (9).
 
 C12   T had 2 bits for 3 to 5, no refusal was       low       T has 3 bits (12), out-of-range values are      make ctrl-sim (basic_access,
       named for values out of range, and the                  refused (4, register map), and the trailing     writes_refused_pending), make
@@ -210,11 +211,13 @@ C14   Equal strengths are ranked by scan order, so  medium    Open. The ranking 
       of its plateau of five-layer roads, with a              -13.5 in row 23. The curvature resolution that
       mean row offset of -7.1.                                the trigger group needs is not stated.
 
-C15   The Ethernet domain, the loss monitor and     medium    Open. The clocking still depends on the PHY     planned
-      the standby PLL run on the PHY receive                  receive clock (8.1), and the PHY is not
-      clock, which is 25 MHz at 100 Mb/s and stops            configured by the image, so neither 1000 Mb/s
-      without a link on some PHYs. A reference                nor a clock without a link is assured.
-      loss is then not seen.
+C15   The Ethernet domain, the loss monitor and     medium    The loss monitor and the input switch run on    make clock-source-sim (reference loss
+      the standby PLL run on the PHY receive                  the on-chip oscillator, and the standby PLL on  with the link up, down and at 100 Mb/s)
+      clock, which is 25 MHz at 100 Mb/s and stops            the PHY's free-running reference output (8.1).
+      without a link on some PHYs. A reference                Only the Ethernet domain runs on the receive
+      loss is then not seen.                                  clock, held in reset while it is not near 125
+                                                              MHz (15.2). The PHY must be configured for
+                                                              that output and for 1 Gb/s.
 
 D1    Strongest-first collection needs about 8,000  high      None. Block order is kept and its cost is       make performance (both orders on the
       LUT4 more in the extraction than the device             stated (7.1).                                   same frames), make tb-unit (resolver)

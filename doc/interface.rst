@@ -80,9 +80,12 @@ lane. A live lane never holds one level for more than 38 bit times.
 Payload bit b of data link n carries chip 14 (n mod 6) + b of layer
 floor(n / 6). Link 5 of every layer carries chips 70 to 79 on bits 0 to 9, and
 its bits 10 to 13 are not used. The sides of the links are given in the
-specification, section 3.3. The data word for frame n must complete
-deserialization between 0.5 frame (15.75 ns) before and 1.5 frames (47.24 ns)
-after timing word n completes.
+specification, section 3.3. The first bit of data word n must reach its pin
+between 5.5 bit times (10.8 ns) before and 19.5 bit times (38.4 ns) after the
+first bit of timing word n. This is the window of 0.5 frame before to 1.5
+frames after timing word n in which the word must complete deserialization,
+less the part that the capture phase of each lane takes (specification,
+section 3.4).
 
 A word with a check error costs its frame's 14 chip bits, which are read as 0,
 and one count in CHECK_ERRORS. The links masked bit is not set for it. A lost
@@ -139,7 +142,7 @@ is 14'h3FFF.
 ======  ====  ==============================================
 Lane    Bits  Field
 ======  ====  ==============================================
-0       13:9  Multiplicity, 0 to 16
+0       13:9  Multiplicity, 0 to 24
 0       8:7   Saturating multiplicity, min(multiplicity, 3)
 0       6     Overflow
 0       5     Links masked
@@ -160,20 +163,36 @@ per frame to be held without loss (specification, section 16.4).
 
 The no-decision word is 14'h0000 on lane 0 and 14'h3FFF on lanes 1 to 3, so it
 carries busy as 0. It is framed and checked like any other word. It is sent
-while the core or the left capture domain is in reset and for a time after
-those resets (section 6), for L frames after a resync, and while the
-reference is lost.
+for every frame without a decision in its output slot, and in the cases
+below whatever the slot holds.
+
+- While the timing receiver is not locked (after start-up, during a reset of
+  the left capture domain and a retrain of the timing lane), and after it
+  locks up to the frame that begins with the first timing word the board
+  frame counter takes, that frame included.
+- For L frames after a resync.
+- While the reference is lost, and after its return until the counter has
+  taken its first timing word again.
+
+A core reset leaves no decision for the frames still in the pipeline and for
+those read during the reset (section 6). Decisions already in the output
+slots are sent in their board frames.
 
 4. Latency
 ==========
 
-The decision for input frame N is sent in board frame N + L, with L = 16. From
-the first bit of timing word N to the first bit of its decision at the output
-pins the top-level testbench measures 18.23 frames, which is L plus the
-timing word itself, its deserialization and the output serializer. This
-figure is the same after every reset, retrain, reference loss and PLL start
-phase. DECISION_FRAME, LATENCY, the divider phase in CLOCK_STATUS and the slot
-age in LINK_STATE let the latency reached be checked on a running board.
+The decision for input frame N is sent in board frame N + L, with L = 16, after
+every reset, retrain and reference loss. From the first bit of timing word N
+to the first bit of its decision at the output pins the latency is L plus the
+timing word itself, its deserialization and the output serializer. It depends
+on the bit offset of the timing word in the capture cycle, 0 or 1 after the
+start-up alignment (CLOCK_STATUS), and on the sampling point within the bit,
+and lies between about 18.10 and 18.23 frames. The top-level testbench, at
+offset 1, measures 18.23 frames. Within a run the figure stays the same after
+every reset, retrain and reference loss, but it can differ from one
+configuration to the next. DECISION_FRAME, LATENCY, the divider phase in
+CLOCK_STATUS and the slot age in LINK_STATE let the latency reached be
+checked on a running board.
 
 5. Register Access
 ==================
@@ -245,7 +264,8 @@ waits for at most one datagram (442 byte times, 3.54 us) and is never held
 back by the readout rate. A datagram waits for at most one reply (84 byte
 times, 0.67 us). A frame is never cut by the other source. An Ethernet reset
 cuts the frame being sent. A cut datagram is sent again whole after the reset,
-and a cut reply is treated by the sequence rules as a lost reply.
+and a cut reply is treated by the sequence rules as a lost reply
+(specification, section 16.8).
 
 6. Resets
 =========
@@ -262,17 +282,20 @@ Domain         At the lanes                                     At the register 
 capture left   The timing, accept and left data receivers       Words whose source is the left capture
                retrain, and the left chips are masked. The      domain, and commits, are refused with
                board frame counter keeps counting. The output   IN_RESET.
-               lanes send no-decision words until the timing
-               receiver is locked again.
+               lanes send no-decision words until the counter
+               has taken its first timing word after the
+               timing receiver locks again.
 
 capture right  The right data receivers retrain and their       The link words of right links are refused
                chips are masked.                                with IN_RESET.
 
-core           No-decision words are sent for every frame       DECISION_FRAME, LATENCY and commits are
-               whose decision had not reached the output        refused with IN_RESET. Table writes are
-               slots when the reset began, up to the board      served unless writes are locked. A pending
-               frame in which the reset ends. The mapper        commit stays pending (section 7), and
-               keeps its select bank index.                     COMMIT_STATUS bit 4 is set.
+core           Decisions already in the output slots are        DECISION_FRAME, LATENCY and commits are
+               sent in their board frames. No-decision words    refused with IN_RESET. Table writes are
+               are sent only for the frames whose decision      served unless writes are locked. A pending
+               had not reached the output slots when the        commit stays pending (section 7), and
+               reset began, up to the board frame in which      COMMIT_STATUS bit 4 is set.
+               the reset ends. The mapper keeps its select
+               bank index.
 
 control        The lanes run on.                                No request is taken while the reset is held.
                                                                 The session is closed and the stored reply
@@ -394,6 +417,10 @@ still holds an earlier one
 Register reply and readout datagram  The transmitter sends the kind that did not send the frame
 waiting at the transmitter at once   before (section 5.6). Neither frame is cut.
 
+Ethernet reset while a datagram or   The frame is cut. The datagram is sent again whole after the
+a register reply is sent             reset, and a cut reply is treated as a lost reply (section
+                                     5.6).
+
 Readout register write while a       The datagram in progress keeps the old settings. The write
 datagram is sent or queued           takes effect with the first datagram that starts 0.3 us or
                                      more after it, and no datagram mixes old and new settings.
@@ -468,11 +495,3 @@ Board reset request during a         The core and capture domains are reset, wit
 register access                      above for an access to a domain in reset. The control and
                                      Ethernet domains go on.
 ===================================  ==============================================================
-
-8. Outcomes Not Yet Fixed
-=========================
-
-The specification does not fix the outcomes below, so they cannot be verified
-from this document. Each is listed in the Design Review Findings.
-
-- a readout event in flight at an Ethernet reset (row C10)

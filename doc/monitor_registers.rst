@@ -31,27 +31,33 @@ Rate Counters
 The rate counters hold one count per chip of each physical receiver, chip b
 (0 to 13) of receiver n (0 to 32). The words are listed below.
 
-======================  ===========  ======  ========  ===================================================
-Addr                    Name         Access  Reset     Contents
-======================  ===========  ======  ========  ===================================================
-0x3000 + 16 n + b       RATE_COUNT   R       (none)    count of the last complete window (24:0), its
-                                                       window number mod 128 (31:25); PENDING while no
-                                                       window is complete
-0x3800                  RATE_WINDOW  RW      41,667    window length in rounds of 24 frames, 1 to
-                                                       1,048,575; 0 and larger values are refused; a
-                                                       write restarts the counting
-0x3801                  RATE_STATUS  R       0         number of the last complete window (29:0),
-                                                       counting restarting (30), a complete window
-                                                       exists (31)
-0x3802                  RATE_END     R       0         first frame after the last round of the last
-                                                       complete window
-======================  ===========  ======  ========  ===================================================
+======================  ===========  ======  ==========  ===================================================
+Addr                    Name         Access  Reset       Contents
+======================  ===========  ======  ==========  ===================================================
+0x3000 + 16 n + b       RATE_COUNT   R       (none)      count of the last complete window (24:0), its
+                                                         window number mod 128 (31:25); PENDING while no
+                                                         window is complete
+0x3800                  RATE_WINDOW  RW      41,667      window length in rounds of 24 frames, 1 to
+                                                         1,048,575; 0 and larger values are refused; a
+                                                         write restarts the counting
+0x3801                  RATE_STATUS  R       0x40000000  number of the last complete window (29:0),
+                                                         restart under way (30), a window complete
+                                                         since the last restart (31)
+0x3802                  RATE_END     R       0           first frame after the last round of the last
+                                                         complete window
+======================  ===========  ======  ==========  ===================================================
 
 A count read returns the total of the window whose number it carries. The
 total of a window stays readable, unchanged, from the end of that window until
 the end of the next one, so a read never returns a total that is being
 updated. The window number carried with the count tells which window it was
 when a read meets the end of a window.
+
+RATE_STATUS bit 30 is set from a restart (specification, section 17.2) until
+window 0 begins, through the wait for an even frame and the round that only
+takes references. Bit 31 is clear from the restart until window 0 ends.
+Meanwhile bits 29:0 keep the number of the last window completed before the
+restart, 0 after a core reset or configuration.
 
 Playback RAM
 ~~~~~~~~~~~~
@@ -107,11 +113,13 @@ Addr                    Name          Access  Reset       Contents
                                                           per type; multiplicity limit (20:16); frames
                                                           after the trigger (31:24), 0 to 169; refused
                                                           with PENDING while recording
-0xBF02                  SPY_STATUS    R       0           state (1:0): 0 idle, 1 recording, 2
+0xBF02                  SPY_STATUS    R       0x4         state (1:0): 0 idle, 1 recording, 2
                                                           triggered, 3 stopped; nothing held (2);
-                                                          source that fired (5:3); age of the freeze
-                                                          frame (15:6); ring full (16); ring index of
-                                                          the last frame held (31:24)
+                                                          source that fired (5:3), one bit each in
+                                                          the order of SPY_CONFIG: command (3),
+                                                          accept (4), multiplicity (5); age of the
+                                                          freeze frame (15:6); ring full (16); ring
+                                                          index of the last frame held (31:24)
 0xBF03                  SPY_LAST      R       0           number of the last frame held
 ======================  ============  ======  ==========  ================================================
 

@@ -18,7 +18,7 @@ as the UDP payload. The fields are listed below.
 =======  ======  ========================  ==================================
 Bytes    Width   Request                   Reply
 =======  ======  ========================  ==================================
-0        8       opcode                    request opcode + 8'h80
+0        8       opcode                    request opcode with bit 7 set
 1        8       0                         status code (section 14.4)
 2-3      16      session number            session number
 4-7      32      sequence number           sequence number
@@ -46,11 +46,16 @@ REGISTER_PORT  50001
 =============  =====================
 
 A received frame is taken only when all of the following hold, and is otherwise
-dropped and counted (dropped_count): no receive error, a valid frame check
-sequence, at least 64 bytes, the board's MAC address, EtherType 0x0800, an IPv4
-header of 20 bytes with a valid checksum, total length 44, no fragmentation,
-protocol 17, the board's IPv4 address, the register port, and UDP length 24.
-The UDP checksum is not checked. The reply goes to the MAC address, IPv4
+dropped: no receive error in any byte received with RX_DV set, the preamble
+and start delimiter included, a valid frame check sequence, at least 64 bytes,
+the board's MAC address, EtherType 0x0800, an IPv4 header of 20 bytes with a
+valid checksum, total length 44, not a fragment (MF 0 and fragment offset 0,
+DF may be set), protocol 17, the board's IPv4 address, the register port, and
+UDP length 24. The UDP checksum is not checked. The receiver counts the
+dropped frames in dropped_count, which the image does not bring out to a
+register. A frame whose preamble is broken by another byte is counted only
+when a byte up to that one carries a receive error, and a frame that ends
+within its preamble is not counted. The reply goes to the MAC address, IPv4
 address and UDP port of the request it answers, with TTL 64, no UDP checksum
 and two pad bytes, in a 64-byte frame. The board answers neither ARP nor ICMP,
 so the host needs a static ARP entry for the board.

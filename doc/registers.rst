@@ -10,7 +10,7 @@ Addr    Name             Width  Access  Reset         Source domain     Contents
 ======  ===============  =====  ======  ============  ================  =============================================
 0x0000  ID               32     R       0x4C315400    (constant)        image identifier
 0x0001  VERSION          32     R       0x00010000    (constant)        register map version 1.0
-0x0002  RESET_REQUEST    5      W       0             control           write 1 to request a reset: capture left
+0x0002  RESET_REQUEST    5      RW      0             control           write 1 to request a reset: capture left
                                                                         (0), capture right (1), core (2),
                                                                         ethernet (3), control (4); reads 0
 0x0003  DOMAIN_STATE     4      R       (live)        control           domains seen in reset: capture left (0),
@@ -20,10 +20,12 @@ Addr    Name             Width  Access  Reset         Source domain     Contents
                                                                         left divider phase (5:4), timing
                                                                         receiver locked (6), left divider
                                                                         slipped at start-up (7)
-0x0011  MARKER_ERRORS    16     R       0             capture left      frame-zero marker error count
+0x0011  MARKER_ERRORS    16     R       0             capture left      frame-zero marker error count,
+                                                                        saturating
 0x0012  BOARD_FRAME      32     R       (live)        capture left      board frame number as held by the control
                                                                         domain (up to one frame behind)
-0x0013  DECISION_FRAME   32     R       (live)        core              frame number stamped on the outgoing decision
+0x0013  DECISION_FRAME   32     R       (live)        core              output frame N + L of the latest decision
+                                                                        formed by the resolver
 0x0014  LATENCY          9      R       0             core              write latency in frames (7:0), decision
                                                                         valid in the word being sent (8)
 0x0020  ORBIT_LENGTH     32     RW      1,282         control           frames between frame-zero markers; 0 is
@@ -46,15 +48,36 @@ Addr    Name             Width  Access  Reset         Source domain     Contents
                                                                         reads 1 while the pulse runs
 ======  ===============  =====  ======  ============  ================  =============================================
 
+A write of 1 to a bit of RESET_REQUEST holds the request of that domain for
+15 control cycles (236 ns). The domain's reset is asserted one control cycle
+after the write and released on the fourth edge of the domain's own clock
+after the request ends. The length of a requested core reset thus sets where
+its run of no-decision words ends (specification, section 13). A request for
+the control domain is cut short by the control reset it causes, after two
+control cycles, and so is every other request still held at that time. A
+read of RESET_REQUEST returns 0 with status OK.
+
 The status words are measured as follows.
 
-- The left divider phase is the position of the first bit of the timing word
-  within the capture cycle (0 to 3), as found by the timing receiver's
-  alignment. The start-up alignment leaves it at 0 or 1, and a read of 2 or
-  3 shows a left divider in the other of its two phases. The field is
+- MARKER_ERRORS belongs to the board frame counter, which is reset only at
+  start-up. The count, and the marker that the next one is compared against,
+  are kept through a reset of the left capture domain, during which the word
+  is refused with IN_RESET.
+- The lock bits of the left and right PLLs can stay clear for one PLL lock
+  time after a switch of the PLL input while decisions are already valid
+  (specification, section 15.1).
+- The left divider phase is the bit offset of the timing word in the capture
+  cycle (0 to 3), as found by the timing receiver's alignment. It is the
+  number of bit times by which the word ends before the end of a capture
+  cycle. The start-up alignment leaves it at 0 or 1, and a read of 2 or 3
+  shows a left divider in the other of its two phases. The field is
   meaningful while bit 6 is set. Bit 7 is set when the start-up alignment
   slipped the left divider by one edge clock period, and is kept until the
   next configuration.
+- DECISION_FRAME is the output slot tag of the latest decision that the
+  resolver has formed, the board frame N + L in which the decision for input
+  frame N is to be sent. It is updated once per frame, when the decision is
+  formed, not when its word is sent.
 - The write latency is c - N for the latest decision written into the output
   slots, where N is its input frame and c the core frame of the write. It
   must not exceed L - 3 = 13, or the word misses its frame N + L. It reads 0
@@ -87,10 +110,16 @@ only. Their source domain is the capture domain of the link's side
 Addr            Name               Width  Reset  Contents
 ==============  =================  =====  =====  ========================================
 0x0100 + 4 n    LINK_STATE(n)      3      0      locked (0), slot age at the read (2:1)
-0x0101 + 4 n    CHECK_ERRORS(n)    16     0      check error count, saturating
+0x0101 + 4 n    CHECK_ERRORS(n)    8      0      check error count, saturating at 255
 0x0102 + 4 n    LOSS_COUNT(n)      8      0      number of times the link was declared lost
-0x0103 + 4 n    RETRAIN_COUNT(n)   8      0      number of retrains
+0x0103 + 4 n    RETRAIN_COUNT(n)   8      0      number of delay scans after the first
 ==============  =================  =====  =====  ========================================
+
+A reset of the link's capture domain clears CHECK_ERRORS, LOSS_COUNT and
+RETRAIN_COUNT. RETRAIN_COUNT counts every delay scan of the link after the
+first since that reset, a scan after a failed lock attempt included, so the
+training after a capture reset is not counted. LOSS_COUNT and RETRAIN_COUNT
+saturate at 255.
 
 The table windows hold one table entry per word, in the low bits. A write is
 refused with PENDING while writes are locked (from a commit, or a control

@@ -85,8 +85,9 @@ The generator chooses BAND_SHIFT and REL_OFFSET so that, for every road, the
 shadow lies inside its three candidates when r = 0, and refuses a geometry
 where it cannot. It derives WINDOW_WIDTH(l) = 12 + max REL_OFFSET(l, kr, q),
 with min REL_OFFSET(l, kr, q) = 0 for every layer. Among the choices that
-fit, it takes the narrowest window, then the one that centres each shadow
-best in its three candidates.
+fit, it takes the narrowest window. Of those it takes the one with the least
+sum, over every band, row and parity, of the distance between the centre of
+the shadow and the centre of its three candidates.
 
 The values generated for the nominal geometry are listed below. The
 outer-layer bend reaches 3.88 chips at the largest curvature.
@@ -100,6 +101,20 @@ Layer    BAND_SHIFT(b)     WINDOW_WIDTH
 3        0, -2, -4         13
 4        0, -3, -6         14
 =======  ================  ============
+
+The REL_OFFSET values are listed below, for band rows kr = 0 to 11 from left
+to right. Layers 0 and 1 have REL_OFFSET 0 for every row and parity.
+
+=======  ======  =======================================
+Layer    q       REL_OFFSET(l, kr, q), kr = 0 to 11
+=======  ======  =======================================
+2        0       1 0 0 0 0 0 0 0 0 0 0 0
+2        1       1 1 1 1 1 0 0 0 0 0 0 0
+3        0       1 0 0 0 0 0 0 0 0 0 0 0
+3        1       1 1 1 0 0 0 0 0 0 0 0 0
+4        0       2 1 1 1 1 0 0 0 0 0 0 0
+4        1       2 2 2 1 1 1 1 1 0 0 0 0
+=======  ======  =======================================
 
 The shadow of a road is computed with half-open phi0 and curvature ranges,
 so the first position is floor(lo) and the last is ceil(hi) - 1 in units of
@@ -170,8 +185,17 @@ Each receiver writes the payload of the word for frame n into slot n mod 4
 of its own 4-entry buffer, where n mod 4 is the expected f of section 3.2. The core reads the
 slot of frame n in core frame n + 2 (section 8). A data word for frame n must
 complete deserialization between 0.5 frame before and 1.5 frames after the
-timing word of frame n completes on the left side. This is the cable-skew
-allowance of the board (2 frames wide).
+timing word of frame n completes on the left side.
+
+The cable-skew allowance of the board is set at the pins from that rule. A
+word completes deserialization 0.5 to 5 bit times after its last bit reaches
+the pin. The delay tap and the sampling point take 0.5 to 2 bit times of this
+(the tap spans 1.5 bit times at the assumed 25 ps a tap), and the word's bit
+offset in the capture cycle takes 0 to 3. The timing word's offset is 0 or 1
+after the start-up alignment, so it completes 0.5 to 3 bit times after its
+last bit. The first bit of data word n must therefore reach its pin between
+5.5 bit times (10.8 ns) before and 19.5 bit times (38.4 ns) after the first
+bit of timing word n, whatever the capture phase of its lane.
 
 4. Ring Assembly
 ================
@@ -231,8 +255,8 @@ br from 0 to 16 and bc from 0 to 79, holds the roads of rows 2 br and
 and block row 17 of band 2 does not exist.
 
 The block value V(br, bc) is the highest strength of its four roads. The
-leader of a block is the first of its roads in the order (2 br, 2 bc),
-(2 br, 2 bc + 1), (2 br + 1, 2 bc), (2 br + 1, 2 bc + 1) whose strength equals
+leader of a block is the first of its roads (c, k) in the order (2 bc, 2 br),
+(2 bc + 1, 2 br), (2 bc, 2 br + 1), (2 bc + 1, 2 br + 1) whose strength equals
 V. Its leader index is 2 row_in_block + column_in_block, so 0 is the top left
 road. Block order is ascending (br, bc), with bc the block column of the whole
 ring. Block column 0 therefore comes before block column 79, although the two
@@ -250,10 +274,10 @@ firing is monotonic in s.
 A block holds at most one peak. The rule is verified on these cases:
 
 - Equal values in blocks (5, 79) and (5, 0) give the peak to block (5, 0),
-  although road (10, 159) of block (5, 79) lies in an earlier row than road
-  (11, 0) of block (5, 0).
-- A block whose roads (20, 61), (21, 60) and (21, 61) have equal strength is
-  led by road (20, 61), leader index 1.
+  although road (159, 10) of block (5, 79) lies in an earlier row than road
+  (0, 11) of block (5, 0).
+- A block whose roads (61, 20), (60, 21) and (61, 21) have equal strength is
+  led by road (61, 20), leader index 1.
 - Blocks (0, 20) and (16, 20) are not neighbours, so both can hold a peak.
 
 Along a ridge of roads of equal strength, every block that has an earlier
@@ -357,9 +381,10 @@ framing. A resync command in the timing word of a frame sets the counter to 0
 for the next frame. The front-ends restart their counts at the same frame, so
 the machine must send resync only in a frame n with n mod 4 = 3, where f does
 not jump. A resync in any other frame makes every receiver see a step in f, and
-every link, the timing link included, is declared lost and retrains. Later frame-zero markers are only compared with the
-counter (section 10). A resync while running renumbers every frame in flight,
-so the output lanes send no-decision words for the next L frames.
+every link, the timing link included, is declared lost and retrains. Later
+frame-zero markers are only compared with the counter (section 10). A resync
+while running renumbers every frame in flight, so the output lanes send
+no-decision words for the next L frames.
 
 The core keeps its own frame counter. After a core reset it samples the
 Gray-coded board frame counter through a two-stage synchronizer, waits for it
@@ -370,6 +395,12 @@ From then on it counts by itself, three core cycles per frame, since both
 clocks come from one PLL, and takes the count again from the board counter
 whenever the two disagree (after a resync). No signal crosses from capture to
 core on a fixed edge pair, so the latency does not depend on that phase.
+
+After a resync the core takes the new count when it next sees the counter
+step. Depending on the core phase, this falls before or after the slot read
+of the frame that carried the resync, so that frame is decided as frame -1 on
+some core phases and under its old number on others. The frames after it are
+decided as 0, 1 and on.
 
 8.3 Slots
 ---------
@@ -383,21 +414,17 @@ trails the latest write by at least 0.83 frame (26 ns) and leads the earliest
 overwrite by at least 0.5 frame (15.7 ns).
 
 The core writes the decision for frame n into output slot
-(n + L) mod 8 no later than core frame n + L - 3. The left output lanes load
-output slot m mod 8 in the last capture cycle of board frame m - 1 and send it
-during board frame m.
+(n + L) mod 8 no later than core frame n + L - 3. The slot takes the write one
+core cycle later through registers without reset, so a core reset leaves a
+whole write or none. The left output lanes load output slot m mod 8 in the
+last capture cycle of board frame m - 1 and send it during board frame m.
 
 9. Latency
 ==========
 
 The latency L is counted in frames from the start of board frame N to the
 start of the output word carrying the decision for frame N, which is sent in
-board frame N + L. It is fixed at L = 16. At the pins this is 16 frames plus
-the timing receiver's delay (the 16-bit word itself and its deserialization)
-plus the output lanes' serial delay. The top-level testbench measures 18.23
-frames from the first bit of timing word N to the first bit of its decision,
-and this figure must be the same after every reset, retrain and PLL start
-phase. The budget is below.
+board frame N + L. It is fixed at L = 16. The budget is below.
 
 ======================================  =======
 Stage, from the start of board frame N  Frames
@@ -413,6 +440,17 @@ The deserialization of frame N ends before board frame N begins, by the
 definition of section 8.2, and the serialization of the decision fills board
 frame N + 16. The output slot margin takes any later growth of the pipeline
 without a change of L.
+
+At the pins the latency is 16 frames plus the timing word itself, its
+deserialization and the output lanes' serial delay. It therefore depends on
+the bit offset of the timing word in the capture cycle, which the start-up
+alignment leaves at 0 or 1 (CLOCK_STATUS), and on the sampling point within
+the bit. From the first bit of timing word N to the first bit of its decision
+it lies between about 18.10 and 18.23 frames. The top-level testbench, whose
+timing word lies at offset 1, measures 18.23 frames. The figure of a board
+can change from one configuration to the next, but within a run it stays the
+same after every reset, retrain and reference loss, because none of them
+moves the left capture phase.
 
 10. Timing and Accept Words
 ===========================
@@ -454,9 +492,20 @@ Lane    Payload bits 13:0
 ======  ===========================================================
 
 The no-decision word is 14'h0000 on lane 0 and 14'h3FFF on lanes 1 to 3. It
-is sent for every frame whose decision is not valid: while the core or the
-left capture domain is in reset, until the first frame read after a core
-reset has passed the whole pipeline, and while the reference is lost.
+is sent for every frame without a valid decision in its output slot, and in
+the cases below whatever the slot holds.
+
+- While the timing receiver is not locked (after start-up, during a reset of
+  the left capture domain and a retrain of the timing lane), and after it
+  locks up to the frame that begins with the first timing word the board
+  frame counter takes, that frame included.
+- For the L frames after a resync (section 8.2).
+- While the reference is lost, and after its return until the counter has
+  taken its first timing word again (section 15.1).
+
+A core reset removes the decisions still in the pipeline, so no-decision words
+are sent for those frames and for the frames read during the reset (section
+13). Decisions already in the output slots are sent in their board frames.
 
 12. Tables and Commit
 =====================
@@ -568,17 +617,20 @@ Domain           Effect of its reset alone
 ===============  ==========================================================
 capture left     Left data receivers and the timing and accept receivers
                  retrain. The board frame counter keeps counting. The
-                 output lanes send no-decision words until the timing
-                 receiver is locked again.
+                 output lanes send no-decision words until the counter has
+                 taken its first timing word after the timing receiver
+                 locks again.
 capture right    Right data receivers retrain. Their chips are masked.
 core             The pipeline is flushed. The active tables, the select
                  bank index of each mapper, the commit synchronizer and the
                  per-stage commit state are outside the core reset, so a
                  pending commit completes at the first frame at or after F
-                 that the core processes after the reset. The output lanes send no-decision words for every
-                 frame whose decision had not reached the output slots when
-                 the reset began, up to the board frame in which the reset
-                 ends.
+                 that the core processes after the reset. The output slots
+                 keep the decisions already written, and these are sent in
+                 their board frames. No-decision words are sent only for
+                 the frames whose decision had not reached the output
+                 slots when the reset began, up to the board frame in
+                 which the reset ends.
 control          The session is closed and the stored reply discarded. The
                  register-table shadows, the commit frame and the commit
                  state are kept. The select copy runs again, so the SELECT
@@ -628,13 +680,35 @@ input edge by at most 0.5 % of a reference period (39 ps) per reference
 period, an assumed figure for the EHXPLLL loop, and reports lock one lock time
 after the phase has been pulled in. No output bit is then shortened or
 lengthened by more than 39 ps, so every output word from the loss until the
-board has settled on the returned reference is framed. Every clock must meet
-timing with its shortest cycle 39 ps below nominal.
+board has settled on the returned reference is framed. Every clock is
+therefore timed at its nominal period less 39 ps, and the monitor clock at the
+fastest frequency of its oscillator (section 8.1). The timing targets are
+listed below.
+
+====================================  ===========  ==============
+Clock                                 Nominal      Timed at
+====================================  ===========  ==============
+reference_clock, pll_input            127 MHz      127.632162 MHz
+clk_capture_left, clk_capture_right   127 MHz      127.632162 MHz
+clk_core                              95.25 MHz    95.605149 MHz
+clk_control                           63.5 MHz     63.657648 MHz
+standby_clock                         127 MHz      127.632162 MHz
+rgmii_rxc, phy_clock                  125 MHz      125.612360 MHz
+clk_monitor                           62 MHz       93.0 MHz
+====================================  ===========  ==============
+
+The lock time is not taken from device data either, and the PLL model of the
+testbench assumes 50 us (about 1,590 frames). The lock bits of CLOCK_STATUS
+can therefore stay clear for that long after a switch while decisions are
+already valid. After a return to the reference they come back about 1,500
+frames after decisions are sent again.
 
 When the reference has been present for 1,024 frames the switch returns to
 it, and the board resynchronizes as after a capture and core reset. The
-monitor and the switch have no reset, so neither a register request nor an
-Ethernet reset moves the PLL input.
+no-decision word is sent until the board frame counter has taken its first
+timing word after the timing receiver locks again. The monitor and the switch
+have no reset, so neither a register request nor an Ethernet reset moves the
+PLL input.
 
 15.2 Ethernet Link Down
 -----------------------
@@ -727,7 +801,9 @@ m + 256 in core frame m + 258.
 The ring keeps the newest decided frame D and counts the frames decided in a
 row since the last restart, up to 255. The first decision after a core reset,
 and a decision whose frame number is not one above D (after a resync), restart
-the ring. The frames decided before a restart are no longer in the ring.
+the ring. The frames decided before a restart are no longer in the ring. After
+a resync the ring starts at frame -1 or at frame 0, by the core phase
+(section 8.2).
 
 16.3 Accepts
 ------------
@@ -956,14 +1032,17 @@ core          The ring restarts, so accepts for frames decided before the
 Ethernet      The datagram being sent is cut. The event is sent again whole
               after the reset, and the datagram number restarts from 0. A
               register reply being sent is cut as well, and the first frame
-              after the reset goes to a waiting reply.
+              after the reset goes to a waiting reply. The transmitter
+              leaves the reset through the interframe gap, so at least 12
+              byte times of idle precede that frame.
 control       None. The readout registers are kept through a control reset.
 ============  ==============================================================
 
 At a resync the first decision with a renumbered frame restarts the ring.
 Events admitted but not yet copied are then discarded and counted as dropped.
 Accepts received between the resync and that decision are tested against the
-old numbering.
+old numbering. The ring starts at frame -1 or 0 (section 16.2), so an accept
+for frame 1 can be admitted or ignored.
 
 17. Monitoring
 ==============
@@ -1087,7 +1166,9 @@ played word as a fifth input            on all four slot inputs, with play_force
                                         OR'ed into the lock flags
 ===============================  =====  =================================================
 
-The image uses a fourth form, close to the first. In the slot read of each
+The module playback_switch holds the second form. It is linted on its own,
+and the image does not instantiate it. The image uses a fourth form, close to
+the first. In the slot read of each
 link the played word replaces the selected slot while play_active is set,
 which is one LUT4 a bit behind the slot select, and play_force_locked is
 OR'ed into the lock flags ahead of their two-stage synchronizers, so the lock
@@ -1123,13 +1204,16 @@ multiplicity  decision with multiplicity above the  decided frame
 After the trigger the spy takes the number of frames after the trigger set in
 SPY_CONFIG, then stores decisions for 16 frames more, which is more than the
 decision latency, and stops. The last frame held is S = T + P, where T is the
-last frame taken when the trigger arrived and P the frames after the trigger,
-and the record holds frames S - 169 to S, or those since the spy was armed.
-The freeze frame lies at S - P - a, where a is its age against T (SPY_STATUS).
-An accept arrives about 133 frames after its frame, so P must stay below
-about 36 for the accepted frame to be held. A decision of a frame after S that
-arrives before the stop lands in the slot of a frame older than the record.
-The record is read only while stopped.
+last frame taken when the trigger arrived and P the frames after the trigger.
+A trigger that comes in the cycle in which a frame is taken counts that frame
+as T. The record holds frames S - 169 to S, or those since the spy was armed.
+The freeze frame, the frame that triggered, lies at S - P - a, where a is its
+age against T (SPY_STATUS). An accept arrives about 133 frames after its
+frame, so P must stay below about 36 for the accepted frame to be held. A
+decision of a frame after S that arrives before the stop lands in the slot of
+a frame older than the record. The spy holds the frame that carries a resync
+as frame -1 or under its old number (section 8.2). The record is read only
+while stopped.
 
 17.5 Resets
 -----------
