@@ -111,6 +111,14 @@ fit-check: $(TOP_DIR)/$(TOP).json
 # had not finished routing when they were stopped (runs/full-pnr).
 PLACER ?= heap
 
+# Neither router finished the image with every unit: router1 still had two
+# thirds of its arcs to route after 3,000 s, and router2's overuse grew again
+# after its fifth pass (runs/full-pnr, sections 7 and 8). router1 routed the
+# smaller image of section 6 and stays the default. PNR_THREADS is given to
+# every stage that can use it.
+ROUTER      ?= router1
+PNR_THREADS ?= 3
+
 # nextpnr runs without --timing-allow-fail or --lpf-allow-unconstrained, so a
 # missed clock or an unconstrained port already stops it. The report is then
 # checked against flow/targets.toml, and the stamp is written only when both
@@ -119,7 +127,7 @@ PNR_CHECK = $(PYTHON) tools/report_pnr.py --targets $(TARGETS) --lpf $(LPF)
 
 $(BUILD)/pnr-%/routed.stamp: $(TOP_DIR)/$(TOP).json $(LPF) FORCE
 	@mkdir -p $(@D)
-	@if $(STAMP) check $@ --tool $(NEXTPNR) --text "$(DEVICE_FLAGS) placer $(PLACER) seed $*" \
+	@if $(STAMP) check $@ --tool $(NEXTPNR) --text "$(DEVICE_FLAGS) placer $(PLACER) router $(ROUTER) seed $*" \
 		--output $(@D)/report.json --output $(@D)/pnr.log $(TOP_DIR)/$(TOP).json $(LPF); then \
 		echo "place and route seed $*: inputs unchanged since $@, not redone"; \
 		status=0; \
@@ -127,6 +135,7 @@ $(BUILD)/pnr-%/routed.stamp: $(TOP_DIR)/$(TOP).json $(LPF) FORCE
 		rm -f $(@D)/report.json $(@D)/pnr.log $@; \
 		start=$$(date +%s); \
 		$(NEXTPNR) $(DEVICE_FLAGS) --json $< --lpf $(LPF) --placer $(PLACER) --seed $* \
+			--router $(ROUTER) --threads $(PNR_THREADS) \
 			--report $(@D)/report.json --write $(@D)/routed.json --textcfg $(@D)/$(TOP).config \
 			-q -l $(@D)/pnr.log; \
 		status=$$?; \
@@ -137,7 +146,7 @@ $(BUILD)/pnr-%/routed.stamp: $(TOP_DIR)/$(TOP).json $(LPF) FORCE
 	summary=$$?; \
 	cat $(@D)/summary.txt; \
 	test $$status -eq 0 && test $$summary -eq 0 && \
-	$(STAMP) write $@ --tool $(NEXTPNR) --text "$(DEVICE_FLAGS) placer $(PLACER) seed $*" $(TOP_DIR)/$(TOP).json $(LPF)
+	$(STAMP) write $@ --tool $(NEXTPNR) --text "$(DEVICE_FLAGS) placer $(PLACER) router $(ROUTER) seed $*" $(TOP_DIR)/$(TOP).json $(LPF)
 
 pnr: $(BUILD)/pnr-$(SEED)/routed.stamp
 

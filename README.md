@@ -78,18 +78,19 @@ Figures name the commit and run they come from. Run records are in runs/.
 | Frame format | No false lock at any wrong bit offset with the crossed parity groups; the uncrossed grouping locks 8,192 constant payloads at offset 8 and fails the check | 366a9a2, runs/frame-format |
 | Model performance | Single-track efficiency 1.000 without background, 0.9955 at 2 % and 0.9755 at 5 % occupancy (the design before the fit revision: 0.9635 and 0.885); no road fires from a noisy layer alone; a layer turned by 0.4 to 0.8 chip regains all five votes of every true road with refitted tables | 7c5f17b, runs/model-performance |
 | Protocol models | `make model`: register messages 3,136,972 states in 24 s, commit pipeline with the select banks, the flip, the copy and both resets 144,538,182 states in 164 s, no error; each of the 14 flipped design choices of `make model-variants` fails with its named error | 6db7733, runs/murphi-models |
-| Top-level testbench | 38 of 39 short scenarios pass against the model with register access from the RGMII pins, 1 listed miss (3.2); every PLL start phase, skew, bit errors, dropouts, stuck lanes, resets of each domain with the first access that can arrive, commits in each core cycle, select edits under commits, three tracks in one unit, far-ahead commits, commits with a link held down, control and core resets during the select copy and the flips, the reference lost high and low, readout accepts, a full event FIFO, ring-edge accepts, a pausing host, rate counters, playback and spy | e95192c, CI dry run; runs/top-testbench |
+| Top-level testbench | 39 of 41 short scenarios pass against the model with register access from the RGMII pins, 2 listed misses (3.2); every PLL start phase, skew, bit errors, dropouts, stuck lanes, resets of each domain with the first access that can arrive, commits in each core cycle, select edits under commits, three tracks in one unit, far-ahead commits, commits with a link held down, control and core resets during the select copy and the flips, core resets with decisions waiting in the output slots, the reference lost high and low with every valid decision after the return timed, readout accepts, a full event FIFO, ring-edge accepts, a pausing host, rate counters, playback and spy | 0f57b84, `make tb-top-short`; runs/top-testbench, section 2b |
 | Register access from the pins | Every register request of the top-level scenarios is a UDP datagram at the RGMII receive pins through the MAC and the session sequencer, and every reply is decoded at the transmit pins with its FCS, IPv4 checksum and fields checked; a request with its reply takes about 42 frames | 498b660, runs/top-testbench |
 | Readout at the pins | 30 kHz long run: 320 accepts over 10.14 ms of board time, every record of every event equal to the model, 11.87 MB/s of events (13.95 MB/s on the wire), no drop, busy never set; a full event FIFO (34 events sent, 28 dropped whole and counted), accepts at the ring edges (6 sent, 4 ignored and counted) and a host that disables sending | 498b660 and d6ed489, `make tb-top-long`, runs/top-testbench |
 | Status read-back | CLOCK_STATUS and LATENCY read back after every reset of every reset scenario, 55 reads, each equal to the specification (divider phase 1, write latency 13 = L - 3) | 498b660, runs/top-testbench |
-| Latency | L = 16 frames from board frame N to its decision, 18.2292 frames pin to pin in every scenario, within the 32-frame limit | e95192c, CI dry run; runs/top-testbench |
+| Latency | L = 16 frames from board frame N to its decision, within the 32-frame limit. The testbench, whose timing word lies at bit offset 1, measures 18.2292 frames pin to pin in every output word of the 35 scenarios without a reference loss (200 to 27,750 frames each), before each loss (18.2292 to 18.2304, the 39 ps pull at the stop) and in every valid decision after a return (265, 265, 798 and 251 decisions). Words from a loss to the end of the retrain after the return are not timed otherwise. | 0f57b84, `make tb-top-short`; runs/top-testbench, section 2b |
 | Retrain | Worst relock of a whole three-lane receiver group 600 frames (limit 1,000, design target 700); every lane locked within 827 frames of a start with a capture phase slip | b03f4b9, `make link-sim` |
-| Unit and block benches | Unit benches 8 of 8; road mappers 9 core-dev cases with 0 mismatches; peak finders 0 differences over three seeds; ring assembly 4 cases with 0 failures; resolver 651 decisions with 0 mismatches; control block 1,714 and Ethernet 377 checks; clock sources 101 checks at each of three oscillator offsets; readout 5 scenarios and monitoring 99,648 ring frames with 0 faults | 9fe89f5, d12ffea, 676fadc, 326e8d8 |
+| Unit and block benches | Unit benches 8 of 8; road mappers 9 core-dev cases with 0 mismatches; peak finders 0 differences over three seeds; ring assembly 4 cases with 0 failures; resolver 651 decisions with 0 mismatches; control block 1,714 checks and Ethernet 602 (interframe gap after a reset, receive errors in the preamble and start delimiter); spy freeze frame at every trigger phase; clock sources 101 checks at each of three oscillator offsets; readout 5 scenarios and monitoring 99,648 ring frames with 0 faults | 9fe89f5, d12ffea, 676fadc, 326e8d8, 28275eb |
 | Unit budgets met | Road mappers 21,456 cells and 56 EBR (budget 23,000), peak finders 7,903 (8,000), receivers 7,848 (8,000), readout 1,194 and 19 EBR (2,000), monitoring 2,636 and 31 EBR (3,200), clocking and status 1,290 (1,500), all in the image; flip-flops 62.7 % (75 %) | 326e8d8, `make fit-check` |
-| Block timing out of context | Mapper 173.4 to 185.9 MHz, ring builder with the playback switch 149.9 to 176.8, core frame timer 142.0 to 154.9, resolver 128.4 to 133.2 at 127 MHz on four seeds; capture fabric 177.1 to 182.8 MHz at 169.35; Ethernet transmitter 175.5 to 184.6 MHz at 166.7; readout every clock on four seeds | 9fe89f5, d12ffea, b03f4b9, 676fadc, 326e8d8, runs/block-timing |
-| Core clock in the whole image | clk_core 101.82 MHz against 95.25 on seed 1 with the first timing fixes; capture right, control, monitor, reference and standby met; crossings 4.59, 5.88 and 2.95 ns against 26, 26 and 31.5 ns; no hold violation reported (the other two clocks miss, 3.2) | tree 207ca73 with the changes of 9fe89f5, before the readout and monitoring units; runs/full-pnr, section 6 |
+| Block timing out of context | Each block a third above its clock's shortest cycle (core 127.5 MHz, capture 170.2, control 84.9, Ethernet 167.5): mapper 173.4 to 185.9 MHz, ring builder with the playback switch 149.9 to 176.8, core frame timer 142.0 to 154.9, resolver 128.4 to 133.2 on four seeds (run at 127); capture fabric 177.1 to 182.8 MHz (run at 169.35); Ethernet transmitter 176.8 to 181.0, control block 101.4 to 105.3, readout every clock on four seeds | 9fe89f5, d12ffea, b03f4b9, 326e8d8, 28275eb; runs/block-timing, section 6 |
+| Core clock in the whole image | clk_core 101.82 MHz against 95.25 on seed 1 with the first timing fixes, also above its shortest-cycle target of 95.61; capture right (137.04 MHz against 127.63), control (67.09 against 63.66), monitor, reference and standby met; crossings 4.59, 5.88 and 2.95 ns against 26, 26 and 31.5 ns; no hold violation reported (the other two clocks miss, 3.2) | tree 207ca73 with the changes of 9fe89f5, before the readout and monitoring units; runs/full-pnr, section 6 |
 | Gate-level smoke test | `make tb-gate`: the scenario gate_tracks_background on the synthesized netlist with the project's I/O, clock and block RAM models passes, 60 frames checked against the model | e9511f2, runs/top-testbench |
 | Clock sources | Reference loss detected in 1.97 to 11.56 frames and framed no-decision words sent with the Ethernet link up, down or at 100 Mb/s; loss monitor on the on-chip oscillator | 542d5f8, `make clock-source-sim` |
+| Clock targets | Every clock constrained and checked at its nominal period less 39 ps (specification, section 15.1): reference, PLL input, capture and standby clocks 127.632162 MHz, clk_core 95.605149, clk_control 63.657648, rgmii_rxc 125.612360, clk_monitor 93.0; the place-and-route check accepts a clock only at its target or up to 0.1 % faster | 85f0f5e, `make fit-check`; runs/pnr-report |
 | Interface timing budgets | Serial lanes in and out, RGMII transmit and MDIO budgeted with each figure marked by its source (doc/interface_timing.rst) | 207ca73 |
 | Planted faults | 4 of 4 planted faults caught by their checks | e9511f2, CI dry run, runs/planted-faults |
 | CI | `bash .ci/run` on a clean clone with an empty HOME: 20 passed, 0 failed in 20.1 min (aim 20 min, 18.1 min at 23f32ed) while four place-and-route runs were routing beside it, the fit check reporting its listed miss; its short top-level run gave 38 passed and the listed miss, the planted faults 4 of 4 caught | e9511f2, CI dry run |
@@ -98,8 +99,9 @@ Figures name the commit and run they come from. Run records are in runs/.
 
 1. The whole image misses its 62,700-cell budget. With every unit built it
    packs to 67,965 logic cells (81.3 %) and 52,440 flip-flops (62.7 %, within
-   75 %) at 326e8d8 (`make fit-check`), and the fit check lists this as a miss
-   up to 68,000 cells (flow/targets.toml). The resolver takes 13,044 cells
+   75 %) at 326e8d8 (`make fit-check`), 67,975 and 52,532 at 0f57b84 with
+   the output-slot write stage, and the fit check lists this as a miss up to
+   68,000 cells (flow/targets.toml). The resolver takes 13,044 cells
    against its 4,000 after three attempts (13,804 at 56f3185, a 15,504-cell
    version not committed, and d12ffea). Until a frame's three picks are known
    each unit holds 314 bits a band, which alone takes about 4,260 cells of
@@ -123,8 +125,10 @@ Figures name the commit and run they come from. Run records are in runs/.
    the receivers and 1,700 in the resolver, and about 2,300 cells that
    keeping every unit as a block costs against a flat synthesis.
 5. Whole-image timing is not met, and the image with every unit has not been
-   routed (runs/full-pnr, sections 4, 6 and 7). On seeds 1 to 4 of 56f3185
-   clk_core reached 66.84 to 79.42 MHz (target 95.25), clk_capture_left 92.44
+   routed (runs/full-pnr, sections 4, 6, 7 and 8). Every clock is now timed at
+   its nominal period less 39 ps (clk_core 95.61 MHz, capture 127.63, control
+   63.66, rgmii_rxc 125.61). On seeds 1 to 4 of 56f3185
+   clk_core reached 66.84 to 79.42 MHz (target 95.25 then), clk_capture_left 92.44
    to 105.26 MHz (127) and rgmii_rxc 94.27 to 108.66 MHz (125). The first
    fixes at their causes (9fe89f5: commit compares a cycle ahead from each
    stage's own frame copy, per-link band copies in the ring builder) brought
@@ -139,10 +143,16 @@ Figures name the commit and run they come from. Run records are in runs/.
    of the flip-flops, and the static placer did not finish its strict
    legalisation in three runs. Four runs of the analytic placer (heap) on
    326e8d8 placed it in 3,759 to 3,910 s, with estimates before routing of 52
-   to 62 MHz for clk_core and 55 to 59 MHz for clk_capture_right, and still
-   had about 70 % of their arcs to route after 1,300 to 1,450 s of routing,
-   when this was written. So every clock has had one attempt at most, and none
-   is a listed miss yet.
+   to 62 MHz for clk_core and 55 to 59 MHz for clk_capture_right, and router1
+   still had about two thirds of their arcs to route after about 3,000 s.
+   Three runs on the tree of 0f57b84 with router2 placed in about 25 minutes
+   (estimates 52 to 65 MHz for clk_core, 57 to 65 MHz for clk_capture_right,
+   48 to 59 MHz for clk_control and 54 to 61 MHz for rgmii_rxc), and router2's
+   overused wires fell to about 66,000 in five passes and then rose in every
+   pass to 106,000 by the fourteenth. So every clock has had one attempt at
+   most, none has a routed figure at the shortened periods, and none is a
+   listed miss yet. The bring-up image meets every clock at the shortened
+   periods (runs/full-pnr, section 8).
 6. nextpnr-ecp5 checks hold only within one clock and between clocks it
    derives through logic, and gets the sign of that related-clock delay
    wrong (runs/hold-check). Crossings, pins and fast corners are not covered.
@@ -172,7 +182,9 @@ Figures name the commit and run they come from. Run records are in runs/.
     readout datagram, so a host must name commit frames well ahead.
 12. Not tested at the top level: the accept outcome of a frame A - 2 older
     than the first frame decided since a restart, an Ethernet reset during a
-    datagram, and a PHY link drop while the readout sends. A request cannot
+    datagram (tested in the Ethernet block bench, with the cut datagram sent
+    again whole and the interframe gap measured), and a PHY link drop while
+    the readout sends. A request cannot
     reach the register port in the first control cycle after an Ethernet or
     control reset from the pins, so those first-cycle outcomes are checked on
     the first request that can arrive (tests/cases/top/README.md).
@@ -191,11 +203,13 @@ Figures name the commit and run they come from. Run records are in runs/.
     takes about an hour, has not been made again. The gate-level smoke test
     passes, but its lane decoder logged 4 framing errors and 1 loss on each
     output lane, which the checker does not count and which have not been
-    looked into.
+    looked into. The RTL runs of the short set show the same at start-up,
+    outside the checked frames.
 14. A detector whose layers hold other than 80 chips needs a new image,
     because the 80-position rings are wired into the RTL.
-15. The monitoring units reach 122.9 MHz on one seed of four out of context
-    against 127 MHz.
+15. The monitoring units reach 122.3 and 125.3 MHz on two seeds of four out
+    of context against 127.5 MHz, a third above the core clock's shortest
+    cycle (28275eb, runs/block-timing, section 6). Two seeds meet it.
 16. Whole-image synthesis in CI runs in parts, each unit kept as a block,
     which costs about 2,300 cells against a flat synthesis (item 4).
 17. The later change to 40 input pairs is not built, so the packs with 33
@@ -212,6 +226,30 @@ Figures name the commit and run they come from. Run records are in runs/.
 20. `make release` has not been run as a whole.
 21. VERSION still reads 1.0, although the register map gained the PHY
     management, readout and monitoring registers.
+22. The top-level scenario reference_loss_drift is a listed miss. With the
+    PHY clock 100 ppm fast the board comes back from a reference loss one
+    capture cycle away from the timing word. When the board frame counter
+    realigns after the switch back, no decision leaves at a shifted latency
+    (0f57b84), but the word boundary of every output lane moves by a capture
+    cycle and each lane loses word lock (5 framing errors or losses), where
+    the specification (section 15.1) asks for framed words until the board
+    has settled on the returned reference. Keeping both the output framing and
+    the latency through a realignment is not possible, so the rule needs a
+    decision on which one gives way. In a run not kept as a scenario, timing
+    words that went on during the loss on a standby clock 100 ppm off made
+    the timing receiver relock about every 600 frames, and the counter
+    realigned on standby each time, where the clock and reset plan expects
+    one realignment.
+23. The output slot write takes the resolver's write strobe, which the core
+    reset clears asynchronously, through one register without reset. A reset
+    that asserts at that register's clock edge leaves it one core cycle to
+    settle before it writes the slot; there is no second stage.
+24. The Ethernet receiver counts dropped request frames (dropped_count), but
+    the image does not bring the count out to a register, so a host cannot
+    read it.
+25. The pin-to-pin latency of 18.10 to 18.23 frames in the specification
+    (section 9) is derived for timing-word bit offsets 0 and 1. The testbench
+    runs at offset 1 only (18.2292 frames); offset 0 has not been simulated.
 
 ### 3.3 Arithmetic against the customer's estimate
 

@@ -244,3 +244,53 @@ unit has no routed timing. At this fill the placement routes slowly, and its
 estimates for clk_core, clk_capture_right and rgmii_rxc lie well below those
 of v2, which points back to the cell budget: the image must come down toward
 its 62,700 cells before its timing can be judged.
+
+Runs 11 to 14 were stopped without a result.
+
+## 8. Shortened Clock Periods and the Negotiated Router
+
+Runs 15 to 17 placed the tree of 28275eb with the change of 0f57b84 to the
+core and the output slots, 67,975 logic cells and 52,532 flip-flops, with
+every clock constrained at its nominal period less 39 ps (85f0f5e). The
+analytic placer (heap, `--threads 3`) placed each in about 25 minutes,
+including 636 s of annealing refinement on seed 1. The routing was done by
+router2 (`make pnr SEED=n ROUTER=router2 PNR_THREADS=3`, seeds 1 to 3 side
+by side). The estimates after placement are below.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 |
+|---|---:|---:|---:|---:|
+| clk_core | 95.61 | 65.45 | 52.29 | 58.14 |
+| clk_capture_left | 127.63 | 101.03 | 98.30 | 93.72 |
+| clk_capture_right | 127.63 | 58.88 | 57.41 | 64.76 |
+| clk_control | 63.66 | 54.78 | 47.89 | 58.69 |
+| rgmii_rxc | 125.61 | 53.53 | 59.90 | 60.68 |
+| clk_monitor | 93.01 | 285.88 | 250.25 | 269.83 |
+
+The pack log shows the user constraints kept over the ratios that nextpnr
+derives from the shortened PLL input:
+
+```
+Warning:     Overriding derived constraint of 95.6 MHz on net clk_core with user-specified constraint of 95.7 MHz.
+Warning:     Overriding derived constraint of 63.7 MHz on net clk_control with user-specified constraint of 63.8 MHz.
+```
+
+The first number of each line is the constraint kept, as for clk_monitor,
+whose 93 MHz is kept over the oscillator's derived 62 MHz.
+
+router2 reduced the overused wires from about 129,600 to its least of about
+66,000 in five or six passes, then the count rose in every pass, the same on
+all three seeds (seed 3 below). Seeds 2 and 3 were stopped after 12 and 14
+passes, about 75 minutes of routing.
+
+| Pass | 1 | 2 | 3 | 4 | 5 | 6 | 8 | 10 | 12 | 14 |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|
+| Overused wires, thousands | 129.7 | 94.9 | 77.5 | 68.9 | 66.0 | 65.6 | 71.4 | 81.9 | 92.9 | 105.7 |
+
+Neither router finishes the image with every unit, so no clock of it has a
+routed figure and none is a listed miss yet. `make pnr` keeps router1 as its
+default (ROUTER), since router1 routed the 76 % image of section 6. The
+bring-up image, which holds every clock but no core, places and routes with
+every clock met at the shortened periods (`make bringup-pnr`, seed 1):
+clk_capture_left 152.35 MHz against 127.63, clk_capture_right 189.50,
+clk_core 661.81 against 95.61, clk_control 200.64 against 63.66, no hold
+violation.

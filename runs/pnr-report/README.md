@@ -59,6 +59,15 @@ the message shown.
 | A counter constrained to 600 MHz | `clk at 320.10 MHz below 600.24 MHz` |
 | The hold probe | `1 hold violations` |
 | The failed whole-image placement | `cannot read report` |
+| A target of 167.0 MHz for a clock timed at 167.5 (0.3 % faster) | `clock clk_ethernet timed at 167.500 MHz, specified 167.0 MHz` |
+| A target of 167.6 MHz for a clock timed at 167.5 (3.6 ps longer) | `clock clk_ethernet timed at 167.500 MHz, specified 167.6 MHz` |
+
+The last two come from the check of a timed clock against its target since
+the targets moved to the nominal periods less 39 ps (85f0f5e). A clock may
+be timed up to 0.1 % faster than its target and slower only by the 1 ps
+grid of nextpnr's periods, so a target of 167.52 MHz passes against 167.5.
+They were run on the report of an out-of-context transmitter run with a
+one-clock target file.
 
 ## 3. Not checked
 

@@ -114,6 +114,57 @@ binary. readout_long_rate gave 300 events, every record equal to the model,
 measured 31.5 kHz, no drop and busy never set, over 10.08 ms of board time;
 its accepts span 9.51 ms of it.
 
+## 2b. Output Slots, Alignment and the Reference Return
+
+Three faults changed the outcomes of the short set. A core reset cleared
+every output slot, so decisions already written were sent as no-decision
+words, and the checker accepted this as a flush. A decided slot could leave
+at the old phase between the timing receiver's lock and the board frame
+counter's first timing word, and the checker timed no word from a reference
+loss to the end of the retrain after the return. The checker now requires
+every decision whose slot was written before a core reset, and a second
+lane-0 decoder times every valid decision from a reference return until the
+links have retrained (run's latency within half a bit, frame number of its
+board frame, at least one decision a return).
+
+The testbench's standby clock runs at exactly 127 MHz, so the existing
+reference-loss scenarios return at their old phase and never realign.
+reference_loss_drift runs the PHY clock 100 ppm fast and holds the timing
+lane until the switch back, so that the counter realigns after it. The table
+compares the committed RTL of b8c8ca9 with the RTL of 0f57b84, both with the
+new testbench.
+
+| Scenario | b8c8ca9 | 0f57b84 |
+|---|---|---|
+| reset_core_midtraffic | FAIL, frame 83 sent as no-decision | PASS |
+| reset_core_slots_waiting | FAIL, frames 84, 184, 284, 384, 484 flushed | PASS at 8 PLL phases and both divider phases |
+| reference_loss_high, reference_loss_low | PASS, 266 decisions timed after the return | PASS, 265 timed (frames 1535 to 1799), all at 18.2292 |
+| reference_loss_return | PASS, 799 timed | PASS, 798 timed (frames 1535 to 2332) |
+| reference_loss_drift | FAIL, frame 2814 sent at 17.9792 frames against 18.2292, 1,257 frames after the return, and lost word lock | MISS, no shifted decision (251 timed at 18.2292), lost word lock at the realignment |
+
+```
+frame 2814: valid decision after the reference return at 17.9792 frames, the run's latency is 18.2292
+```
+
+On the new RTL the realignment after the switch back still moves the word
+boundary of every output lane by one capture cycle, and each lane logs 5
+framing errors or losses, where the specification asks for framed words
+until the board has settled. The scenario stays a listed miss.
+
+The short set on the working tree of 0f57b84 (`make tb-top-short`, 409 s on
+14 workers beside three place-and-route runs) gave 39 passed, 0 failed and
+the known misses drifting_phase and reference_loss_drift. Its first run, on
+28275eb, answered no register request, because the host model put a receive
+error on the start delimiter of every frame, which the receiver had ignored
+until then (fixed in ea963a5).
+
+The checker times every output word of the 35 scenarios without a reference
+loss, 200 to 27,750 frames each, all at 18.2292 frames. The reference-loss
+scenarios time frames 0 to 83 before the loss at 18.2292 to 18.2304 frames
+(the 39 ps pull at the stop) and, after the return, only the valid decisions,
+all at 18.2292. Words from the loss to the end of the retrain are otherwise
+not timed, because the counter may realign once in that span.
+
 ## 3. Earlier Runs and Fixes
 
 | Tree | Passed | Known misses | Change that followed |
