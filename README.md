@@ -92,8 +92,8 @@ Figures name the commit and run they come from. Run records are in runs/.
 | Clock sources | Reference loss detected in 1.97 to 11.56 frames and framed no-decision words sent with the Ethernet link up, down or at 100 Mb/s; loss monitor on the on-chip oscillator | 542d5f8, `make clock-source-sim` |
 | Clock targets | Every clock constrained and checked at its nominal period less 39 ps (specification, section 15.1): reference, PLL input, capture and standby clocks 127.632162 MHz, clk_core 95.605149, clk_control 63.657648, rgmii_rxc 125.612360, clk_monitor 93.0; the place-and-route check accepts a clock only at its target or up to 0.1 % faster | 85f0f5e, `make fit-check`; runs/pnr-report |
 | Interface timing budgets | Serial lanes in and out, RGMII transmit and MDIO budgeted with each figure marked by its source (doc/interface_timing.rst) | 207ca73 |
-| Planted faults | 4 of 4 planted faults caught by their checks | e9511f2, CI dry run, runs/planted-faults |
-| CI | `bash .ci/run` on a clean clone with an empty HOME: 20 passed, 0 failed in 20.1 min (aim 20 min, 18.1 min at 23f32ed) while four place-and-route runs were routing beside it, the fit check reporting its listed miss; its short top-level run gave 38 passed and the listed miss, the planted faults 4 of 4 caught | e9511f2, CI dry run |
+| Planted faults | 4 of 4 planted faults caught by their checks | 22163be, CI dry run, runs/planted-faults |
+| CI | `bash .ci/run` on a clean clone with an empty HOME: 20 passed, 0 failed in 609 s (aim 20 min) beside one place-and-route run, the fit check reporting its listed miss (67,975 cells); its short top-level run gave 39 passed and the 2 listed misses, the planted faults 4 of 4 caught | 22163be, CI dry run |
 
 ### 3.2 Known Issues
 
