@@ -50,7 +50,7 @@ Release runs outside CI:
 | make model | Rumur models of the register protocol and the commit pipeline (apt package rumur) |
 | make performance | Efficiency, fake-road and multiplicity figures from the model alone |
 | make core-dev, make link-sim, make link-drift | Core front end and link receiver benches |
-| make pnr | Full place and route, one seed (SEED=1 by default, PLACER=heap by default) |
+| make pnr | Full place and route, one seed (SEED=1, PLACER=heap, ROUTER=router1 and PNR_THREADS=3 by default) |
 | make pnr-seeds | Full place and route, seeds 1 to 4 side by side |
 | make tb-top-long | Long top-level runs |
 | make tb-gate | Smoke test on the synthesized netlist |
