@@ -279,8 +279,8 @@ whose 93 MHz is kept over the oscillator's derived 62 MHz.
 
 router2 reduced the overused wires from about 129,600 to its least of about
 66,000 in five or six passes, then the count rose in every pass, the same on
-all three seeds (seed 3 below). Seeds 2 and 3 were stopped after 12 and 14
-passes, about 75 minutes of routing.
+all three seeds (seed 3 below). The runs were stopped after 12 to 14
+passes, 75 to 100 minutes of routing, seed 1 at 106,088 overused wires.
 
 | Pass | 1 | 2 | 3 | 4 | 5 | 6 | 8 | 10 | 12 | 14 |
 |---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|
