@@ -185,8 +185,12 @@ module spy_ram
 
   // ---------------------------------------------------------------- payload writes
   // A frame out of sequence in bits 3:0 starts again at word 0.
+  // take_allowed is kept equal to state == RECORDING || (state == TRIGGERED
+  // && frames_to_write != 0). This keeps the count compare out of
+  // take_frame, which selects the frame that both ages count from.
   logic       frame_start;
   logic       consecutive;
+  logic       take_allowed;
   logic       take_frame;
   logic       writing;
   logic       writing_chunk;
@@ -194,7 +198,7 @@ module spy_ram
 
   assign frame_start   = chunk_valid && chunk_index == 2'd0;
   assign consecutive   = chunk_frame[3:0] == current_frame[3:0] + 4'd1 && !empty;
-  assign take_frame    = frame_start && (state == RECORDING || (state == TRIGGERED && frames_to_write != 8'd0));
+  assign take_frame    = frame_start && take_allowed;
   assign writing_chunk = take_frame || (writing && chunk_valid && chunk_index != 2'd0);
   assign chunk_address = frame_start && !consecutive ? 9'd0 : payload_pointer;
 
@@ -257,6 +261,7 @@ module spy_ram
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       state           <= IDLE;
+      take_allowed    <= 1'b0;
       empty           <= 1'b1;
       full            <= 1'b0;
       current_index   <= 8'd0;
@@ -282,19 +287,24 @@ module spy_ram
       end
 
       if (arm) begin
-        state      <= RECORDING;
-        empty      <= 1'b1;
-        full       <= 1'b0;
-        event_kind <= 3'b000;
+        state        <= RECORDING;
+        take_allowed <= 1'b1;
+        empty        <= 1'b1;
+        full         <= 1'b0;
+        event_kind   <= 3'b000;
       end else if (disarm) begin
-        state <= IDLE;
+        state        <= IDLE;
+        take_allowed <= 1'b0;
       end else if (triggered) begin
         state           <= TRIGGERED;
+        take_allowed    <= post_frames != 8'd0;
         event_kind      <= command_hit ? 3'b001 : accept_hit ? 3'b010 : 3'b100;
         event_age       <= command_hit ? 10'd0 : accept_hit ? newest_frame - accept_frame
                                                             : {5'd0, decided_age};
         frames_to_write <= post_frames;
         settle          <= 4'd15;
+      end else if (take_frame && state == TRIGGERED) begin
+        take_allowed <= frames_to_write != 8'd1;
       end else if (state == TRIGGERED && frame_start && !take_frame) begin
         // Decisions of the last frame held arrive within the latency.
         settle <= settle - 4'd1;

@@ -86,7 +86,7 @@ Figures name the commit and run they come from. Run records are in runs/.
 | Retrain | Worst relock of a whole three-lane receiver group 600 frames (limit 1,000, design target 700); every lane locked within 827 frames of a start with a capture phase slip | b03f4b9, `make link-sim` |
 | Unit and block benches | Unit benches 8 of 8; road mappers 9 core-dev cases with 0 mismatches; peak finders 0 differences over three seeds; ring assembly 4 cases with 0 failures; resolver 651 decisions with 0 mismatches; control block 1,714 checks and Ethernet 602 (interframe gap after a reset, receive errors in the preamble and start delimiter); spy freeze frame at every trigger phase; clock sources 101 checks at each of three oscillator offsets; readout 5 scenarios and monitoring 99,648 ring frames with 0 faults | 9fe89f5, d12ffea, 676fadc, 326e8d8, 28275eb |
 | Unit budgets met | Road mappers 21,456 cells and 56 EBR (budget 23,000), peak finders 7,903 (8,000), receivers 7,848 (8,000), readout 1,194 and 19 EBR (2,000), monitoring 2,636 and 31 EBR (3,200), clocking and status 1,290 (1,500), all in the image; flip-flops 62.7 % (75 %) | 326e8d8, `make fit-check` |
-| Block timing out of context | Each block a third above its clock's shortest cycle (core 127.5 MHz, capture 170.2, control 84.9, Ethernet 167.5): mapper 173.4 to 185.9 MHz, ring builder with the playback switch 149.9 to 176.8, core frame timer 142.0 to 154.9, resolver 128.4 to 133.2 on four seeds (run at 127); capture fabric 177.1 to 182.8 MHz (run at 169.35); Ethernet transmitter 176.8 to 181.0, control block 101.4 to 105.3, readout every clock on four seeds | 9fe89f5, d12ffea, b03f4b9, 326e8d8, 28275eb; runs/block-timing, section 6 |
+| Block timing out of context | Each block a third above its clock's shortest cycle (core 127.5 MHz, capture 170.2, control 84.9, Ethernet 167.5): mapper 173.4 to 185.9 MHz, ring builder with the playback switch 149.9 to 176.8, core frame timer 142.0 to 154.9, resolver 128.4 to 133.2 on four seeds (run at 127); capture fabric 177.1 to 182.8 MHz (run at 169.35); Ethernet transmitter 176.8 to 181.0, control block 101.4 to 105.3, readout every clock on four seeds; monitoring 130.8 to 145.4 MHz on the core clock and 107.5 to 122.3 on the control clock, 2,779 cells | 9fe89f5, d12ffea, b03f4b9, 326e8d8, 28275eb; runs/block-timing, sections 6 and 8 (monitoring: the spy mend) |
 | Core clock in the whole image | clk_core 101.82 MHz against 95.25 on seed 1 with the first timing fixes, also above its shortest-cycle target of 95.61; capture right (137.04 MHz against 127.63), control (67.09 against 63.66), monitor, reference and standby met; crossings 4.59, 5.88 and 2.95 ns against 26, 26 and 31.5 ns; no hold violation reported (the other two clocks miss, 3.2) | tree 207ca73 with the changes of 9fe89f5, before the readout and monitoring units; runs/full-pnr, section 6 |
 | Gate-level smoke test | `make tb-gate`: the scenario gate_tracks_background on the synthesized netlist with the project's I/O, clock and block RAM models passes, 60 frames checked against the model | e9511f2, runs/top-testbench |
 | Clock sources | Reference loss detected in 1.97 to 11.56 frames and framed no-decision words sent with the Ethernet link up, down or at 100 Mb/s; loss monitor on the on-chip oscillator | 542d5f8, `make clock-source-sim` |
@@ -207,9 +207,11 @@ Figures name the commit and run they come from. Run records are in runs/.
     outside the checked frames.
 14. A detector whose layers hold other than 80 chips needs a new image,
     because the 80-position rings are wired into the RTL.
-15. The monitoring units reach 122.3 and 125.3 MHz on two seeds of four out
-    of context against 127.5 MHz, a third above the core clock's shortest
-    cycle (28275eb, runs/block-timing, section 6). Two seeds meet it.
+15. The monitoring units meet 127.5 MHz out of context on four seeds of four
+    (132.6 to 145.4 MHz, runs/block-timing, section 8), but the tightest seed
+    has 0.20 ns of slack, on a rate counter window enable that moves with
+    placement and that no spy logic drives. The rate counter's round compare
+    feeds about 90 enables in one cycle and has not been registered ahead.
 16. Whole-image synthesis in CI runs in parts, each unit kept as a block,
     which costs about 2,300 cells against a flat synthesis (item 4).
 17. The later change to 40 input pairs is not built, so the packs with 33

@@ -175,3 +175,94 @@ because its ODDRX1F cells must drive top-level outputs
 connected only to a top level output`). It has no block timing figure. The
 whole image has no timing figure either, because its placement fails
 (runs/full-pnr).
+
+## 8. Spy Memory After the Freeze-Frame Repair
+
+The freeze-frame repair of 28275eb counts both spy ages (the trigger age
+and the age that decides the decision store) from the frame being taken in
+its own cycle. It formed that frame with a 10-bit select on take_frame in
+front of both subtractions, and take_frame was decoded from the state and an
+8-bit compare of frames_to_write against zero. The take strobe therefore
+reached event_age through the compare, the select and a carry chain in one
+core cycle, which was the critical path of seed 1. On seeds 2 to 4 the worst
+path ran from the chunk position through the frame_start decode, which
+synthesis shares between the spy and the rate counter, to the enables of the
+rate counter's window registers, whose placement had moved with the new
+logic.
+
+The spy now holds a flag, take_allowed, kept equal to state == RECORDING ||
+(state == TRIGGERED && frames_to_write != 0). It is set by an arm, cleared by
+a disarm or a reset, loaded with post_frames != 0 at a trigger and with
+frames_to_write != 1 at each frame taken while triggered. take_frame is the
+frame start and that flag, so the count compare is no longer in front of the
+select. The ages, the decision store rule and every register value are
+unchanged.
+
+A first form of the mend also formed each age twice, from the held and from
+the arriving frame, and let take_frame pick the result after the
+subtraction. It gave 130.2, 123.0, 133.5 and 129.4 MHz on clk_core (112.1,
+114.2, 114.2 and 122.7 MHz on clk_control) with 2,803 cells. Every worst path
+of that run lay inside the rate counter, from round_in_window through the
+round_next carry chain and the window_rounds compare to the enable of
+window_number. With the spy off every worst path, the form above, which adds
+one flip-flop instead of 25 cells, was tried next and kept. A third
+form, which also decodes the spy's frame start in a LUT4 cell of its own so
+that synthesis cannot share it, ran with the same commands on a copy of the
+tree. It gave 130.7, 128.4, 130.6 and 141.8 MHz (113.2, 112.8, 112.1 and
+113.7 MHz on clk_control) with 2,777 cells, every worst path again inside the
+rate counter's round_next chain. It was not kept, because its tightest seed
+is lower than that of the kept form.
+
+The results of `make monitor-ooc` (static placer, clk_core 127.5 MHz,
+clk_control 84.9 MHz, seeds 1 to 4) are listed below. The last two rows ran
+on the working tree on 01fd77d. The first row ran the same commands on a
+copy of 01fd77d holding the spy_ram.sv of 85f0f5e, and gave the figures
+measured before the repair.
+
+| spy_ram.sv | clk_core, seeds 1 to 4 (MHz) | clk_control, seeds 1 to 4 (MHz) | Seeds at 127.5 MHz | Cells |
+|---|---|---|---|---:|
+| Before the repair (85f0f5e) | 131.6, 133.2, 138.5, 135.4 | 112.4, 117.0, 117.1, 115.5 | 4 of 4 | 2,766 |
+| With the repair (28275eb) | 129.2, 125.3, 122.3, 131.1 | 115.0, 117.1, 116.3, 112.2 | 2 of 4 | 2,778 |
+| After the mend | 132.6, 130.8, 141.6, 145.4 | 114.1, 120.1, 107.5, 122.3 | 4 of 4 | 2,779 |
+
+The critical path of seed 1 with the repair ended in the event_age
+subtraction:
+
+```
+Info:   clk-to-q  0.46  0.46 Source block.spy.take_frame_LUT4_Z_D_LUT4_D_Z_CCU2C_S0_CIN_CCU2C_COUT_CIN_CCU2C_COUT_A1_TRELLIS_FF_Q.Q
+Info:      logic  0.21  3.41 Source block.spy.take_frame_LUT4_Z.F
+Info:      logic  0.21  4.80 Source block.spy.freeze_command_LUT4_A_Z_CCU2C_S0_COUT_CCU2C_CIN_A0_LUT4_Z.F
+Info:                               rtl/monitor/spy_ram.sv:294.63-294.90
+Info:      setup  0.00  7.74 Source block.spy.core_error_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_C_Z_LUT4_Z_18_C_LUT4_Z_B_TRELLIS_FF_Q_1.DI
+Info: 2.44 ns logic, 5.30 ns routing
+```
+
+After the mend the worst path of every seed ends in the rate counter, and
+no spy register or age is on it. The tightest, seed 2, runs from the chunk
+position through the chunk_index decode, which the spy's take_frame shares
+with the rate counter's frame_start, both placed beside the spy, and then
+1.67 ns across to the rate counter:
+
+```
+Info:   clk-to-q  0.46  0.46 Source block.chunker.chunk_index_TRELLIS_FF_Q_1.Q
+Info:    routing  1.67  3.95 Net block.rates.config_restart_LUT4_B_A[3] (41,42) -> (65,42)
+Info:      setup  0.00  7.64 Source block.rates.window_number_TRELLIS_FF_Q_6.CE
+Info: 1.71 ns logic, 5.94 ns routing
+```
+
+`make monitor-lint` passed and `make monitor-sim` gave 0 failures (81,510
+accesses, 1,385 spy frames checked, spy triggers in every tap phase), as on
+the repaired RTL. The mended and the repaired spy_ram.sv were also run side by
+side with random stimulus at the block's ports, outside the checkout, for
+three runs of 19.6 million core cycles with about 153,000 triggers each
+(about 35,000 in the cycle that takes a frame). No output or state register
+differed, and the same bench reported differences for the RTL before the
+repair and for a flag cleared one frame late. No formal equivalence check was
+made.
+
+The slack of seed 2 is 0.20 ns, and the first form of the mend put the same
+rate counter enable at 8.13 ns on that seed, so the result of four seeds rests
+on the placement of the rate counter's window enable, which no spy logic
+drives. The rate counter was not changed. The whole image was not placed
+with this change, hold was not examined, and the top-level testbench was not
+run.
