@@ -82,14 +82,19 @@ phase, because no signal crosses from capture to core on a fixed edge pair.
 The pins do, because the board frame begins on a capture clock edge and the
 output lanes send one nibble per capture cycle.
 
-The left capture phase is therefore chosen once, against the timing word.
-When the timing receiver has been locked for 16 control cycles, its bit
-offset within the capture cycle is read. An offset of 2 or 3 bits makes the
-sequencer hold the left capture domain in reset, slip the left divider by one
-edge clock period through ALIGNWD and release the reset again, 16 control
-cycles between steps. The left receivers then train again. The right divider
-keeps the phase it started in, because the right receivers only fill
-frame-numbered slots.
+The left capture phase is therefore chosen at start-up, against the timing
+word. When the timing receiver has been locked for 16 control cycles, its bit
+offset within the capture cycle is read. An offset of 0 or 3 bits, a word that
+ends in the last or first bit of a capture cycle, makes the sequencer hold the
+left capture domain in reset, slip the left divider by one edge clock period
+through ALIGNWD and release the reset again, 16 control cycles between steps.
+The left receivers then train again, and the offset is read again once the
+timing receiver has locked, for at most three slips. The word then ends in
+one of the two middle bits, at offset 1 or 2. A later lock of the timing
+receiver can take the neighbouring eye, one bit earlier or later, and the
+word then still completes in the same capture cycle, so the board frame keeps
+its place against the pins. The right divider keeps the phase it started in,
+because the right receivers only fill frame-numbered slots.
 
 A later loss of lock restarts nothing. The PLL output enables stay set, so the
 outputs keep running while a PLL follows the step of a reference switch. The
@@ -138,16 +143,28 @@ synchronizer, so no short pulse reaches the PLLs. A one-cycle return strobe
 resets the capture and core domains, and the board resynchronizes as after
 those resets.
 
-The output slot read sends the no-decision word from the loss until the
-return strobe, and after it until the board frame counter has taken its first
-timing word after the timing receiver locks again. The standby clock has no
-phase relation to the reference, so the PLL input steps in phase at both
-switches. Each PLL pulls its outputs to the new phase through its loop, by at
-most 39 ps per reference period toward the nearer edge (an assumed loop
-figure, Specification section 15), so the output lanes keep their word
-framing. With a frequency offset between the
-standby clock and the reference, the phase at the return is arbitrary, and the
-board frame counter realigns once when the timing receiver locks again.
+The output slot read sends the no-decision word from the loss until the return
+strobe, and after it until the board frame counter has taken its first timing
+word after the timing receiver locks again. The standby clock has no phase
+relation to the reference, so the PLL input steps in phase at both switches.
+Each PLL pulls its outputs to the new phase through its loop, by at most 39 ps
+per reference period toward the nearer edge (an assumed loop figure,
+Specification section 15), so no output bit is shortened by more than 39 ps.
+
+From the loss until the return strobe the board frame counter takes no timing
+word and steps every four capture cycles. The timing words and data lanes
+keep the machine's rate, so with a frequency offset between the standby clock
+and the reference they drift against the board, and the receivers may lose
+and regain lock on standby without moving the frame. The return strobe resets
+the timing receiver, and the counter realigns once, when it locks again.
+Every output word is framed from the loss up to that realignment. When the
+board returns more than half a capture cycle away from the timing words, the
+realignment moves the output word boundary once, by the capture cycles
+drifted, so the receivers of the output lanes see one framing break there.
+Every decision after it leaves at the latency that the run had before the
+loss, because the PLL brings the capture clock back to its phase against the
+reference and the start-up alignment keeps the timing word off the edges of
+the capture cycle (section 2).
 
 The receive clock plays no part in this, so the board behaves the same with
 the Ethernet link up, down or at 100 Mb/s. The Ethernet domain is held in

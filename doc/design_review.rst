@@ -193,7 +193,7 @@ C10   An accept more than 253 frames late, or       low       An accept naming a
 
 C11   L was defined both as a board-frame offset    low       L = 16 is the board-frame offset (1, 9). At     every top scenario measures the pin
       and from first input bit to first output                the pins, from timing word N to its decision,   latency of every frame
-      bit, which differ by about one frame.                   it lies between about 18.10 and 18.23 frames
+      bit, which differ by about one frame.                   it lies between about 18.16 and 18.29 frames
                                                               by the timing word's bit offset (9).
 
 C12   T had 2 bits for 3 to 5, no refusal was       low       T has 3 bits (12), out-of-range values are      make ctrl-sim (basic_access,

@@ -81,7 +81,7 @@ Payload bit b of data link n carries chip 14 (n mod 6) + b of layer
 floor(n / 6). Link 5 of every layer carries chips 70 to 79 on bits 0 to 9, and
 its bits 10 to 13 are not used. The sides of the links are given in the
 specification, section 3.3. The first bit of data word n must reach its pin
-between 5.5 bit times (10.8 ns) before and 19.5 bit times (38.4 ns) after the
+between 4.5 bit times (8.9 ns) before and 20.5 bit times (40.4 ns) after the
 first bit of timing word n. This is the window of 0.5 frame before to 1.5
 frames after timing word n in which the word must complete deserialization,
 less the part that the capture phase of each lane takes (specification,
@@ -181,18 +181,18 @@ slots are sent in their board frames.
 4. Latency
 ==========
 
-The decision for input frame N is sent in board frame N + L, with L = 16, after
-every reset, retrain and reference loss. From the first bit of timing word N
-to the first bit of its decision at the output pins the latency is L plus the
-timing word itself, its deserialization and the output serializer. It depends
-on the bit offset of the timing word in the capture cycle, 0 or 1 after the
-start-up alignment (CLOCK_STATUS), and on the sampling point within the bit,
-and lies between about 18.10 and 18.23 frames. The top-level testbench, at
-offset 1, measures 18.23 frames. Within a run the figure stays the same after
-every reset, retrain and reference loss, but it can differ from one
-configuration to the next. DECISION_FRAME, LATENCY, the divider phase in
-CLOCK_STATUS and the slot age in LINK_STATE let the latency reached be
-checked on a running board.
+The decision for input frame N is sent in board frame N + L, with L = 16,
+after every reset, retrain and reference loss. From the first bit of timing
+word N to the first bit of its decision at the output pins the latency is L
+plus the timing word itself, its deserialization and the output serializer. It
+depends on the bit offset of the timing word in the capture cycle, 1 or 2
+after the start-up alignment (CLOCK_STATUS), and on the sampling point within
+the bit, and lies between about 18.16 and 18.29 frames. The top-level
+testbench, at offset 1, measures 18.23 frames, and 18.29 frames at offset 2.
+Within a run the figure stays the same after every reset, retrain and
+reference loss, but it can differ from one configuration to the next.
+DECISION_FRAME, LATENCY, the divider phase in CLOCK_STATUS and the slot age in
+LINK_STATE let the latency reached be checked on a running board.
 
 5. Register Access
 ==================

@@ -62,18 +62,19 @@ The status words are measured as follows.
 - MARKER_ERRORS belongs to the board frame counter, which is reset only at
   start-up. The count, and the marker that the next one is compared against,
   are kept through a reset of the left capture domain, during which the word
-  is refused with IN_RESET.
+  is refused with IN_RESET. The counter takes no marker on the standby clock,
+  and the first marker after a reference return starts the compare again.
 - The lock bits of the left and right PLLs can stay clear for one PLL lock
   time after a switch of the PLL input while decisions are already valid
   (specification, section 15.1).
 - The left divider phase is the bit offset of the timing word in the capture
   cycle (0 to 3), as found by the timing receiver's alignment. It is the
   number of bit times by which the word ends before the end of a capture
-  cycle. The start-up alignment leaves it at 0 or 1, and a read of 2 or 3
-  shows a left divider in the other of its two phases. The field is
-  meaningful while bit 6 is set. Bit 7 is set when the start-up alignment
-  slipped the left divider by one edge clock period, and is kept until the
-  next configuration.
+  cycle. The start-up alignment leaves it at 1 or 2. A later lock of the
+  timing receiver on the neighbouring eye can show 0 or 3 without moving the
+  board frame. The field is meaningful while bit 6 is set. Bit 7 is set when
+  the start-up alignment slipped the left divider at least once, and is kept
+  until the next configuration.
 - DECISION_FRAME is the output slot tag of the latest decision that the
   resolver has formed, the board frame N + L in which the decision for input
   frame N is to be sent. It is updated once per frame, when the decision is

@@ -191,10 +191,10 @@ The cable-skew allowance of the board is set at the pins from that rule. A
 word completes deserialization 0.5 to 5 bit times after its last bit reaches
 the pin. The delay tap and the sampling point take 0.5 to 2 bit times of this
 (the tap spans 1.5 bit times at the assumed 25 ps a tap), and the word's bit
-offset in the capture cycle takes 0 to 3. The timing word's offset is 0 or 1
-after the start-up alignment, so it completes 0.5 to 3 bit times after its
+offset in the capture cycle takes 0 to 3. The timing word's offset is 1 or 2
+after the start-up alignment, so it completes 1.5 to 4 bit times after its
 last bit. The first bit of data word n must therefore reach its pin between
-5.5 bit times (10.8 ns) before and 19.5 bit times (38.4 ns) after the first
+4.5 bit times (8.9 ns) before and 20.5 bit times (40.4 ns) after the first
 bit of timing word n, whatever the capture phase of its lane.
 
 4. Ring Assembly
@@ -444,13 +444,15 @@ without a change of L.
 At the pins the latency is 16 frames plus the timing word itself, its
 deserialization and the output lanes' serial delay. It therefore depends on
 the bit offset of the timing word in the capture cycle, which the start-up
-alignment leaves at 0 or 1 (CLOCK_STATUS), and on the sampling point within
+alignment leaves at 1 or 2 (CLOCK_STATUS), and on the sampling point within
 the bit. From the first bit of timing word N to the first bit of its decision
-it lies between about 18.10 and 18.23 frames. The top-level testbench, whose
-timing word lies at offset 1, measures 18.23 frames. The figure of a board
-can change from one configuration to the next, but within a run it stays the
-same after every reset, retrain and reference loss, because none of them
-moves the left capture phase.
+it lies between about 18.16 and 18.29 frames. The top-level testbench, whose
+timing word lies at offset 1, measures 18.23 frames, and 18.29 frames with the
+word moved to offset 2. The figure of a board can change from one
+configuration to the next, but within a run it stays the same after every
+reset, retrain and reference loss, because none of them moves the left capture
+phase, and a lock of the timing receiver on the neighbouring eye leaves the
+timing word in the same capture cycle (Clock and Reset Plan, section 2).
 
 10. Timing and Accept Words
 ===========================
@@ -474,7 +476,11 @@ accept         9:0    accepted frame number mod 1024
 A frame-zero marker arriving in a frame whose number differs from the
 previous marker's by other than ORBIT_LENGTH frames (register, default 1,282)
 increments the marker error counter. The first marker after a resync is only
-recorded.
+recorded. While the board runs on the standby clock no timing word is taken
+(section 15.1), so no command bit acts, and the first marker after the
+return is only recorded as well. No accept word is taken on the standby
+clock either, so an accept that arrives then is neither read out nor
+counted.
 
 11. Output Lanes
 ================
@@ -679,11 +685,9 @@ phase relation to the reference. Each PLL pulls its outputs toward the nearer
 input edge by at most 0.5 % of a reference period (39 ps) per reference
 period, an assumed figure for the EHXPLLL loop, and reports lock one lock time
 after the phase has been pulled in. No output bit is then shortened or
-lengthened by more than 39 ps, so every output word from the loss until the
-board has settled on the returned reference is framed. Every clock is
-therefore timed at its nominal period less 39 ps, and the monitor clock at the
-fastest frequency of its oscillator (section 8.1). The timing targets are
-listed below.
+lengthened by more than 39 ps. Every clock is therefore timed at its nominal
+period less 39 ps, and the monitor clock at the fastest frequency of its
+oscillator (section 8.1). The timing targets are listed below.
 
 ====================================  ===========  ==============
 Clock                                 Nominal      Timed at
@@ -703,12 +707,20 @@ can therefore stay clear for that long after a switch while decisions are
 already valid. After a return to the reference they come back about 1,500
 frames after decisions are sent again.
 
-When the reference has been present for 1,024 frames the switch returns to
-it, and the board resynchronizes as after a capture and core reset. The
+When the reference has been present for 1,024 frames the switch returns to it,
+and the board resynchronizes as after a capture and core reset. The
 no-decision word is sent until the board frame counter has taken its first
-timing word after the timing receiver locks again. The monitor and the switch
-have no reset, so neither a register request nor an Ethernet reset moves the
-PLL input.
+timing word after the timing receiver locks again. The counter takes no timing
+word on the standby clock, where the timing lane drifts against the board and
+its receiver may relock many times, so it realigns once, after the return.
+Every output word is framed from the loss up to that realignment. When the
+board returns more than half a capture cycle away from the timing words, which
+a standby clock off the reference frequency brings about after a long enough
+loss, the realignment moves the output word boundary once, by the capture
+cycles drifted, so the receivers of the output lanes see one framing break
+there. Every decision after it leaves at the latency that the run had before
+the loss. The monitor and the switch have no reset, so neither a register
+request nor an Ethernet reset moves the PLL input.
 
 15.2 Ethernet Link Down
 -----------------------

@@ -62,6 +62,13 @@ REFERENCE_DETECTION_FRAMES = 16
 REFERENCE_RETURN_FRAMES = 1024
 # A window after a reference return is sent as first * 2^20 + last.
 WINDOW_SHIFT = 20
+# The capture cycles by which the board may come back from the standby
+# clock are sent as (least + 128) * 256 + (most + 128).
+CYCLES_BIAS = 128
+# The standby clock takes over when the loss is declared, 2 to 13 frames
+# after the stop, and hands back up to 8 frames after the return is declared.
+STANDBY_FROM_FRAMES = (2, 13)
+STANDBY_TO_FRAMES = 8
 # Slot read of frame n happens in core frame n + 3.
 SLOT_READ = 3
 # The decision of frame n is in its output slot by the end of core frame
@@ -347,6 +354,7 @@ class Plan:
         self.timing_extra = {}
         self.played = {}
         self.return_windows = []
+        self.returns = []
 
     def action(self, frame, offset_ps, name, *numbers):
         numbers = list(numbers) + [0] * (ACTION_NUMBERS - len(numbers))
@@ -495,6 +503,7 @@ class Plan:
         if first >= self.scenario.frames:
             raise ScenarioError(f"the reference returned at frame {back} leaves no checked frame after it")
         self.return_windows.append((first, min(settled, self.scenario.frames - 1)))
+        self.returns.append((frame, back) + standby_cycles(self.scenario.phy_clock_ppm, duration))
 
     def register_event(self, event, current):
         frame = int(event["frame"])
@@ -557,6 +566,18 @@ class Plan:
 
     def marker_event(self, event):
         self.timing_extra[int(event["frame"])] = self.timing_extra.get(int(event["frame"]), 0) | (1 << 13)
+
+
+def standby_cycles(ppm, duration):
+    """Least and most capture cycles by which the board comes back from the standby clock.
+
+    The board gains ppm of the time it runs on the standby clock, and each
+    switch pulls its phase to the nearest edge of the new input, so it
+    comes back a whole number of cycles away, within one cycle of the gain."""
+    spans = [duration + REFERENCE_RETURN_FRAMES - STANDBY_FROM_FRAMES[1],
+             duration + REFERENCE_RETURN_FRAMES + STANDBY_TO_FRAMES - STANDBY_FROM_FRAMES[0]]
+    gains = sorted(ppm * 1.0e-6 * 4 * span for span in spans)
+    return int(np.ceil(gains[0] - 1 + 1.0e-3)), int(np.floor(gains[1] + 1 - 1.0e-3))
 
 
 def apply_write(current, register, data):
@@ -893,6 +914,8 @@ def prepare(scenario, out, corrupt_expected):
             plan.marker_event(event)
         elif kind == "drop":
             plan.action(int(event["frame"]), 0, "drop", FRAME_FAULTS[event["fault"]])
+        elif kind == "status":
+            plan.action(int(event["frame"]), 0, "status", int(bool(event.get("startup", False))))
         else:
             raise ScenarioError(f"unknown event kind {kind}")
 
@@ -966,6 +989,9 @@ def prepare(scenario, out, corrupt_expected):
             handle.write(f"readout_pause {int(first) * 65536 + int(last)}\n")
         for first, last in plan.return_windows:
             handle.write(f"return_window {(first << WINDOW_SHIFT) + last}\n")
+        for loss, back, least, most in plan.returns:
+            handle.write(f"return_loss {loss}\nreturn_back {back}\n"
+                         f"return_cycles {((least + CYCLES_BIAS) << 8) + most + CYCLES_BIAS}\n")
     summary = {
         "name": scenario.name,
         "frames": scenario.frames,
@@ -982,6 +1008,7 @@ def prepare(scenario, out, corrupt_expected):
         "register_host_free": round(host_free),
         "accepts": len(accepts),
         "accepts_ignored": sum(accept_ignored(b, a) for b, a, _ in accepts),
+        "returns": [{"loss": loss, "back": back, "cycles": [least, most]} for loss, back, least, most in plan.returns],
     }
     (out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
     return summary

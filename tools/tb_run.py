@@ -38,6 +38,7 @@ LATENCY = re.compile(r"^latency_ps (\S+) spread_ps (\S+) frames (\S+)")
 STARTED = re.compile(r"^scenario \S+: preamble ")
 
 OUTCOMES = "tests/cases/top/expected.toml"
+DEFAULT_GROUP = "default"
 OUTCOME_KINDS = ("pass", "known-miss")
 
 
@@ -231,6 +232,16 @@ def expand(case_dir, pattern, long_run):
         traffic = text.get("traffic", {})
         frames = traffic.get("long_frames", traffic.get("frames", 300)) if long_run else traffic.get("frames", 300)
         cost = int(traffic.get("preamble", 1024)) + int(frames)
+
+        # A scenario that moves the timing word names its own latency group,
+        # one for all its variants or one per variant.
+        groups = text.get("latency_group", DEFAULT_GROUP)
+        if isinstance(groups, str):
+            groups = [groups] * len(variants)
+        if not isinstance(groups, list) or len(groups) != len(variants) or \
+                not all(isinstance(g, str) and g for g in groups):
+            raise ValueError(f"{path.name}: latency_group must be a name or a list of one name per variant "
+                             f"({len(variants)} here)")
         for index, plusargs in enumerate(variants):
             label = name if len(variants) == 1 else f"{name}_{index}"
             if pattern and not re.search(pattern, label):
@@ -239,14 +250,15 @@ def expand(case_dir, pattern, long_run):
             # scenario's own entry applies to them.
             keys = [name] if long_run and len(variants) > 1 else [label, name]
             runs.append({"label": label, "family": name, "keys": keys, "path": path, "cost": cost,
+                         "group": groups[index],
                          "plusargs": DEFAULT_PLUSARGS + list(text.get("plusargs", [])) + list(plusargs)})
     # Longest runs first, so that the last wave of the pool is short.
     return sorted(runs, key=lambda run: -run["cost"])
 
 
-def new_result(label, family, keys=None):
+def new_result(label, family, keys=None, group=DEFAULT_GROUP):
     return {"name": label, "family": family, "keys": keys or [label, family], "ran": False, "passed": False,
-            "latency": None, "reason": "", "seconds": 0.0}
+            "latency": None, "reason": "", "seconds": 0.0, "group": group}
 
 
 def prepare_scenario(run, out, long_run, corrupt, settings=()):
@@ -270,7 +282,7 @@ def prepare_scenario(run, out, long_run, corrupt, settings=()):
 def simulate_scenario(binary, run, out, timeout, problem):
     label = run["label"]
     directory = out / label
-    result = new_result(label, run["family"], run.get("keys"))
+    result = new_result(label, run["family"], run.get("keys"), run.get("group", DEFAULT_GROUP))
     if problem:
         result["reason"] = problem
         return result
@@ -319,13 +331,18 @@ def latency_checks(results):
     if not timed:
         return
 
-    # Latency must agree across scenarios
-    reference = next((r for r in timed if r["name"] == "tracks_background"), min(timed, key=lambda r: r["name"]))
-    for r in timed:
-        if abs(r["latency"] - reference["latency"]) > LATENCY_TOLERANCE_PS:
-            r["passed"] = False
-            r["reason"] = (r["reason"] + "; " if r["reason"] else "") + \
-                f"latency {r['latency']:.1f} ps differs from {reference['name']} ({reference['latency']:.1f} ps)"
+    # Latency must agree within each group. The timing word phase sets the
+    # pin-to-pin figure, so a scenario that moves it is compared only with
+    # those in its own group.
+    for group in sorted({r["group"] for r in timed}):
+        members = [r for r in timed if r["group"] == group]
+        reference = next((r for r in members if r["name"] == "tracks_background"),
+                         min(members, key=lambda r: r["name"]))
+        for r in members:
+            if abs(r["latency"] - reference["latency"]) > LATENCY_TOLERANCE_PS:
+                r["passed"] = False
+                r["reason"] = (r["reason"] + "; " if r["reason"] else "") + \
+                    f"latency {r['latency']:.1f} ps differs from {reference['name']} ({reference['latency']:.1f} ps)"
 
     # The checker holds every decision to L = 16 board frames through the
     # frame number of its word. At the pins, board frame N begins only once
@@ -415,7 +432,12 @@ def top(args):
     def seconds(r):
         return f"{r['seconds']:5.0f} s"
 
-    status = report(results, stale, [latency, seconds], args.outcomes)
+    groups = max(len(r["group"]) for r in results)
+
+    def group(r):
+        return f"{r['group']:<{groups}}"
+
+    status = report(results, stale, [latency, group, seconds], args.outcomes)
     print(f"wall time {time.time() - started:.0f} s")
     return status
 

@@ -6,7 +6,7 @@ module capture_phase_align (
   input  logic clk_sequencer,
   input  logic clocks_ready,
   input  logic timing_locked,
-  input  logic word_in_second_half,
+  input  logic word_at_cycle_edge,
   output logic divider_slip,
   output logic capture_hold,
   output logic slipped
@@ -20,20 +20,24 @@ module capture_phase_align (
     ALIGNED
   } align_state_t;
 
+  localparam int MAX_SLIPS = 3;
+
   align_state_t state;
   logic [3:0]   wait_count;
+  logic [1:0]   slip_count;
 
   (* ASYNC_REG = "TRUE" *) logic [1:0] locked_sync;
-  (* ASYNC_REG = "TRUE" *) logic [1:0] half_sync;
+  (* ASYNC_REG = "TRUE" *) logic [1:0] edge_sync;
 
   initial begin
     state        = WAIT_TIMING;
     wait_count   = '0;
+    slip_count   = '0;
     divider_slip = 1'b0;
     capture_hold = 1'b0;
     slipped      = 1'b0;
     locked_sync  = '0;
-    half_sync    = '0;
+    edge_sync    = '0;
   end
 
   // ---------------------------------------------------------------- timing lane
@@ -42,20 +46,24 @@ module capture_phase_align (
   // lock has been seen for 16 cycles.
   always_ff @(posedge clk_sequencer) begin
     locked_sync <= {locked_sync[0], timing_locked};
-    half_sync   <= {half_sync[0], word_in_second_half};
+    edge_sync   <= {edge_sync[0], word_at_cycle_edge};
   end
 
   // ---------------------------------------------------------------- phase choice
   // The divider starts in either of two phases and the pins follow it. A
-  // timing word that starts in the second half of a capture cycle slips the
-  // divider by one edge clock period, with the left receivers held in reset.
+  // timing word that ends in the first or last bit of a capture cycle slips
+  // the divider by one edge clock period, with the left receivers held in
+  // reset, so the word ends in one of the two middle bits. A later lock on
+  // the neighbouring eye then still ends the word in the same capture cycle,
+  // and the board frame keeps its place against the pins. The offset is read
+  // again after each slip, because the relock can itself take the other eye.
   always_ff @(posedge clk_sequencer) begin
     wait_count <= wait_count + 1'b1;
     unique case (state)
       WAIT_TIMING:
         if (!clocks_ready || !locked_sync[1]) begin
           wait_count <= '0;
-        end else if (wait_count == '1 && half_sync[1]) begin
+        end else if (wait_count == '1 && edge_sync[1] && slip_count != 2'(MAX_SLIPS)) begin
           capture_hold <= 1'b1;
           state        <= HOLD_CAPTURE;
         end else if (wait_count == '1) begin
@@ -65,6 +73,7 @@ module capture_phase_align (
         if (wait_count == '1) begin
           divider_slip <= 1'b1;
           slipped      <= 1'b1;
+          slip_count   <= slip_count + 2'd1;
           state        <= SLIP_DIVIDER;
         end
       SLIP_DIVIDER:
@@ -75,7 +84,7 @@ module capture_phase_align (
       RELEASE_CAPTURE:
         if (wait_count == '1) begin
           capture_hold <= 1'b0;
-          state        <= ALIGNED;
+          state        <= WAIT_TIMING;
         end
       default: ;
     endcase

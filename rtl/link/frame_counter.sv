@@ -6,6 +6,7 @@ module frame_counter (
   input  logic        clk_capture,
   input  logic        rst_capture,
 
+  input  logic        standby,
   input  logic        timing_locked,
   input  logic        timing_word_valid,
   input  logic [15:0] timing_word,
@@ -33,6 +34,18 @@ module frame_counter (
   localparam int RETRAIN_BIT     = 10;
   localparam int ACCEPT_BIT      = 13;
 
+  // ---------------------------------------------------------------- standby
+  // On the standby clock the timing and accept lanes drift against the
+  // board, so no word of either is taken there and the counter steps every
+  // four cycles. The marker compare starts again after the return. The lock
+  // is registered with the standby level folded in, which keeps the gate out
+  // of the boundary decode. It is never late for a word, because the
+  // receiver raises its word strobe a cycle after a take in the locked state.
+  logic locked;
+  logic word_valid;
+
+  assign word_valid = timing_word_valid && !standby;
+
   // ---------------------------------------------------------------- boundary
   // Without a locked timing lane the counter steps every four capture cycles,
   // so the output lanes stay framed. After lock the count runs on by itself
@@ -49,7 +62,7 @@ module frame_counter (
   logic        resync_pending;
 
   assign timing_frame = l1t_pkg::word_frame(timing_word);
-  assign resync       = timing_word_valid && timing_word[RESYNC_BIT];
+  assign resync       = word_valid && timing_word[RESYNC_BIT];
 
   // The frame boundary is decoded in five copies, one for the control bits
   // and one for each half of the count and of its Gray copy. The timing word
@@ -71,7 +84,7 @@ module frame_counter (
   // only the count, and the Gray register can sit near the core.
   for (genvar c = 0; c < COPIES; c++) begin : g_step
     frame_step_decode #(.LATE_REALIGN (c >= 3)) decode (
-      .timing_locked     (timing_locked),
+      .timing_locked     (locked),
       .timing_word_valid (timing_word_valid),
       .timing_frame      (timing_frame),
       .aligned           (aligned),
@@ -138,6 +151,7 @@ module frame_counter (
 
   always_ff @(posedge clk_capture or posedge rst_capture) begin
     if (rst_capture) begin
+      locked         <= 1'b0;
       frame_number   <= '0;
       frame_gray     <= '0;
       gray_realign   <= '0;
@@ -146,8 +160,10 @@ module frame_counter (
       skipping       <= 1'b0;
       resync_pending <= 1'b0;
     end else begin
-      if (!timing_locked || aligned) begin
-        aligned  <= timing_locked;
+      locked <= timing_locked && !standby;
+
+      if (!locked || aligned) begin
+        aligned  <= locked;
         skipping <= 1'b0;
       end else if (timing_word_valid) begin
         aligned  <= frame_last;
@@ -203,10 +219,10 @@ module frame_counter (
       marker_checked     <= 1'b0;
       marker_error_count <= '0;
     end else begin
-      marker_pending <= timing_word_valid && timing_word[FRAME_ZERO_BIT] && !resync;
+      marker_pending <= word_valid && timing_word[FRAME_ZERO_BIT] && !resync;
       marker_checked <= marker_pending && marker_recorded && !resync;
 
-      if (resync) begin
+      if (resync || standby) begin
         marker_recorded <= 1'b0;
       end else if (marker_pending) begin
         marker_frame    <= frame_number;
@@ -227,10 +243,10 @@ module frame_counter (
       accept_type         <= '0;
       accept_frame        <= '0;
     end else begin
-      board_reset_request <= timing_word_valid && timing_word[BOARD_RESET_BIT];
-      retrain_all_request <= timing_word_valid && timing_word[RETRAIN_BIT];
-      accept_valid        <= accept_word_valid && accept_word[ACCEPT_BIT];
-      if (accept_word_valid && accept_word[ACCEPT_BIT]) begin
+      board_reset_request <= word_valid && timing_word[BOARD_RESET_BIT];
+      retrain_all_request <= word_valid && timing_word[RETRAIN_BIT];
+      accept_valid        <= accept_word_valid && !standby && accept_word[ACCEPT_BIT];
+      if (accept_word_valid && !standby && accept_word[ACCEPT_BIT]) begin
         accept_type  <= accept_word[12:10];
         accept_frame <= accept_word[9:0];
       end
@@ -270,14 +286,17 @@ module frame_step_decode #(
     else                          boundary = frame_cycle == 2'd3;
   end
 
-  assign realign = boundary && timing_word_valid && !aligned;
+  logic realigning;
+
+  assign realigning = timing_locked && timing_word_valid && !aligned;
+  assign realign    = boundary && realigning;
 
   if (LATE_REALIGN) begin : g_late
-    assign last     = boundary && !(timing_word_valid && !aligned);
+    assign last     = boundary && !realigning;
     assign next_low = frame_low + 2'd1;
   end else begin : g_now
     assign last     = boundary;
-    assign next_low = (timing_word_valid && !aligned) ? timing_frame : frame_low + 2'd1;
+    assign next_low = realigning ? timing_frame : frame_low + 2'd1;
   end
 
   assign wraps = !(( next_low[1] && !frame_low[1]) ||

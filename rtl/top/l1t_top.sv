@@ -238,11 +238,26 @@ module l1t_top
   logic [2:0] accept_type;
   logic [9:0] accept_frame;
 
+  logic lost_capture;
+
+  cdc_sync standby_sync (
+    .clk (clk_capture_left),
+    .rst (rst_frame_counter),
+    .in  (on_standby),
+    .out (lost_capture)
+  );
+
   // The counter runs on its own reset, so it keeps counting through a
-  // capture reset and the output lanes keep their framing.
+  // capture reset and the output lanes keep their framing. On the standby
+  // clock the timing lane drifts against the board, so a relock would move
+  // the frame and a word taken near the eye's edge can pass its check with
+  // wrong bits. The counter takes no timing word there and realigns once
+  // after the return, when the return strobe has reset the timing receiver
+  // and it locks again.
   frame_counter board_frame (
     .clk_capture         (clk_capture_left),
     .rst_capture         (rst_frame_counter),
+    .standby             (lost_capture),
     .timing_locked       (timing_locked),
     .timing_word_valid   (timing_word_valid),
     .timing_word         (timing_word),
@@ -268,7 +283,7 @@ module l1t_top
     .clk_sequencer       (clk_control),
     .clocks_ready        (left_ready),
     .timing_locked       (timing_locked),
-    .word_in_second_half (timing_bit_offset[1]),
+    .word_at_cycle_edge  (timing_bit_offset[1] == timing_bit_offset[0]),
     .divider_slip        (left_divider_slip),
     .capture_hold        (left_capture_hold),
     .slipped             (left_slipped)
@@ -515,16 +530,8 @@ module l1t_top
     .slot_write_data     (decision_payload)
   );
 
-  logic             lost_capture;
   logic             force_idle;
   logic [3:0][13:0] lane_payload;
-
-  cdc_sync standby_sync (
-    .clk (clk_capture_left),
-    .rst (rst_frame_counter),
-    .in  (on_standby),
-    .out (lost_capture)
-  );
 
   // ---------------------------------------------------------------- resync quiet
   // A resync renumbers every frame in flight, so the L frames after it are
@@ -546,7 +553,7 @@ module l1t_top
       else if (frame_last && quiet_frames != '0)
         quiet_frames <= quiet_frames - 5'd1;
 
-      if (timing_word_valid && timing_word[RESYNC_BIT])
+      if (timing_word_valid && !lost_capture && timing_word[RESYNC_BIT])
         resync_seen <= 1'b1;
       else if (frame_last)
         resync_seen <= 1'b0;

@@ -30,6 +30,10 @@ module decision_checker #(
   localparam int MAX_VARIANTS = 8;
   localparam int MAX_REPORTS  = 25;
 
+  // Words are grouped this late, so that a framing break has ended in a
+  // relock and its words are known before they are judged.
+  localparam real GROUP_DELAY_FRAMES = 64.0;
+
   // ---------------------------------------------------------------- expectations
   logic [55:0] expected      [MAX_FRAMES];
   logic [7:0]  policy        [MAX_FRAMES];
@@ -47,6 +51,11 @@ module decision_checker #(
   // and kept per frame for the readout checks.
   bit  ignore_busy;
   bit  busy_seen [MAX_FRAMES];
+
+  // Checks seen to fail on purpose (+fault_demo=name)
+  string fault_demo;
+
+  initial if (!$value$plusargs("fault_demo=%s", fault_demo)) fault_demo = "";
 
   // ---------------------------------------------------------------- results
   int  groups;
@@ -70,7 +79,16 @@ module decision_checker #(
   bit  in_window;
   int  window_first;
   int  window_last;
-  int  window_faults [4];
+  real window_start_ps;
+
+  // Reference returns: the loss, the switch back and the capture cycles by
+  // which the board may come back away from the timing words
+  real return_loss_ps [$];
+  real return_switch_ps [$];
+  int  return_cycles_min [$];
+  int  return_cycles_max [$];
+  int  realignments;
+  int  break_words;
 
   lane_word_t pending [4][$];
 
@@ -144,6 +162,13 @@ module decision_checker #(
     reports++;
   endfunction
 
+  // Framing verdicts of a window are few, so each is shown whatever the
+  // number of failures before it.
+  function automatic void fail_framing(input string message);
+    failures++;
+    $display("[%t] FAIL %s", $realtime, message);
+  endfunction
+
   function automatic string show(input logic [55:0] word);
     return $sformatf("%04h %04h %04h %04h", word[55:42], word[41:28], word[27:14], word[13:0]);
   endfunction
@@ -173,32 +198,196 @@ module decision_checker #(
   endfunction
 
   // ---------------------------------------------------------------- framing
-  // Framing errors and losses of word lock of one output lane so far.
-  function automatic int lane_faults(input int k);
+  function automatic void lane_breaks(input int k, output lane_break_t list [$]);
     case (k)
-      0:       return lane[0].framing_errors + lane[0].losses;
-      1:       return lane[1].framing_errors + lane[1].losses;
-      2:       return lane[2].framing_errors + lane[2].losses;
-      default: return lane[3].framing_errors + lane[3].losses;
+      0:       list = lane[0].decoder.breaks;
+      1:       list = lane[1].decoder.breaks;
+      2:       list = lane[2].decoder.breaks;
+      default: list = lane[3].decoder.breaks;
     endcase
+  endfunction
+
+  // Board frame of a word from its start and f, and its distance from the
+  // run's latency. Both hold within about two frames either side.
+  function automatic int word_board(input real start_ps, input logic [1:0] f);
+    int latest;
+    latest = $floor((start_ps - origin_ps) / FRAME_PS) - preamble;
+    return latest - ((latest - int'(f)) & 3);
+  endfunction
+
+  function automatic real grid_offset(input real start_ps, input logic [1:0] f);
+    return start_ps - frame_origin(word_board(start_ps, f)) - offset_ps;
+  endfunction
+
+  // A word cut by the move of the word boundary is told from the last word
+  // of the old run only where its f fails, so a break is placed within a
+  // bracket of board frames: the last word of the old run is at most the
+  // last good one, and at least the one before the first word of the run
+  // that the lane resumed on.
+  function automatic void break_bracket(input lane_break_t br, output int last_old, output int first_new);
+    last_old  = word_board(br.good_ps, br.good_f);
+    first_new = word_board(br.resume_ps, br.resume_f) - int'($floor((br.resume_ps - br.run_ps) / FRAME_PS + 0.5));
+  endfunction
+
+  // Words from the first that may have been cut up to the resumed one are
+  // only judged with the break itself.
+  function automatic bit within_break(input real start_ps);
+    lane_break_t list [$];
+    int          last_old;
+    int          first_new;
+    real         from_ps;
+    for (int k = 0; k < 4; k++) begin
+      lane_breaks(k, list);
+      for (int b = list.size() - 1; b >= 0 && list[b].good_ps >= window_start_ps - 8.0 * FRAME_PS; b--) begin
+        from_ps = list[b].good_ps;
+        if (list[b].ended) begin
+          break_bracket(list[b], last_old, first_new);
+          if (last_old - first_new + 1 >= 0 && last_old - first_new + 1 <= 8)
+            from_ps = list[b].good_ps - (last_old - first_new + 1) * FRAME_PS;
+        end
+        if (start_ps > from_ps + BIT_PS / 2.0 && (!list[b].ended || start_ps < list[b].resume_ps - BIT_PS / 2.0))
+          return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic string cycle_range(input int r);
+    if (return_cycles_min[r] == return_cycles_max[r]) return $sformatf("%0d", return_cycles_min[r]);
+    return $sformatf("%0d to %0d", return_cycles_min[r], return_cycles_max[r]);
+  endfunction
+
+  function automatic void add_return(input real loss_ps, input real switch_ps, input int cycles_min,
+                                     input int cycles_max);
+    return_loss_ps.push_back(loss_ps);
+    return_switch_ps.push_back(switch_ps);
+    return_cycles_min.push_back(cycles_min);
+    return_cycles_max.push_back(cycles_max);
   endfunction
 
   // The latency is not held in a timing-free window, which covers a
   // reference loss and both clock switches, but every word in it must still
-  // be framed. The lane counts are taken when the first and the last frame
-  // of the window are grouped, and the decoders run four to five frames ahead.
-  function automatic void open_window(input int frame);
-    in_window    = 1'b1;
-    window_first = frame;
-    for (int k = 0; k < 4; k++) window_faults[k] = lane_faults(k);
+  // be framed. The window spans the words of its first frame to those of
+  // the first frame after it.
+  function automatic void open_window(input int frame, input real start_ps);
+    in_window       = 1'b1;
+    window_first    = frame;
+    window_start_ps = start_ps;
   endfunction
 
-  function automatic void close_window();
+  // Only the realignment after a return may break the framing, once on
+  // every lane in the same frame. It lengthens one word by the capture
+  // cycles that the board came back away from the timing words, and the
+  // words after it are on the run's grid again.
+  function automatic void close_window(input real end_ps);
+    lane_break_t list [$];
+    int          taken [$];
+    int          frame_low [$];
+    int          frame_high [$];
+    int          cycles_at [$];
+    int          lanes_at [$];
+    int          r;
+    int          board;
+    int          cycles;
+    int          last_old;
+    int          first_new;
+    real         offset_before;
+    real         offset_after;
+    string       where;
+    string       lost_text;
+
     in_window = 1'b0;
-    for (int k = 0; k < 4; k++)
-      if (lane_faults(k) != window_faults[k])
-        fail($sformatf("frames %0d to %0d: output lane %0d shows %0d framing errors or losses of word lock",
-                       window_first, window_last, k, lane_faults(k) - window_faults[k]));
+    lost_text = ", word lock lost";
+    foreach (return_switch_ps[i]) begin
+      taken.push_back(0);
+      frame_low.push_back(-1000000000);
+      frame_high.push_back(1000000000);
+      cycles_at.push_back(0);
+      lanes_at.push_back(0);
+    end
+    for (int k = 0; k < 4; k++) begin
+      lane_breaks(k, list);
+      if (fault_demo == "break_twice" && k == 0 && list.size() != 0) list.push_back(list[list.size() - 1]);
+      foreach (list[b]) begin
+        if (list[b].first_ps < window_start_ps || list[b].first_ps >= end_ps || fault_demo == "no_break") continue;
+        board = word_board(list[b].good_ps, list[b].good_f);
+        where = $sformatf("frames %0d to %0d: output lane %0d lost its framing after the word of board frame %0d",
+                          window_first, window_last, k, board);
+
+        // The latest switch back before the break, with no loss after it
+        r = -1;
+        foreach (return_switch_ps[i])
+          if (return_switch_ps[i] <= list[b].first_ps
+              && (i + 1 >= return_loss_ps.size() || return_loss_ps[i + 1] > list[b].first_ps)) r = i;
+        if (r < 0) begin
+          fail_framing($sformatf("%s before the switch back%s", where, list[b].lost ? lost_text : ""));
+          continue;
+        end
+        if (taken[r] != 0) begin
+          fail_framing($sformatf("%s, the second break since the switch back", where));
+          continue;
+        end
+        taken[r] = 1;
+        if (!list[b].ended) begin
+          fail_framing($sformatf("%s and had not regained it at the end of the window", where));
+          continue;
+        end
+
+        // Capture cycles away, within the range taken modulo a frame
+        offset_before = grid_offset(list[b].good_ps, list[b].good_f);
+        offset_after  = grid_offset(list[b].resume_ps, list[b].resume_f);
+        cycles = -int'($floor(offset_before / REFERENCE_PS + 0.5));
+        if (offset_before + cycles * REFERENCE_PS > TOLERANCE_PS || offset_before + cycles * REFERENCE_PS < -TOLERANCE_PS) begin
+          fail_framing($sformatf("%s, %.1f ps from the run's latency before it, not a whole number of capture cycles",
+                         where, offset_before));
+          continue;
+        end
+        for (int c = return_cycles_min[r]; c <= return_cycles_max[r]; c++)
+          if (((c - cycles) % 4 + 4) % 4 == 0) cycles = c;
+        if (fault_demo == "break_cycles") cycles += 4;
+        break_bracket(list[b], last_old, first_new);
+        if (fault_demo == "break_frame" && k == 3) begin
+          last_old  += 4;
+          first_new += 4;
+        end
+        if (cycles < return_cycles_min[r] || cycles > return_cycles_max[r] || cycles % 4 == 0)
+          fail_framing($sformatf("%s, %.1f ps from the run's latency before it, where the board may come back %s capture cycles away and not 0",
+                         where, offset_before, cycle_range(r)));
+        else if (offset_after > TOLERANCE_PS || offset_after < -TOLERANCE_PS)
+          fail_framing($sformatf("%s, %.1f ps from the run's latency after it", where, offset_after));
+        else if (first_new - 1 > last_old)
+          fail_framing($sformatf("%s, renumbered: the old run ends by board frame %0d and the new one begins at %0d", where,
+                         last_old, first_new));
+        else begin
+          if (first_new - 1 > frame_low[r]) frame_low[r] = first_new - 1;
+          if (last_old < frame_high[r]) frame_high[r] = last_old;
+          cycles_at[r] = cycles;
+          lanes_at[r]++;
+        end
+      end
+      for (int i = 0; i < taken.size(); i++) taken[i] = 0;
+    end
+
+    // A board that came back away from the timing words must realign in
+    // the window, on every lane in one frame.
+    foreach (return_switch_ps[i]) begin
+      if (return_switch_ps[i] < window_start_ps || return_switch_ps[i] >= end_ps) continue;
+      if (lanes_at[i] == 4 && frame_low[i] <= frame_high[i]) begin
+        realignments++;
+        $display("[%t] frames %0d to %0d: realignment after the reference return, the word of board frame %0d%s lengthened by %0d capture cycles on every output lane",
+                 $realtime, window_first, window_last, frame_low[i],
+                 frame_high[i] > frame_low[i] ? $sformatf(" (or up to %0d)", frame_high[i]) : "",
+                 ((cycles_at[i] % 4) + 4) % 4);
+      end else if (lanes_at[i] == 4)
+        fail_framing($sformatf("frames %0d to %0d: the output lanes broke their framing in different frames at the realignment after the reference return",
+                       window_first, window_last));
+      else if (lanes_at[i] == 0 && (return_cycles_min[i] > 0 || return_cycles_max[i] < 0))
+        fail_framing($sformatf("frames %0d to %0d: no realignment after the reference return, where the board comes back %s capture cycles away",
+                       window_first, window_last, cycle_range(i)));
+      else if (lanes_at[i] != 0)
+        fail_framing($sformatf("frames %0d to %0d: the realignment after the reference return broke the framing of %0d output lanes, not all 4",
+                       window_first, window_last, lanes_at[i]));
+    end
   endfunction
 
   // ---------------------------------------------------------------- grouping
@@ -265,10 +454,14 @@ module decision_checker #(
     groups++;
 
     if ((rule & FLAG_TIMING_FREE) != 0) begin
-      if (!in_window) open_window(frame);
+      if (!in_window) open_window(frame, start_ps);
       window_last = frame;
     end else if (in_window) begin
-      close_window();
+      close_window(start_ps);
+    end
+    if (in_window && within_break(start_ps)) begin
+      break_words++;
+      return;
     end
 
     // Framing and timing
@@ -382,6 +575,8 @@ module decision_checker #(
     first_valid      = -1;
     last_masked      = -1;
     in_window        = 1'b0;
+    realignments     = 0;
+    break_words      = 0;
     window_first     = -1;
     window_last      = -1;
     forever begin
@@ -390,16 +585,25 @@ module decision_checker #(
       while (lane[1].decoder.words.size() > 0) pending[1].push_back(lane[1].decoder.words.pop_front());
       while (lane[2].decoder.words.size() > 0) pending[2].push_back(lane[2].decoder.words.pop_front());
       while (lane[3].decoder.words.size() > 0) pending[3].push_back(lane[3].decoder.words.pop_front());
-      while (pending[0].size() > 0 && pending[0][0].start_ps < $realtime - 4.0 * FRAME_PS)
+      while (pending[0].size() > 0 && pending[0][0].start_ps < $realtime - GROUP_DELAY_FRAMES * FRAME_PS)
         group_oldest();
     end
   end
 
   // ---------------------------------------------------------------- closing
+  task automatic flush();
+    while (lane[0].decoder.words.size() > 0) pending[0].push_back(lane[0].decoder.words.pop_front());
+    while (lane[1].decoder.words.size() > 0) pending[1].push_back(lane[1].decoder.words.pop_front());
+    while (lane[2].decoder.words.size() > 0) pending[2].push_back(lane[2].decoder.words.pop_front());
+    while (lane[3].decoder.words.size() > 0) pending[3].push_back(lane[3].decoder.words.pop_front());
+    while (pending[0].size() > 0 && pending[0][0].start_ps < $realtime - FRAME_PS) group_oldest();
+  endtask
+
   task automatic finish(input int expect_first, input int expect_last);
     int unseen;
     unseen = 0;
-    if (in_window) close_window();
+    flush();
+    if (in_window) close_window(1.0e18);
     for (int n = expect_first; n <= expect_last && n < frames; n++)
       if ((int'(policy[n]) & 15) != POLICY_UNCHECKED && (int'(policy[n]) & FLAG_TIMING_FREE) == 0
           && !seen[n]) begin
@@ -408,10 +612,13 @@ module decision_checker #(
       end
     if (unseen > 5) fail($sformatf("%0d checked frames in all had no decision", unseen));
     if (!have_offset) fail("no output word was timed");
-    $display("checker: %0d frames checked, %0d valid, %0d no-decision, %0d masked, %0d excused",
-             groups, valid_decisions, no_decisions, masked_decisions, excused);
+    $display("checker: %0d frames checked, %0d valid, %0d no-decision, %0d masked, %0d excused, %0d in a framing break",
+             groups, valid_decisions, no_decisions, masked_decisions, excused, break_words);
     $display("checker: first valid decision for frame %0d, last masked decision for frame %0d",
              first_valid, last_masked);
+    if (return_switch_ps.size() != 0)
+      $display("checker: %0d realignments with a framing break after %0d reference returns", realignments,
+               return_switch_ps.size());
     if (have_offset)
       $display("latency_ps %.1f spread_ps %.1f frames %.4f", offset_ps + LATENCY * FRAME_PS,
                offset_max_ps - offset_min_ps, (offset_ps + LATENCY * FRAME_PS) / FRAME_PS);

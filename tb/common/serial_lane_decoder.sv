@@ -37,6 +37,18 @@ module serial_lane_decoder #(
   // signalled by a strobe.
   lane_word_t  words [$];
 
+  // A break opens at the first bad word or loss after a good word, and
+  // closes at a relock or after eight good words in a row. Every bit
+  // offset keeps the start of its current run of words in frame order, so
+  // that a break records where the run that it resumed on began.
+  lane_break_t breaks [$];
+  logic [1:0]  steady_f [16];
+  real         steady_since [16];
+  bit          in_break;
+  bit          have_good;
+  real         good_ps;
+  logic [1:0]  good_f;
+
   initial begin
     locked         = 1'b0;
     word_count     = 0;
@@ -53,12 +65,45 @@ module serial_lane_decoder #(
     lock_offset    = 0;
     previous_f     = 2'd0;
     error_history  = 8'd0;
+    in_break       = 1'b0;
+    have_good      = 1'b0;
+    good_ps        = 0.0;
+    good_f         = 2'd0;
     for (int o = 0; o < 16; o++) begin
       run_length[o] = 0;
       last_f[o]     = 2'd0;
       bit_start[o]  = 0.0;
+      steady_f[o]     = 2'd0;
+      steady_since[o] = 0.0;
     end
   end
+
+  // ---------------------------------------------------------------- breaks
+  function automatic void open_break(input real at_ps, input bit lost);
+    if (in_break) begin
+      if (lost) breaks[breaks.size() - 1].lost = 1'b1;
+      return;
+    end
+    if (!have_good) return;
+    in_break = 1'b1;
+    breaks.push_back('{first_ps: at_ps, good_ps: good_ps, good_f: good_f, resume_ps: 0.0, resume_f: 2'd0,
+                       run_ps: 0.0, lost: lost, ended: 1'b0});
+  endfunction
+
+  function automatic void good_word(input real at_ps, input logic [1:0] f);
+    if (in_break && error_history == 8'd0) begin
+      breaks[breaks.size() - 1].resume_ps = at_ps;
+      breaks[breaks.size() - 1].resume_f  = f;
+      breaks[breaks.size() - 1].run_ps    = steady_since[lock_offset];
+      breaks[breaks.size() - 1].ended     = 1'b1;
+      in_break = 1'b0;
+    end
+    if (!in_break) begin
+      have_good = 1'b1;
+      good_ps   = at_ps;
+      good_f    = f;
+    end
+  endfunction
 
   // ---------------------------------------------------------------- word search
   task automatic take_bit(input logic value, input real start_ps);
@@ -70,6 +115,8 @@ module serial_lane_decoder #(
     bit_index++;
     offset = bit_index % 16;
     f = word_frame(shift);
+    if (f != steady_f[offset] + 2'd1) steady_since[offset] = bit_start[bit_index % 16];
+    steady_f[offset] = f;
 
     if (!locked) begin
       run_length[offset] = (f == last_f[offset] + 2'd1) ? run_length[offset] + 1 : 1;
@@ -91,9 +138,12 @@ module serial_lane_decoder #(
       word_start_ps = bit_start[bit_index % 16];
       word_count++;
       words.push_back('{word_start_ps, f, shift[13:0]});
+      if (error_history[0]) open_break(word_start_ps, 1'b0);
+      else                  good_word(word_start_ps, f);
       if ($countones(error_history) >= 4) begin
         locked = 1'b0;
         losses++;
+        open_break(word_start_ps, 1'b1);
         for (int o = 0; o < 16; o++) run_length[o] = 0;
       end
     end
@@ -113,7 +163,10 @@ module serial_lane_decoder #(
         glitches++;
       end else begin
         if (bits > MAX_RUN) begin
-          if (locked) losses++;
+          if (locked) begin
+            losses++;
+            open_break(last_edge_ps, 1'b1);
+          end
           locked = 1'b0;
           for (int o = 0; o < 16; o++) run_length[o] = 0;
           bits = MAX_RUN;

@@ -66,6 +66,20 @@ package tb_pkg;
     logic [13:0] payload;
   } lane_word_t;
 
+  // A framing break of one output lane: the last good word before it, the
+  // first good word after it, the first word of the unbroken run that it
+  // belongs to, and whether word lock was lost in between.
+  typedef struct {
+    real        first_ps;
+    real        good_ps;
+    logic [1:0] good_f;
+    real        resume_ps;
+    logic [1:0] resume_f;
+    real        run_ps;
+    bit         lost;
+    bit         ended;
+  } lane_break_t;
+
   // Bit k is set when input lane k sent something other than the prepared
   // word of that stimulus frame.
   logic [31:0] corrupted_lanes [MAX_FRAMES];

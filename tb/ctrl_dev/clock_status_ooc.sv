@@ -14,7 +14,7 @@ module clock_status_ooc (
   input  logic        left_ready,
   input  logic        right_ready,
   input  logic        timing_locked,
-  input  logic        word_in_second_half,
+  input  logic        word_at_cycle_edge,
   input  logic        board_reset,
   input  logic [4:0]  request,
   input  logic [31:0] core_frame,
@@ -64,7 +64,7 @@ module clock_status_ooc (
     .clk_sequencer       (clk_control),
     .clocks_ready        (left_ready),
     .timing_locked       (timing_locked),
-    .word_in_second_half (word_in_second_half),
+    .word_at_cycle_edge  (word_at_cycle_edge),
     .divider_slip        (divider_slip),
     .capture_hold        (capture_hold),
     .slipped             (slipped)

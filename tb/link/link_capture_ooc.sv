@@ -30,6 +30,7 @@ module link_capture_ooc
   input  logic [3:0][13:0]            core_payload,
   input  logic [31:0]                 orbit_length,
   input  logic                        force_idle,
+  input  logic                        standby,
 
   output logic [31:0]                 frame_gray,
   output logic [15:0]                 marker_errors,
@@ -124,9 +125,15 @@ module link_capture_ooc
   logic        realign;
   logic [3:0][13:0] lane_payload;
 
+  // The image takes the standby level from a synchronizer register
+  logic standby_sync;
+
+  always_ff @(posedge clk_capture) standby_sync <= standby;
+
   frame_counter counter (
     .clk_capture         (clk_capture),
     .rst_capture         (rst_capture),
+    .standby             (standby_sync),
     .timing_locked       (timing_locked[0]),
     .timing_word_valid   (timing_valid[0]),
     .timing_word         (timing_word[0]),

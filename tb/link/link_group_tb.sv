@@ -66,18 +66,20 @@ module link_group_tb;
 
   // ---------------------------------------------------------------- capture phase
   // With +phase_slip=1 the start-up slips the divider once the timing
-  // receiver locks, as the image does for a timing word in the second half
-  // of a capture cycle, and the group trains again.
+  // receiver locks, as the image does for a timing word that ends at the
+  // edge of a capture cycle, and the group trains again.
   bit   phase_slip = 1'b0;
   logic timing_locked;
+  logic slipped;
 
   capture_phase_align align (
-    .clk_sequencer       (clk_control),
-    .clocks_ready        (!rst_board),
-    .timing_locked       (timing_locked),
-    .word_in_second_half (phase_slip),
-    .divider_slip        (divider_slip),
-    .capture_hold        (capture_hold)
+    .clk_sequencer      (clk_control),
+    .clocks_ready       (!rst_board),
+    .timing_locked      (timing_locked),
+    .word_at_cycle_edge (phase_slip && !slipped),
+    .divider_slip       (divider_slip),
+    .capture_hold       (capture_hold),
+    .slipped            (slipped)
   );
 
   // ==========================================================================

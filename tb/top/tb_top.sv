@@ -42,6 +42,9 @@ module tb_top;
   int          frames;
   int          stimulus_frames;
   int          failures;
+  int          skew_bits;
+  string       stop_text;
+  int          reference_stop;
 
   for (genvar k = 0; k < INPUT_LANES; k++) begin : input_lane
     serial_lane_driver #(.LANE(k)) driver (
@@ -181,8 +184,15 @@ module tb_top;
   // lane 0 times them. Each window must time at least one.
   localparam int  WINDOW_SHIFT = 20;
   localparam int  RULE_ANY     = 6;
-  localparam real WINDOW_DELAY_FRAMES = 5.0;
+  localparam real WINDOW_DELAY_FRAMES = 64.0;
 
+  localparam int  RETURN_FRAMES = 1024;
+  localparam int  CYCLES_BIAS   = 128;
+
+  int  return_loss [$];
+  int  return_back [$];
+  int  return_cycles [$];
+  real return_end_ps [$];
   int  window_first [$];
   int  window_last [$];
   int  window_timed [$];
@@ -212,21 +222,41 @@ module tb_top;
     .glitches       (watch_glitches)
   );
 
+  // Words that the second decoder took while the lane framing was broken
+  // are judged with the break, from the first word that may have been cut.
+  function automatic bit watch_in_break(input real start_ps);
+    int  last_old;
+    int  first_new;
+    real from_ps;
+    for (int b = return_watch.breaks.size() - 1; b >= 0 && b >= return_watch.breaks.size() - 4; b--) begin
+      from_ps = return_watch.breaks[b].good_ps;
+      if (return_watch.breaks[b].ended) begin
+        decisions.break_bracket(return_watch.breaks[b], last_old, first_new);
+        if (last_old - first_new + 1 >= 0 && last_old - first_new + 1 <= 8)
+          from_ps -= (last_old - first_new + 1) * FRAME_PS;
+      end
+      if (start_ps > from_ps + BIT_PS / 2.0
+          && (!return_watch.breaks[b].ended || start_ps < return_watch.breaks[b].resume_ps - BIT_PS / 2.0))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic time_valid_decision(input lane_word_t word);
     int  board;
     int  frame;
     real deviation;
-    if (!word.payload[3] || !decisions.have_offset) return;
-    board     = int'($floor((word.start_ps - ORIGIN_PS - decisions.offset_ps) / FRAME_PS + 0.5)) - preamble;
+    if (!word.payload[3] || !decisions.have_offset || watch_in_break(word.start_ps)) return;
+    board     = int'($floor((word.start_ps - decisions.origin_ps - decisions.offset_ps) / FRAME_PS + 0.5)) - preamble;
     frame     = board - LATENCY;
-    deviation = word.start_ps - ORIGIN_PS - (board + preamble) * FRAME_PS - decisions.offset_ps;
+    deviation = word.start_ps - decisions.origin_ps - (board + preamble) * FRAME_PS - decisions.offset_ps;
     if (fault_demo == "return_frame") word.f += 2'd1;
     foreach (window_first[i]) begin
       if (frame < window_first[i] || frame > window_last[i]) continue;
       if ((int'(decisions.policy[frame]) & 15) == RULE_ANY) return;
       if (deviation > 0.5 * BIT_PS || deviation < -0.5 * BIT_PS)
         fail($sformatf("frame %0d: valid decision after the reference return at %.4f frames, the run's latency is %.4f",
-                       frame, (word.start_ps - ORIGIN_PS) / FRAME_PS - preamble - frame,
+                       frame, (word.start_ps - decisions.origin_ps) / FRAME_PS - preamble - frame,
                        decisions.offset_ps / FRAME_PS + LATENCY));
       else if (word.f != 2'(board))
         fail($sformatf("frame %0d: valid decision after the reference return sent with frame number %0d in board frame %0d",
@@ -242,17 +272,161 @@ module tb_top;
     end
   endtask
 
-  // Words are taken a few frames late, once the checker has timed its first.
+  // ---------------------------------------------------------------- standby drift
+  // On the standby clock the lane 0 words move against the run's latency at
+  // the PHY clock's offset, and the switch back pulls them to the nearest
+  // capture cycle. The cycles so found narrow the range that the framing
+  // check accepts for the realignment after the return. Words are followed
+  // from the loss switch, once its phase pull has ended.
+  localparam real STANDBY_SETTLE_FRAMES = 100.0;
+  localparam real SWITCH_GUARD_FRAMES   = 2.0;
+  localparam real HALF_CYCLE_MARGIN     = 0.1;
+
+  real phy_ppm;
+  int  drift_index;
+  bit  drift_started;
+  bit  drift_broken;
+  real drift_start_ps;
+  real drift_start_offset_ps;
+  real drift_last_ps;
+  real drift_last_offset_ps;
+
+  function automatic int board_of(input real start_ps);
+    return int'($floor((start_ps - decisions.origin_ps) / FRAME_PS)) - preamble;
+  endfunction
+
+  task automatic predict_return(input int r);
+    real predicted;
+    real measured;
+    real at_switch;
+    real cycles;
+    int  nearest;
+    int  low;
+    int  high;
+
+    if (!drift_started || drift_broken) begin
+      $display("[%t] reference return %0d: lane 0 words not followed through the standby clock, realignment range %0d to %0d capture cycles",
+               $realtime, r, decisions.return_cycles_min[r], decisions.return_cycles_max[r]);
+      return;
+    end
+    predicted = -phy_ppm * 1.0e-6 * (drift_last_ps - drift_start_ps);
+    measured  = drift_last_offset_ps - drift_start_offset_ps;
+    if (fault_demo == "drift") measured += BIT_PS;
+    if (measured - predicted > 0.5 * BIT_PS || measured - predicted < -0.5 * BIT_PS)
+      fail($sformatf("board frames %0d to %0d: the output words moved %.1f ps on the standby clock, the PHY clock offset of %.0f ppm gives %.1f ps",
+                     board_of(drift_start_ps), board_of(drift_last_ps), measured, phy_ppm, predicted));
+
+    // The PLL pulls to the nearest input edge at the switch back. The
+    // distance is known modulo a frame, so it is matched to the range in
+    // whole frames.
+    at_switch = drift_last_offset_ps - phy_ppm * 1.0e-6 * (decisions.return_switch_ps[r] - drift_last_ps);
+    cycles    = -at_switch / REFERENCE_PS;
+    cycles   -= 4.0 * $floor((cycles - decisions.return_cycles_min[r] + 0.5) / 4.0);
+    nearest   = int'($floor(cycles + 0.5));
+    low       = nearest;
+    high      = nearest;
+    if (cycles - nearest > 0.5 - HALF_CYCLE_MARGIN) high = nearest + 1;
+    if (nearest - cycles > 0.5 - HALF_CYCLE_MARGIN) low = nearest - 1;
+    $display("[%t] reference return %0d: output words %.1f ps from the run's latency at board frame %0d, moved %.1f ps on the standby clock since board frame %0d (PHY clock %.1f ps), %.2f capture cycles at the switch back",
+             $realtime, r, drift_last_offset_ps, board_of(drift_last_ps), measured, board_of(drift_start_ps),
+             predicted, cycles);
+    if (low < decisions.return_cycles_min[r]) low = decisions.return_cycles_min[r];
+    if (high > decisions.return_cycles_max[r]) high = decisions.return_cycles_max[r];
+    if (low > high)
+      fail($sformatf("reference return %0d: the board comes back %.2f capture cycles away, outside the %0d to %0d that the standby time allows",
+                     r, cycles, decisions.return_cycles_min[r], decisions.return_cycles_max[r]));
+    else begin
+      decisions.return_cycles_min[r] = low;
+      decisions.return_cycles_max[r] = high;
+    end
+  endtask
+
+  task automatic follow_drift(input lane_word_t word);
+    real offset;
+    int  r;
+    r = drift_index;
+    if (!decisions.have_offset || r >= decisions.return_switch_ps.size() || watch_in_break(word.start_ps)) return;
+    if (word.start_ps < decisions.return_loss_ps[r] + STANDBY_SETTLE_FRAMES * FRAME_PS) return;
+    if (word.start_ps >= decisions.return_switch_ps[r] - SWITCH_GUARD_FRAMES * FRAME_PS) begin
+      predict_return(r);
+      drift_index++;
+      drift_started = 1'b0;
+      drift_broken  = 1'b0;
+      return;
+    end
+    offset = decisions.grid_offset(word.start_ps, word.f);
+    if (!drift_started) begin
+      drift_started         = 1'b1;
+      drift_start_ps        = word.start_ps;
+      drift_start_offset_ps = offset;
+    end else if (!drift_broken && (word.start_ps - drift_last_ps > 1.5 * FRAME_PS
+                                   || offset - drift_last_offset_ps > 0.5 * BIT_PS
+                                   || offset - drift_last_offset_ps < -0.5 * BIT_PS)) begin
+      drift_broken = 1'b1;
+      $display("[%t] reference return %0d: lane 0 words moved from %.1f to %.1f ps against the run's latency at board frame %0d on the standby clock",
+               $realtime, r, drift_last_offset_ps, offset, board_of(word.start_ps));
+    end
+    drift_last_ps        = word.start_ps;
+    drift_last_offset_ps = offset;
+  endtask
+
+  task automatic watch_word(input lane_word_t word);
+    follow_drift(word);
+    time_valid_decision(word);
+  endtask
+
+  // Words are taken as late as the checker groups its own, once it has
+  // timed its first and any framing break has ended.
   initial begin
+    lane_word_t word;
     return_offset_min_ps = 1.0e12;
     return_offset_max_ps = -1.0e12;
+    drift_index          = 0;
+    drift_started        = 1'b0;
+    drift_broken         = 1'b0;
     forever begin
       #(FRAME_PS);
       while (return_watch.words.size() > 0
-             && return_watch.words[0].start_ps < $realtime - WINDOW_DELAY_FRAMES * FRAME_PS)
-        time_valid_decision(return_watch.words.pop_front());
+             && return_watch.words[0].start_ps < $realtime - WINDOW_DELAY_FRAMES * FRAME_PS) begin
+        word = return_watch.words.pop_front();
+        watch_word(word);
+      end
     end
   end
+
+`ifndef TB_GATE
+  // ---------------------------------------------------------------- board frames
+  // While the board runs on the standby clock its frame counter must count
+  // on by itself, four capture cycles a frame and one number at a time. A
+  // frame of another length after the switch back is the realignment, and
+  // is printed.
+  logic [31:0] counter_number;
+  int          counter_cycles;
+  bit          counter_seen;
+
+  function automatic bit after_return(input real at_ps);
+    foreach (decisions.return_switch_ps[r])
+      if (at_ps >= decisions.return_switch_ps[r] && at_ps < return_end_ps[r]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(negedge dut.clk_capture_left) begin
+    counter_cycles++;
+    if (dut.frame_number !== counter_number) begin
+      if (counter_seen && (counter_cycles != 4 || dut.frame_number - counter_number != 32'd1)) begin
+        if (dut.on_standby === 1'b1)
+          fail($sformatf("board frame %0d on the standby clock: the board frame counter realigned, frame %0d lasted %0d capture cycles and the number stepped by %0d",
+                         dut.frame_number, counter_number, counter_cycles, int'(dut.frame_number - counter_number)));
+        else if (after_return($realtime))
+          $display("[%t] board frame counter realigned after the reference return: frame %0d lasted %0d capture cycles, the number stepped by %0d",
+                   $realtime, counter_number, counter_cycles, int'(dut.frame_number - counter_number));
+      end
+      counter_seen   = 1'b1;
+      counter_number = dut.frame_number;
+      counter_cycles = 0;
+    end
+  end
+`endif
 
   task automatic return_summary();
     foreach (window_first[i]) begin
@@ -1577,7 +1751,13 @@ module tb_top;
         "readout_drops": readout_expect_drops    = value != 0;
         "readout_busy":  readout_expect_busy     = value != 0;
         "readout_pause": readout_pauses.push_back(int'(value));
-        "phy_clock_ppm": phy_half_ps = ETHERNET_PS / 2.0 / (1.0 + real'(value) * 1.0e-6);
+        "phy_clock_ppm": begin
+          phy_ppm     = real'(value);
+          phy_half_ps = ETHERNET_PS / 2.0 / (1.0 + real'(value) * 1.0e-6);
+        end
+        "return_loss":   return_loss.push_back(int'(value));
+        "return_back":   return_back.push_back(int'(value));
+        "return_cycles": return_cycles.push_back(int'(value));
         "return_window": begin
           window_first.push_back(int'(value >> WINDOW_SHIFT));
           window_last.push_back(int'(value & ((64'd1 << WINDOW_SHIFT) - 1)));
@@ -1629,16 +1809,20 @@ module tb_top;
 
   // ---------------------------------------------------------------- clock status
   // Left PLL and right PLL locked, reference present, timing receiver
-  // locked, left divider phase 0 or 1 and the start-up slip bit unchanged
-  // since configuration. The write latency must not exceed L - 3 with a
-  // decision in the word being sent.
+  // locked and the start-up slip bit unchanged since configuration. The
+  // start-up alignment leaves the timing word at bit offset 1 or 2, and a
+  // later lock on the neighbouring eye moves it by one bit at most. The
+  // write latency must not exceed L - 3 with a decision in the word being
+  // sent.
   localparam logic [15:0] ADDRESS_CLOCK_STATUS = 16'h0010;
   localparam logic [15:0] ADDRESS_LATENCY      = 16'h0014;
 
   bit         status_first_taken;
   logic [7:0] status_first;
+  bit         startup_offset_taken;
+  int         startup_offset;
 
-  task automatic status_readback(input int frame);
+  task automatic status_readback(input int frame, input bit startup);
     logic [7:0]  status;
     logic [31:0] data;
     bit          timed_out;
@@ -1650,19 +1834,30 @@ module tb_top;
       fail($sformatf("%s: CLOCK_STATUS read returned status %02h%s", text, status, timed_out ? ", no reply" : ""));
     else begin
       if (fault_demo == "status") data[6] = 1'b0;
-      $display("[%t] %s: CLOCK_STATUS %02h, left divider phase %0d", $realtime, text, data[7:0], data[5:4]);
+      if (fault_demo == "startup_offset") data[5:4] = 2'd3;
+      $display("[%t] %s: CLOCK_STATUS %02h, timing word at bit offset %0d%s", $realtime, text, data[7:0],
+               data[5:4], startup ? $sformatf(" after the start-up alignment, first found at %0d",
+                                              data[7] ? (int'(data[5:4]) + 2) % 4 : int'(data[5:4])) : "");
       if (data[1:0] != 2'b11 || data[3] != 1'b0 || data[6] != 1'b1)
         fail($sformatf("%s: CLOCK_STATUS %02h, expected both PLLs locked, the reference present and the timing receiver locked",
                        text, data[7:0]));
-      if (data[5:4] > 2'd1)
-        fail($sformatf("%s: left divider phase %0d, the start-up alignment leaves 0 or 1", text, data[5:4]));
+      if (startup) begin
+        if (data[5:4] == 2'd0 || data[5:4] == 2'd3)
+          fail($sformatf("%s: timing word at bit offset %0d after the start-up alignment, 1 or 2 expected", text,
+                         data[5:4]));
+        startup_offset_taken = 1'b1;
+        startup_offset       = int'(data[5:4]);
+      end else if (startup_offset_taken
+                   && (int'(data[5:4]) > startup_offset + 1 || int'(data[5:4]) < startup_offset - 1))
+        fail($sformatf("%s: timing word at bit offset %0d, more than one bit from its start-up offset %0d", text,
+                       data[5:4], startup_offset));
       if (!status_first_taken) begin
         status_first_taken = 1'b1;
         status_first       = data[7:0];
       end else if (data[7] != status_first[7])
         fail($sformatf("%s: the start-up slip bit changed from %0d to %0d", text, status_first[7], data[7]));
       else if (data[5:4] != status_first[5:4])
-        $display("[%t] %s: left divider phase %0d differs from the first reading, %0d", $realtime, text,
+        $display("[%t] %s: timing word bit offset %0d differs from the first reading, %0d", $realtime, text,
                  data[5:4], status_first[5:4]);
     end
 
@@ -1744,8 +1939,9 @@ module tb_top;
         "errors":    error_threshold[a[0]] = 32'(a[1]);
         "skew":      skew_ps[a[0]] = real'(a[1]);
         "reference": begin
-          reference_state = int'(a[0]);
-          $display("[%t] reference state %0d", $realtime, a[0]);
+          reference_state = int'(a[0]) != REFERENCE_RUN && reference_stop != REFERENCE_RUN ? reference_stop
+                                                                                           : int'(a[0]);
+          $display("[%t] reference state %0d", $realtime, reference_state);
         end
         "reset": begin
           automatic int     domain   = int'(a[0]);
@@ -1771,7 +1967,7 @@ module tb_top;
         "read":
           register_access($sformatf("read at frame %0d", frame), 1'b0, 16'(a[0]), 32'd0,
                           a[3] != 0, 32'(a[1]), 32'(a[2]));
-        "status": status_readback(frame);
+        "status": status_readback(frame, a[0] != 0);
         "drop":   drop_check(frame, int'(a[0]));
         "readout_counts": read_readout_counts(frame);
         "rate_check":     rate_check(frame, a[0], '{a[1], a[2], a[3], a[4], a[5], a[6], a[7]});
@@ -1787,6 +1983,8 @@ module tb_top;
   initial begin
     $timeformat(-9, 3, " ns", 14);
     failures        = 0;
+    reference_stop  = REFERENCE_RUN;
+    phy_ppm         = 0.0;
     seed            = 1;
     preamble        = 0;
     frames          = 0;
@@ -1810,7 +2008,29 @@ module tb_top;
     read_settings({directory, "/settings.txt"});
     read_lanes({directory, "/lanes.txt"});
     $readmemh({directory, "/links.hex"}, link_words);
-    decisions.load(directory, ORIGIN_PS, preamble, frames);
+
+    // Variants of one scenario move the timing word in whole bits, and may
+    // stop the reference at the other level. Latencies are taken from the
+    // first bit of the timing word as sent.
+    if ($value$plusargs("timing_skew_bits=%d", skew_bits)) skew_ps[TIMING_LANE] += skew_bits * BIT_PS;
+    if ($value$plusargs("reference_stop=%s", stop_text))
+      case (stop_text)
+        "high":  reference_stop = REFERENCE_STOP_HIGH;
+        "low":   reference_stop = REFERENCE_STOP_LOW;
+        default: fail($sformatf("+reference_stop=%s is neither high nor low", stop_text));
+      endcase
+    decisions.load(directory, ORIGIN_PS + skew_ps[TIMING_LANE], preamble, frames);
+    if (return_loss.size() != window_first.size() || return_back.size() != window_first.size()
+        || return_cycles.size() != window_first.size())
+      fail("the settings do not give a loss, a return and a cycle range for every return window");
+    foreach (return_loss[i]) begin
+      decisions.add_return(decisions.frame_origin(return_loss[i]),
+                           decisions.frame_origin(return_back[i] + RETURN_FRAMES),
+                           (return_cycles[i] >> 8) - CYCLES_BIAS, (return_cycles[i] & 255) - CYCLES_BIAS);
+      return_end_ps.push_back(decisions.frame_origin(window_last[i] + LATENCY + 1));
+      $display("reference lost at frame %0d and back at frame %0d, the board may come back %0d to %0d capture cycles away",
+               return_loss[i], return_back[i], decisions.return_cycles_min[i], decisions.return_cycles_max[i]);
+    end
     decisions.ignore_busy = readout_enabled;
     if (readout_enabled) read_readout_files(directory);
     if (stimulus_frames <= preamble + frames + LATENCY || stimulus_frames > MAX_FRAMES)
@@ -1828,6 +2048,7 @@ module tb_top;
     copy_coverage();
     decisions.finish(0, frames - 1);
     timed_summary();
+    while (return_watch.words.size() > 0) watch_word(return_watch.words.pop_front());
     return_summary();
     readout_analysis();
     if (!register_stream_done) fail("register actions were still running when the run ended");

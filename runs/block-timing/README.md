@@ -266,3 +266,55 @@ on the placement of the rate counter's window enable, which no spy logic
 drives. The rate counter was not changed. The whole image was not placed
 with this change, hold was not examined, and the top-level testbench was not
 run.
+
+## 9. Capture Fabric with the Standby Hold
+
+The board frame counter now takes no timing or accept word while the board
+runs on the standby clock (specification, section 15.1), so the standby
+level reaches the counter beside the timing lock and strobe. The capture
+fabric and the receiver group were timed with `make link-timing` at the
+capture target of 170.2 MHz (seeds 1 to 4, static placer), first on HEAD
+859e711, whose last figure of 177.1 MHz was measured at 169.35 MHz on
+b03f4b9 before the output slot changes of 0f57b84, and then on three forms
+of the working tree. The out-of-context shell takes the standby level
+through a register, as the image does from its synchronizer.
+
+| Tree | Standby hold | Capture fabric, seeds 1 to 4 (MHz) | Seeds at 170.2 MHz |
+|---|---|---|---|
+| HEAD 859e711 | none | 155.0, 166.5, 168.3, 173.6 | 1 of 4 |
+| working tree, first form | lock and strobe gated in front of the boundary decode | 176.5, 180.7, 182.4, 182.4 | 4 of 4 |
+| working tree, second form | as the first, accept strobe gated as well | 176.2, 144.3, 167.8, 174.5 | 2 of 4 |
+| working tree, kept | lock registered with the standby level folded in, strobe gated only in the realignment terms | 167.1, 168.8, 172.2, 177.6 | 2 of 4 |
+
+The receiver group (three lanes) gave 202.1, 203.8, 188.0 and 210.4 MHz on
+every tree. The worst path of HEAD on seed 1 runs from the frame number
+through the output slot's frame + 1 carry chain into the counter's clock
+enables, and that of the second form on seed 2 from the standby register
+through the boundary decode to the enables of the Gray copy:
+
+```
+Info:   clk-to-q  0.46  0.46 Source standby_sync_TRELLIS_FF_Q.Q
+Info:      logic  0.21  4.15 Source counter.frame_last_PFUMX_Z_ALUT_LUT4_Z.F
+Info:      logic  0.21  6.05 Source counter.g_step[3].decode.realign_TRELLIS_FF_DI_Q_LUT4_C.F
+Info:      setup  0.00  6.93 Source frame_gray_TRELLIS_FF_Q_9.CE
+```
+
+The kept form removes the gate from the decode. The lock enters the decode
+from a register of the counter, and the strobe is qualified by that lock
+only where it realigns, which needs no gate of its own because the
+receiver raises its strobe only from a take in the locked state. Its worst
+paths on seeds 1 and 2 lie in the data receivers, from the frame check
+through the take strobe to the slot clear, and in a scan engine's carry
+chain, none of which the change touches:
+
+```
+Info:   clk-to-q  0.46  0.46 Source data_group[7].receivers.lane[1].logic_part.head_parity_high_TRELLIS_FF_Q.Q
+Info:      logic  0.21  3.11 Source data_group[7].receivers.lane[1].logic_part.take_armed_LUT4_C_D_LUT4_Z.F
+Info:      setup  0.36  5.98 Source data_group[7].receivers.lane[1].logic_part.slot_payload_TRELLIS_FF_Q_25.LSR
+```
+
+The kept form is above HEAD on every seed and meets the rule of two seeds
+of four, but `make link-timing` requires all four and fails. The first
+form's four seeds came from a placement that the next small change did not
+keep, so the fabric's figure moves by up to 30 MHz with placement alone.
+The data receiver paths have not been worked on.

@@ -235,3 +235,150 @@ passed: 320 events in 10.138 ms of board time, all 324,000 frames checked,
 11.87 MB/s of events (13.95 MB/s on the wire), no event dropped or ignored,
 busy in no frame, and the readout counters read back 0 ignored, 0 dropped
 and 320 datagrams sent.
+
+## 5. Reference Loss with Drifting Words
+
+reference_loss_drifting_words runs the PHY clock 100 ppm fast and stops the
+reference for 3,000 frames from frame 800, while the timing, accept and
+data lanes go on at the machine's rate and the Ethernet link stays up. In
+its 4,024 to 4,032 frames on the standby clock the board gains 1.6 capture
+cycles on the timing words, and the timing receiver loses and regains lock
+every 390 to 440 frames as its sampling point drifts through the bits. The
+four variants delay the timing pair by 0 to 3 bit times with the left
+divider in start phase 0, so that the start-up alignment first finds the
+timing word at offsets 3, 2, 1 and 0, and stop the reference high and low
+in turn. CLOCK_STATUS and LATENCY are read at frame 100 and after the
+return at frame 5840, and CLOCK_STATUS once on the standby clock.
+
+The framing window of the checker now looks at every framing break of the
+four output lanes, not at counts taken when its first frame is grouped,
+which lagged the pins by four to five frames. From the loss to the
+settled return the only break accepted is the realignment after the
+switch back, once per lane in one board frame, moving the word boundary
+by the capture cycles the board came back away (1 or 2 from the standby
+time, narrowed by the second lane-0 decoder, which follows the words on
+standby and must see them move as the PHY clock gives). Valid decisions
+after the return are timed as before, and the board frame counter is
+watched on the standby clock (tests/cases/top/README.md, section 5).
+Scenarios that move the timing word to another bit offset form their own
+latency group, and latencies are measured from the first bit of the timing
+word as sent.
+
+The runs were made with `tools/tb_run.py --filter '^reference_loss_drift'`
+on HEAD 859e711 (the RTL before the standby and alignment changes, 331 s
+with its build of 316 s) and on the working tree on 859e711 with the
+start-up alignment changed and the board frame counter holding off the
+timing lane on standby. The working tree went through three forms of the
+standby hold: the lock and strobe gated at the top level, then inside the
+counter with the resync, marker and command bits as well, and last with
+the accept strobe held off too and the lock registered (runs/block-timing,
+section 9). reference_loss_drifting_words gave the same figures on every
+form. The table gives each variant's outcome.
+
+| Tree | Variant | Offset, first found and after start-up | Breaks in the loss | Breaks at the realignment | Latency before and after, frames | Outcome |
+|---|---|---|---|---|---|---|
+| HEAD 859e711 | 0 | 3, 1 | 2 (board frames 1922, 4422) | none | 18.2292, 18.2292 | FAIL |
+| HEAD 859e711 | 1 | 2, 0 | 2 (1497, 3998) | none | 18.1667, 18.1667 | FAIL |
+| HEAD 859e711 | 2 | 1, 1 | 2 (1922, 4422) | none | 18.2292, 18.2292 | FAIL |
+| HEAD 859e711 | 3 | 0, 0 | 2 (1498, 3998) | none | 18.1667, 18.1667 | FAIL |
+| working tree on 859e711 | 0 | 3, 1 | 0 | 1, board frame 5050 lengthened by 2 cycles | 18.2292, 18.2292 | PASS |
+| working tree on 859e711 | 1 | 2, 2 | 0 | 1, 5050, 2 cycles | 18.2917, 18.2917 | PASS |
+| working tree on 859e711 | 2 | 1, 1 | 0 | 1, 5050, 2 cycles | 18.2292, 18.2292 | PASS |
+| working tree on 859e711 | 3 | 0, 2 | 0 | 1, 5050, 2 cycles | 18.2917, 18.2917 | PASS |
+
+On HEAD the board frame counter realigns on the standby clock at two of
+the relocks, each lengthening a frame to 5 capture cycles, and every lane
+breaks there. The realignments on standby take up the drift, so nothing is
+left to realign after the return, which the check reports too. Variants 1
+and 3 end the start-up at offset 0. Their latency did not move after the
+return in these runs (798 valid decisions timed at 18.1667 frames). On the
+working tree no lane breaks in the loss, the words move 12,352.8 ps on the
+standby clock against the 12,351.5 ps of the PHY clock, the board comes
+back 1.72 capture cycles away and the counter realigns once, 2 cycles, 219
+frames after the switch back. 761 valid decisions are timed after the
+return, all at the latency of the run before the loss. Offset 2 measures
+18.2917 frames pin to pin, one bit more than offset 1.
+
+```
+reference return 0: output words -13526.4 ps from the run's latency at board frame 4821, moved -12352.8 ps on the standby clock since board frame 900 (PHY clock -12351.5 ps), 1.72 capture cycles at the switch back
+board frame counter realigned after the reference return: frame 5050 lasted 6 capture cycles, the number stepped by 1
+frames 784 to 5832: realignment after the reference return, the word of board frame 5050 (or up to 5052) lengthened by 2 capture cycles on every output lane
+reference return: frames 3785 to 5832, 761 valid decisions timed from frame 5072 to 5832
+```
+
+```
+status at frame 100: CLOCK_STATUS 47, timing word at bit offset 0 after the start-up alignment, first found at 0
+FAIL board frame 1499 on the standby clock: the board frame counter realigned, frame 1498 lasted 5 capture cycles and the number stepped by 1
+FAIL frames 784 to 5832: output lane 0 lost its framing after the word of board frame 1498 before the switch back, word lock lost
+```
+
+The first block is variant 0 on the working tree, the second variant 3 on
+HEAD.
+
+reference_loss_drift stays a listed miss on both trees, for another cause
+than before. Its timing lane is held high from frame 100, and the all-ones
+word passes the check bits as a word with f = 0 that carries the marker,
+resync, board reset and retrain bits. The board renumbers from it at board
+frame 100, before it has switched to standby, so every output lane breaks
+there, a break that the old window counts missed. The realignment after
+the return then lengthens one word by one capture cycle, as specified, but
+also steps the frame number by 2 to take up the renumbering, which the
+check rejects. With the lane held low instead (a run not kept) the scenario
+passes with the one realignment at board frame 2830.
+
+reference_loss_drifting_twice adds a second loss of 3,000 frames from frame
+7275, timed so that the board comes back 1.31 capture cycles away and
+realigns by one. It decided two of the three forms of the standby hold. On
+the first form, at board frame 10256 and still on the standby clock, the
+timing receiver's sampling point slipped a bit in the frame-zero marker
+word, the shifted word (marker and resync, f = 0) passed the check bits,
+and the board frame counter restarted from 0 on standby, so every output
+lane broke there. On the second, whose counter took no timing word on
+standby, both returns realigned once, but the idle accept words gave
+accepts of frame 0 at slips of the drifting accept receiver (31 in a
+traced run) until five events were held, and every decision from frame
+11857 on carried the readout busy bit, which the model does not. The kept
+form takes no accept word on standby either, and both variants pass.
+
+```
+reference return 1: output words -10300.4 ps from the run's latency at board frame 11296, moved -12352.8 ps on the standby clock since board frame 7375 (PHY clock -12351.5 ps), 1.31 capture cycles at the switch back
+frames 7259 to 12307: realignment after the reference return, the word of board frame 11526 lengthened by 1 capture cycles on every output lane
+checker: 2 realignments with a framing break after 2 reference returns
+reference return: frames 10260 to 12307, 763 valid decisions timed from frame 11545 to 12307
+```
+
+Each new check was seen to fail once. HEAD fails the breaks in the loss,
+the counter on standby, the missing realignment and the start-up offset.
+The others were spoiled with `+fault_demo` on variant 0 of the working
+tree.
+
+| Check | Failing input | Message |
+|---|---|---|
+| break in the loss, counter on standby | HEAD 859e711 | output lane 0 lost its framing after the word of board frame 1922 before the switch back |
+| start-up offset 1 or 2 | HEAD 859e711, variants 1 and 3 | timing word at bit offset 0 after the start-up alignment, 1 or 2 expected |
+| realignment required | HEAD 859e711; `no_break` | no realignment after the reference return |
+| cycles of the realignment | `break_cycles` | -15748.0 ps from the run's latency before it, where the board may come back 2 capture cycles away and not 0 |
+| one frame on every lane | `break_frame` | the output lanes broke their framing in different frames at the realignment |
+| one break after the switch back | `break_twice` | the second break since the switch back |
+| words moving with the PHY clock | `drift` | the output words moved -10384.3 ps on the standby clock, the PHY clock offset of 100 ppm gives -12351.5 ps |
+| frame numbers after the break | reference_loss_drift | renumbered: the old run ends by board frame 2829 and the new one begins at 2831 |
+| latency group | the variants all in `default` | latency 576115.5 ps differs from tracks_background (574147.0 ps) |
+| latency group list | a list of 3 names for 4 variants | latency_group must be a name or a list of one name per variant (4 here) |
+
+The short set (`make tb-top-short`) on the first and second forms (389 s
+and 455 s on 14 workers) gave 43 passed and 0 failed each, with the known
+misses drifting_phase, reference_loss_drift and both variants of
+reference_loss_drifting_twice. On the kept form it gave 45 passed, 0
+failed and the known misses drifting_phase and reference_loss_drift (375 s,
+build 342 s). Every run outside the timing_offset_2 group measured 18.2292
+frames, and every run in it 18.2917. The unit benches (`make tb-unit`, 8 passed) and
+the clock source bench (`make clock-source-sim`, 101 checks at each of
+three oscillator offsets, 0 failures), which share the lane decoder, pass
+with the changed testbench files.
+
+Not checked: a switch back while the timing receiver is locked to the
+drifting words (it was unlocked at the switch back in the runs traced), a
+standby clock slow against the reference, a loss long enough for the board
+to drift a whole frame (10,000 frames at 100 ppm), readout enabled through
+a loss (the spurious accepts could then leave as events), and the
+scenario on the synthesized netlist, which has no counter probe.

@@ -26,6 +26,19 @@ The keys of the `[traffic]` table are listed below.
 | `resync_strict`      | require a valid decision for every frame from frame 0     | false   |
 | `phy_clock_ppm`      | frequency offset of the PHY's reference output, which the standby PLL follows | 0 |
 
+A scenario runs once, or once for each list of testbench arguments in
+`plusarg_sets` (`short_plusarg_sets` replaces it in the short run), as
+variants numbered from 0. Besides the PLL and divider start phases of the
+simulation models, two arguments change a variant's stimulus:
+`+timing_skew_bits=n` delays the timing pair by n bit times, and
+`+reference_stop=high` or `low` sets the level at which every reference
+stop of the scenario holds the reference. `latency_group` names the group
+whose runs must all measure the same pin-to-pin latency, one name for the
+whole scenario or a list with one name per variant. It defaults to
+`default`, the group of `tracks_background`, and a scenario or variant that
+moves the timing word to another bit offset of the capture cycle needs a
+group of its own (section 5).
+
 A `[[lanes]]` table sets static skew (`skew_frames`, `skew_ps`), a sinusoidal
 phase drift (`drift_ui`, `drift_period`) or a random bit error rate
 (`bit_error_rate`) on a list of input lanes. Lanes 0 to 29 are the data links,
@@ -62,6 +75,7 @@ The kinds of `[[events]]` entry are listed below.
 | `lane`      | `frame`, `lanes`, `mode`, `duration`                              |
 | `reset`     | `frame`, `offset`, `domain`, `duration_ns`, `probe`, `window`, `cycle`, `[events.access]` |
 | `reference` | `frame`, `state` (`stop_high` or `stop_low`), `duration`          |
+| `status`    | `frame`, `startup`, a read-back of CLOCK_STATUS and LATENCY       |
 | `commit`    | `frame`, `offset`, `first_frame`, `threshold`, `sharing`, `expect_error`, `edits_refused`, `sensitive`, `read_back`, `[[events.edits]]` |
 | `write`     | `frame`, `offset`, `register`, `data`, `expect_error`             |
 | `read`      | `frame`, `offset`, `register`, `expect_data`, `mask`, `expect_error` |
@@ -192,11 +206,17 @@ first-cycle access of a reset is made as listed below.
 
 Clock and latency status is read back after every reset of a reset
 scenario, once the domain has settled (1,032 frames after a capture-left
-reset, whose timing receiver retrains, 60 frames after the others):
-CLOCK_STATUS must show both PLLs locked, the reference present, the timing
-receiver locked, a left divider phase of 0 or 1 and the start-up slip bit
-unchanged, and LATENCY a decision in the word being sent with a write
-latency of at most 13 frames.
+reset, whose timing receiver retrains, 60 frames after the others), and at
+each `status` event: CLOCK_STATUS must show both PLLs locked, the reference
+present, the timing receiver locked and the start-up slip bit unchanged,
+and LATENCY a decision in the word being sent with a write latency of at
+most 13 frames. A `status` event with `startup = true` is taken before
+anything retrains the timing receiver, and its bit offset of the timing
+word (bits 5:4) must be 1 or 2, where the start-up alignment leaves it. The
+testbench prints the offset at which the alignment first found the word,
+two bits away when the slip bit is set. Every later reading must lie within
+one bit of the start-up offset, because a relock may take the neighbouring
+eye. A run without a start-up reading prints the offset only.
 
 ## 4. Readout and Monitoring
 
@@ -248,12 +268,16 @@ no-decision word, and frames near a link loss may carry the decision that
 the model makes with the lost links masked. A frame whose input words were
 corrupted on purpose is excused from the content check only. Every frame,
 excused or not, must be framed with the right frame number, and its
-latency must equal the first one measured. The runs of one build must all
-measure the same latency. The frame number of each output word holds the
-decision of frame N to board frame N + 16. At the pins the latency from the
-first bit of timing word N must lie between 17 and 32 frames, because board
-frame N begins only once timing word N has been received whole, and 32
-frames is the customer's limit.
+latency must equal the first one measured. Latencies are measured from the
+first bit of timing word N as sent, so a skew of the timing pair moves
+them. The runs of one build must measure the same latency within each
+latency group (section 1), to half a bit, because the figure depends on the
+timing word's bit offset in the capture cycle and on the sampling point.
+The frame number of each output word holds the decision of frame N to board
+frame N + 16. At the pins the latency from the first bit of timing word N
+must lie between 17 and 32 frames in every run, because board frame N
+begins only once timing word N has been received whole, and 32 frames is
+the customer's limit.
 
 Frames whose input slots are read while the core is held in reset must carry
 the no-decision word, and the window around a core reset grows with the
@@ -269,19 +293,59 @@ word until the reference returns. Decisions may then be masked or missing
 until the board has switched back to the reference, 1,024 frames later, and
 every link has had time to retrain. From a reference loss until the board
 has settled on the returned reference, every output lane must keep its word
-lock, with no framing error, through both clock switches. The access of a
-reset fails its scenario when another register access of the scenario still
-holds the port at that time.
+lock, with no framing error, through both clock switches, except at the
+realignment described below. The access of a reset fails its scenario when
+another register access of the scenario still holds the port at that time.
 
-A standby clock off in frequency brings the board back at another phase
-against the timing word, and the board frame counter then realigns once
-after the switch back. The checker therefore does not time the words from
-the return until the links have retrained. A
-second decoder on lane 0 times every valid decision in that span instead.
-Each must leave at the run's latency, in the board frame of its number, and
-every return must be followed by at least one, so a run that ends before
-the board decides again fails. The testbench prints the frames it timed and
-the latency range it measured over them.
+A standby clock off in frequency (`phy_clock_ppm`) moves the board against
+the timing words while it runs on standby, and each switch pulls the board
+to the nearest edge of its new input, so it comes back a whole number k of
+capture cycles away. From the time on standby, 2 to 13 frames after the
+stop until 1,024 to 1,032 frames after the return, stimulus preparation
+gives the range of k (1 to 2 at 100 ppm and 3,000 frames, only 0 without
+an offset). The board frame counter must count on by itself until the
+switch back, and then realign once, when the timing receiver locks again.
+When k is not 0, that realignment lengthens one word by k capture cycles,
+taken modulo a frame.
+The decoders record every framing break of the four output lanes: the last
+good word before it, the first good word after it and the first word of
+the unbroken run that it resumed on. A word cut by the move of the word
+boundary passes the check bits one time in four, so the lengthened word is
+placed within a bracket of board frames, after the last good word of the
+old run at the latest and just before the first word of the new run at the
+earliest. In the span from the loss to the settled return, exactly the
+breaks below are accepted, and any other fails the run with its board
+frame:
+
+- one break per lane after the switch back, with brackets that share a
+  board frame on all four lanes,
+- the last good word before it a whole number k of capture cycles from the
+  run's latency (within half a bit), with k not 0 and, modulo a frame,
+  within the range,
+- the first good word after it at the run's latency, and the frame numbers
+  of the new run following on from the old one.
+
+A break is required when the range excludes 0. The checker and the second
+decoder group words 64 frames late, so that a break has ended before its
+words are judged, and the words from the first that may have been cut up
+to the first good one after it are judged only with the break. The second
+decoder on lane 0 follows the output words on standby from 100 frames
+after the stop: they must move as the PHY clock offset gives (within half
+a bit), and their distance from the run's latency at the switch back,
+rounded to the nearest capture cycle, narrows the range of k to that value
+(or to two, within a tenth of a cycle of a tie). On the RTL build the
+testbench also watches the board frame counter: while the board runs on the
+standby clock every frame must last four capture cycles and step the
+number by one, and a frame of another length after the switch back is
+printed as the realignment. Framing verdicts are printed whatever the
+number of failures before them.
+
+The checker does not time the words from the return until the links have
+retrained. The second decoder times every valid decision in that span
+instead. Each must leave at the run's latency, in the board frame of its
+number, and every return must be followed by at least one, so a run that
+ends before the board decides again fails. The testbench prints the frames
+it timed and the latency range it measured over them.
 
 The skew scenario places links of both sides at each end of the cable-skew
 allowance, 0.5 frame early and 1.5 frames late against the timing word.
