@@ -78,15 +78,15 @@ Figures name the commit and run they come from. Run records are in runs/.
 | Frame format | No false lock at any wrong bit offset with the crossed parity groups; the uncrossed grouping locks 8,192 constant payloads at offset 8 and fails the check | 366a9a2, runs/frame-format |
 | Model performance | Single-track efficiency 1.000 without background, 0.9955 at 2 % and 0.9755 at 5 % occupancy (the design before the fit revision: 0.9635 and 0.885); no road fires from a noisy layer alone; a layer turned by 0.4 to 0.8 chip regains all five votes of every true road with refitted tables | 7c5f17b, runs/model-performance |
 | Protocol models | `make model`: register messages 3,136,972 states in 24 s, commit pipeline with the select banks, the flip, the copy and both resets 144,538,182 states in 164 s, no error; each of the 14 flipped design choices of `make model-variants` fails with its named error | 6db7733, runs/murphi-models |
-| Top-level testbench | 45 of 47 short scenario runs pass against the model with register access from the RGMII pins, 2 listed misses (3.2); every PLL start phase, skew, bit errors, dropouts, stuck lanes, resets of each domain with the first access that can arrive, commits in each core cycle, select edits under commits, three tracks in one unit, far-ahead commits, commits with a link held down, control and core resets during the select copy and the flips, core resets with decisions waiting in the output slots, the reference lost high and low with every valid decision after the return timed, a standby clock 100 ppm fast with the timing and data lanes running through one and two losses of 3,000 frames at each start-up bit offset (framing through the loss, one realignment after each return, latency kept), readout accepts, a full event FIFO, ring-edge accepts, a pausing host, rate counters, playback and spy | working tree of the standby and alignment commit, `make tb-top-short`; runs/top-testbench, sections 2b and 5 |
+| Top-level testbench | 45 of 47 short scenario runs pass against the model with register access from the RGMII pins, 2 listed misses (3.2); every PLL start phase, skew, bit errors, dropouts, stuck lanes, resets of each domain with the first access that can arrive, commits in each core cycle, select edits under commits, three tracks in one unit, far-ahead commits, commits with a link held down, control and core resets during the select copy and the flips, core resets with decisions waiting in the output slots, the reference lost high and low with every valid decision after the return timed, a standby clock 100 ppm fast with the timing and data lanes running through one and two losses of 3,000 frames at each start-up bit offset (framing through the loss, one realignment after each return, latency kept), readout accepts, a full event FIFO, ring-edge accepts, a pausing host, rate counters, playback and spy | 53c4a1a, `make tb-top-short`; runs/top-testbench, sections 2b and 5 |
 | Register access from the pins | Every register request of the top-level scenarios is a UDP datagram at the RGMII receive pins through the MAC and the session sequencer, and every reply is decoded at the transmit pins with its FCS, IPv4 checksum and fields checked; a request with its reply takes about 42 frames | 498b660, runs/top-testbench |
 | Readout at the pins | 30 kHz long run: 320 accepts over 10.14 ms of board time, every record of every event equal to the model, 11.87 MB/s of events (13.95 MB/s on the wire), no drop, busy never set; a full event FIFO (34 events sent, 28 dropped whole and counted), accepts at the ring edges (6 sent, 4 ignored and counted) and a host that disables sending | 498b660 and d6ed489, `make tb-top-long`, runs/top-testbench |
 | Status read-back | CLOCK_STATUS and LATENCY read back after every reset of every reset scenario, 55 reads, each equal to the specification (divider phase 1, write latency 13 = L - 3) | 498b660, runs/top-testbench |
-| Latency | L = 16 frames from board frame N to its decision, within the 32-frame limit. The testbench, whose timing word lies at bit offset 1 after the start-up alignment, measures 18.2292 frames pin to pin in every output word of the 35 scenarios without a reference loss (200 to 27,750 frames each), before each loss (18.2292 to 18.2304, the 39 ps pull at the stop) and in every valid decision after a return; the variants at offset 2 measure 18.2917. With the standby clock 100 ppm fast every valid decision after each return (761 and 763 a return) leaves at the run's figure from before the loss, at both offsets. Words from a loss to the end of the retrain after the return are not timed otherwise. | 0f57b84 and the working tree of the standby and alignment commit, `make tb-top-short`; runs/top-testbench, sections 2b and 5 |
+| Latency | L = 16 frames from board frame N to its decision, within the 32-frame limit. The testbench, whose timing word lies at bit offset 1 after the start-up alignment, measures 18.2292 frames pin to pin in every output word of the 35 scenarios without a reference loss (200 to 27,750 frames each), before each loss (18.2292 to 18.2304, the 39 ps pull at the stop) and in every valid decision after a return; the variants at offset 2 measure 18.2917. With the standby clock 100 ppm fast every valid decision after each return (761 and 763 a return) leaves at the run's figure from before the loss, at both offsets. Words from a loss to the end of the retrain after the return are not timed otherwise. | 0f57b84 and 53c4a1a, `make tb-top-short`; runs/top-testbench, sections 2b and 5 |
 | Retrain | Worst relock of a whole three-lane receiver group 600 frames (limit 1,000, design target 700); every lane locked within 827 frames of a start with a capture phase slip | b03f4b9, `make link-sim` |
 | Unit and block benches | Unit benches 8 of 8; road mappers 9 core-dev cases with 0 mismatches; peak finders 0 differences over three seeds; ring assembly 4 cases with 0 failures; resolver 651 decisions with 0 mismatches; control block 1,714 checks and Ethernet 602 (interframe gap after a reset, receive errors in the preamble and start delimiter); spy freeze frame at every trigger phase; clock sources 101 checks at each of three oscillator offsets; readout 5 scenarios and monitoring 99,648 ring frames with 0 faults | 9fe89f5, d12ffea, 676fadc, 326e8d8, 28275eb |
 | Unit budgets met | Road mappers 21,456 cells and 56 EBR (budget 23,000), peak finders 7,903 (8,000), receivers 7,848 (8,000), readout 1,194 and 19 EBR (2,000), monitoring 2,636 and 31 EBR (3,200), clocking and status 1,290 (1,500), all in the image; flip-flops 62.7 % (75 %) | 326e8d8, `make fit-check` |
-| Block timing out of context | Each block a third above its clock's shortest cycle (core 127.5 MHz, capture 170.2, control 84.9, Ethernet 167.5): mapper 173.4 to 185.9 MHz, ring builder with the playback switch 149.9 to 176.8, core frame timer 142.0 to 154.9, resolver 128.4 to 133.2 on four seeds (run at 127); capture fabric 167.1 to 177.6 MHz at 170.2, two seeds of four (known issue 26); Ethernet transmitter 176.8 to 181.0, control block 101.4 to 105.3, readout every clock on four seeds; monitoring 130.8 to 145.4 MHz on the core clock and 107.5 to 122.3 on the control clock, 2,779 cells | 9fe89f5, d12ffea, 326e8d8, 28275eb, 859e711 (monitoring), the standby and alignment commit (capture fabric); runs/block-timing, sections 6, 8 and 9 |
+| Block timing out of context | Each block a third above its clock's shortest cycle (core 127.5 MHz, capture 170.2, control 84.9, Ethernet 167.5): mapper 173.4 to 185.9 MHz, ring builder with the playback switch 149.9 to 176.8, core frame timer 142.0 to 154.9, resolver 128.4 to 133.2 on four seeds (run at 127); capture fabric 167.1 to 177.6 MHz at 170.2, two seeds of four (known issue 26); Ethernet transmitter 176.8 to 181.0, control block 101.4 to 105.3, readout every clock on four seeds; monitoring 130.8 to 145.4 MHz on the core clock and 107.5 to 122.3 on the control clock, 2,779 cells | 9fe89f5, d12ffea, 326e8d8, 28275eb, 859e711 (monitoring), 53c4a1a (capture fabric); runs/block-timing, sections 6, 8 and 9 |
 | Core clock in the whole image | clk_core 101.82 MHz against 95.25 on seed 1 with the first timing fixes, also above its shortest-cycle target of 95.61; capture right (137.04 MHz against 127.63), control (67.09 against 63.66), monitor, reference and standby met; crossings 4.59, 5.88 and 2.95 ns against 26, 26 and 31.5 ns; no hold violation reported (the other two clocks miss, 3.2) | tree 207ca73 with the changes of 9fe89f5, before the readout and monitoring units; runs/full-pnr, section 6 |
 | Gate-level smoke test | `make tb-gate`: the scenario gate_tracks_background on the synthesized netlist with the project's I/O, clock and block RAM models passes, 60 frames checked against the model | e9511f2, runs/top-testbench |
 | Clock sources | Reference loss detected in 1.97 to 11.56 frames and framed no-decision words sent with the Ethernet link up, down or at 100 Mb/s; loss monitor on the on-chip oscillator | 542d5f8, `make clock-source-sim` |
@@ -100,8 +100,9 @@ Figures name the commit and run they come from. Run records are in runs/.
 1. The whole image misses its 62,700-cell budget. With every unit built it
    packs to 67,965 logic cells (81.3 %) and 52,440 flip-flops (62.7 %, within
    75 %) at 326e8d8 (`make fit-check`), 67,975 and 52,532 at 0f57b84 with
-   the output-slot write stage, and the fit check lists this as a miss up to
-   68,000 cells (flow/targets.toml). The resolver takes 13,044 cells
+   the output-slot write stage, and 68,018 and 52,536 at 53c4a1a, where the
+   spy's take flag added 28 cells to the monitoring unit. The fit check lists
+   this as a miss up to 68,100 cells (flow/targets.toml). The resolver takes 13,044 cells
    against its 4,000 after three attempts (13,804 at 56f3185, a 15,504-cell
    version not committed, and d12ffea). Until a frame's three picks are known
    each unit holds 314 bits a band, which alone takes about 4,260 cells of
@@ -250,7 +251,7 @@ Figures name the commit and run they come from. Run records are in runs/.
     have not been exercised. A board left at offset 0 or 3 by that limit
     would lose the one-bit margin against a later lock on the other eye.
 26. The capture fabric out of context meets 170.2 MHz on two seeds of four
-    (167.1, 168.8, 172.2 and 177.6 MHz) with the standby hold, against one of
+    (167.1, 168.8, 172.2 and 177.6 MHz) with the standby hold of 53c4a1a, against one of
     four on 859e711 (155.0 to 173.6 MHz), where its last figure of 177.1 MHz
     had been measured at 169.35 MHz on b03f4b9 (runs/block-timing, section
     9). The worst paths lie in the data receivers' frame check and take

@@ -284,7 +284,7 @@ through a register, as the image does from its synchronizer.
 | HEAD 859e711 | none | 155.0, 166.5, 168.3, 173.6 | 1 of 4 |
 | working tree, first form | lock and strobe gated in front of the boundary decode | 176.5, 180.7, 182.4, 182.4 | 4 of 4 |
 | working tree, second form | as the first, accept strobe gated as well | 176.2, 144.3, 167.8, 174.5 | 2 of 4 |
-| working tree, kept | lock registered with the standby level folded in, strobe gated only in the realignment terms | 167.1, 168.8, 172.2, 177.6 | 2 of 4 |
+| working tree, kept (53c4a1a) | lock registered with the standby level folded in, strobe gated only in the realignment terms | 167.1, 168.8, 172.2, 177.6 | 2 of 4 |
 
 The receiver group (three lanes) gave 202.1, 203.8, 188.0 and 210.4 MHz on
 every tree. The worst path of HEAD on seed 1 runs from the frame number

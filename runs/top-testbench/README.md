@@ -338,7 +338,7 @@ standby, both returns realigned once, but the idle accept words gave
 accepts of frame 0 at slips of the drifting accept receiver (31 in a
 traced run) until five events were held, and every decision from frame
 11857 on carried the readout busy bit, which the model does not. The kept
-form takes no accept word on standby either, and both variants pass.
+form, committed as 53c4a1a, takes no accept word on standby either, and both variants pass.
 
 ```
 reference return 1: output words -10300.4 ps from the run's latency at board frame 11296, moved -12352.8 ps on the standby clock since board frame 7375 (PHY clock -12351.5 ps), 1.31 capture cycles at the switch back
