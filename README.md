@@ -93,7 +93,7 @@ Figures name the commit and run they come from. Run records are in runs/.
 | Clock targets | Every clock constrained and checked at its nominal period less 39 ps (specification, section 15.1): reference, PLL input, capture and standby clocks 127.632162 MHz, clk_core 95.605149, clk_control 63.657648, rgmii_rxc 125.612360, clk_monitor 93.0; the place-and-route check accepts a clock only at its target or up to 0.1 % faster | 85f0f5e, `make fit-check`; runs/pnr-report |
 | Interface timing budgets | Serial lanes in and out, RGMII transmit and MDIO budgeted with each figure marked by its source (doc/interface_timing.rst) | 207ca73 |
 | Planted faults | 4 of 4 planted faults caught by their checks | 22163be, CI dry run, runs/planted-faults |
-| CI | `bash .ci/run` on a clean clone with an empty HOME: 20 passed, 0 failed in 609 s (aim 20 min) beside one place-and-route run, the fit check reporting its listed miss (67,975 cells); its short top-level run gave 39 passed and the 2 listed misses, the planted faults 4 of 4 caught | 22163be, CI dry run |
+| CI | `bash .ci/run` on a clean clone with an empty HOME: 20 passed, 0 failed in 484 s (aim 20 min), the fit check reporting its listed miss (68,018 cells); its short top-level run gave 45 passed and the 2 listed misses, the planted faults 4 of 4 caught | 1a588a9, CI dry run |
 
 ### 3.2 Known Issues
 
@@ -245,11 +245,18 @@ Figures name the commit and run they come from. Run records are in runs/.
 24. The Ethernet receiver counts dropped request frames (dropped_count), but
     the image does not bring the count out to a register, so a host cannot
     read it.
-25. The start-up alignment reads the timing word's offset again after each
-    slip and slips at most three times, but no scenario makes the relock
-    after a slip take the neighbouring eye, so the second read and the limit
-    have not been exercised. A board left at offset 0 or 3 by that limit
-    would lose the one-bit margin against a later lock on the other eye.
+25. The start-up alignment keeps the timing word at offset 1 or 2 so that a
+    lock on the neighbouring eye leaves it in its capture cycle, but no
+    scenario makes the timing receiver take the neighbouring eye: in every
+    run of reference_loss_drifting_words and reference_loss_drifting_twice
+    the offset after each return equalled the start-up offset, on the old
+    RTL as well (859e711, where the board left start-up at offset 0 in two
+    variants and kept its latency after the return). The margin therefore
+    rests on the offset rule, not on a run. The alignment also reads the
+    offset again after each slip and slips at most three times; no scenario
+    makes the relock after a slip take the other eye, so the second read and
+    the limit have not been exercised, and a board left at offset 0 or 3 by
+    that limit would lose the one-bit margin.
 26. The capture fabric out of context meets 170.2 MHz on two seeds of four
     (167.1, 168.8, 172.2 and 177.6 MHz) with the standby hold of 53c4a1a, against one of
     four on 859e711 (155.0 to 173.6 MHz), where its last figure of 177.1 MHz
