@@ -453,6 +453,9 @@ Accepts arriving while busy is set   Each is admitted while a slot is free. An e
                                      FIFO cannot hold whole is dropped, counted in
                                      EVENTS_DROPPED and flagged in the next header.
 
+Accept arriving while the board      Not taken, not read out and not counted.
+runs on the standby clock
+
 Two requests with the same sequence  The first is executed. A later one with the last executed
 number in one session                number gets the stored reply and is not executed again, even
                                      when its contents differ. The number taken from a session

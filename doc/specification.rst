@@ -823,7 +823,9 @@ a resync the ring starts at frame -1 or at frame 0, by the core phase
 An accept word that is completely received in board frame B names frame A by
 A mod 1024 (section 10). A word completed in the same capture cycle as timing
 word B belongs to board frame B. With d = (B - A) mod 1024, each accept has
-exactly one of the outcomes below, tested in this order.
+exactly one of the outcomes below, tested in this order. An accept word that
+arrives while the board runs on the standby clock is not taken (section 10)
+and has none of them.
 
 1. Ignored and counted when d is greater than 144. This covers a frame A that
    has not yet begun and a frame older than 144 frames.
