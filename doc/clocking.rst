@@ -84,17 +84,23 @@ output lanes send one nibble per capture cycle.
 
 The left capture phase is therefore chosen at start-up, against the timing
 word. When the timing receiver has been locked for 16 control cycles, its bit
-offset within the capture cycle is read. An offset of 0 or 3 bits, a word that
-ends in the last or first bit of a capture cycle, makes the sequencer hold the
-left capture domain in reset, slip the left divider by one edge clock period
-through ALIGNWD and release the reset again, 16 control cycles between steps.
-The left receivers then train again, and the offset is read again once the
-timing receiver has locked, for at most three slips. The word then ends in
-one of the two middle bits, at offset 1 or 2. A later lock of the timing
-receiver can take the neighbouring eye, one bit earlier or later, and the
-word then still completes in the same capture cycle, so the board frame keeps
-its place against the pins. The right divider keeps the phase it started in,
-because the right receivers only fill frame-numbered slots.
+offset within the capture cycle is read. An offset of 2 or 3 bits makes the
+sequencer hold the left capture domain in reset, slip the left divider by one
+edge clock period through ALIGNWD and release the reset again, 16 control
+cycles between steps. The left receivers then train again, and the offset is
+read again once the timing receiver has locked, for at most three slips. The
+word then ends at offset 0 or 1, in the last two bits of a capture cycle,
+which gives the shortest latency. The sequencer records whether it ended at
+offset 0.
+
+A later lock of the timing receiver can take the neighbouring eye, one bit
+earlier or later. From offset 1 the word still completes in the same capture
+cycle. From offset 0 a lock one bit later ends it at offset 3 of the next
+capture cycle, and the board frame counter, told of the start-up offset, takes
+that word as one cycle late and keeps the frame (Specification, section 8.2).
+Either way the board frame keeps its place against the pins. The right
+divider keeps the phase it started in, because the right receivers only fill
+frame-numbered slots.
 
 A later loss of lock restarts nothing. The PLL output enables stay set, so the
 outputs keep running while a PLL follows the step of a reference switch. The
@@ -158,13 +164,14 @@ and the reference they drift against the board, and the receivers may lose
 and regain lock on standby without moving the frame. The return strobe resets
 the timing receiver, and the counter realigns once, when it locks again.
 Every output word is framed from the loss up to that realignment. When the
-board returns more than half a capture cycle away from the timing words, the
-realignment moves the output word boundary once, by the capture cycles
-drifted, so the receivers of the output lanes see one framing break there.
-Every decision after it leaves at the latency that the run had before the
-loss, because the PLL brings the capture clock back to its phase against the
-reference and the start-up alignment keeps the timing word off the edges of
-the capture cycle (section 2).
+timing words have drifted so far that the first one after the return no
+longer completes in the last cycle of a board frame, or one bit past it as
+section 2 allows, the realignment moves the output word boundary once, by the
+capture cycles drifted, so the receivers of the output lanes see one framing
+break there. Every decision after it leaves at the latency that the run had
+before the loss, because the PLL brings the capture clock back to its phase
+against the reference and the counter keeps the frame that the start-up
+alignment chose (section 2).
 
 The receive clock plays no part in this, so the board behaves the same with
 the Ethernet link up, down or at 100 Mb/s. The Ethernet domain is held in

@@ -155,9 +155,9 @@ C3    Where board frame n begins against timing     high      Board frame n begi
       before it is read.                                      before the earliest overwrite (8.3).
 
 C4    Nothing tied bits 1:0 of the board frame      high      Bits 1:0 are loaded from f when the timing      make link-sim (output_path_tb), top
-      counter to the f of the timing words, so the            receiver locks. Before that the counter steps   pll_phases
-      core could read a slot one to three frames              every four capture cycles, and after it once
-      off, and the latency differed between                   per timing word (8.2).
+      counter to the f of the timing words, so the            receiver locks. The counter steps every four    pll_phases,
+      core could read a slot one to three frames              capture cycles, and the first word after each   reset_capture_left_each_cycle
+      off, and the latency differed between                   lock places it (8.2).
       starts.
 
 C5    A resync in frame 1,001 sets the board        high      The core takes its count again from the board   top resync_renumber, resync in another
@@ -193,7 +193,7 @@ C10   An accept more than 253 frames late, or       low       An accept naming a
 
 C11   L was defined both as a board-frame offset    low       L = 16 is the board-frame offset (1, 9). At     every top scenario measures the pin
       and from first input bit to first output                the pins, from timing word N to its decision,   latency of every frame
-      bit, which differ by about one frame.                   it lies between about 18.16 and 18.29 frames
+      bit, which differ by about one frame.                   it lies between about 18.10 and 18.23 frames
                                                               by the timing word's bit offset (9).
 
 C12   T had 2 bits for 3 to 5, no refusal was       low       T has 3 bits (12), out-of-range values are      make ctrl-sim (basic_access,

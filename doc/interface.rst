@@ -81,7 +81,7 @@ Payload bit b of data link n carries chip 14 (n mod 6) + b of layer
 floor(n / 6). Link 5 of every layer carries chips 70 to 79 on bits 0 to 9, and
 its bits 10 to 13 are not used. The sides of the links are given in the
 specification, section 3.3. The first bit of data word n must reach its pin
-between 4.5 bit times (8.9 ns) before and 20.5 bit times (40.4 ns) after the
+between 5.5 bit times (10.8 ns) before and 19.5 bit times (38.4 ns) after the
 first bit of timing word n. This is the window of 0.5 frame before to 1.5
 frames after timing word n in which the word must complete deserialization,
 less the part that the capture phase of each lane takes (specification,
@@ -114,11 +114,10 @@ accept  9:0    Accepted frame number mod 1024
 ======  =====  ======================================================
 
 Board frame n begins in the capture cycle in which timing word n has been
-completely received. The board frame counter is 32 bits wide and keeps
-counting through a capture reset. Before the timing receiver locks, the
-counter steps every four capture cycles. When the receiver locks, bits 1:0 of
-the counter are loaded from the f of the timing word, and from then on the
-counter steps once per timing word.
+completely received. The board frame counter is 32 bits wide, steps every
+four capture cycles whether the timing receiver is locked or not, and keeps
+counting through a capture reset. The first timing word after each lock
+places the count and loads bits 1:0 from its f (specification, section 8.2).
 
 A resync sets the counter to 0 for the frame after the word that carries it.
 The machine must send resync only in a frame n with n mod 4 = 3, where f does
@@ -185,12 +184,12 @@ The decision for input frame N is sent in board frame N + L, with L = 16,
 after every reset, retrain and reference loss. From the first bit of timing
 word N to the first bit of its decision at the output pins the latency is L
 plus the timing word itself, its deserialization and the output serializer. It
-depends on the bit offset of the timing word in the capture cycle, 1 or 2
+depends on the bit offset of the timing word in the capture cycle, 0 or 1
 after the start-up alignment (CLOCK_STATUS), and on the sampling point within
-the bit, and lies between about 18.16 and 18.29 frames. The top-level
-testbench, at offset 1, measures 18.23 frames, and 18.29 frames at offset 2.
-Within a run the figure stays the same after every reset, retrain and
-reference loss, but it can differ from one configuration to the next.
+the bit, and lies between about 18.10 and 18.23 frames. The top-level
+testbench measures 18.11 to 18.17 frames at offset 0 and 18.23 frames at
+offset 1. Within a run the figure stays the same after every reset, retrain
+and reference loss, but it can differ from one configuration to the next.
 DECISION_FRAME, LATENCY, the divider phase in CLOCK_STATUS and the slot age in
 LINK_STATE let the latency reached be checked on a running board.
 

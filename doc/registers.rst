@@ -70,9 +70,9 @@ The status words are measured as follows.
 - The left divider phase is the bit offset of the timing word in the capture
   cycle (0 to 3), as found by the timing receiver's alignment. It is the
   number of bit times by which the word ends before the end of a capture
-  cycle. The start-up alignment leaves it at 1 or 2. A later lock of the
-  timing receiver on the neighbouring eye can show 0 or 3 without moving the
-  board frame. The field is meaningful while bit 6 is set. Bit 7 is set when
+  cycle. The start-up alignment leaves it at 0 or 1. A later lock of the
+  timing receiver on the neighbouring eye can show 0, 1, 2 or 3 (3 only
+  after a start at 0) without moving the board frame. The field is meaningful while bit 6 is set. Bit 7 is set when
   the start-up alignment slipped the left divider at least once, and is kept
   until the next configuration.
 - DECISION_FRAME is the output slot tag of the latest decision that the

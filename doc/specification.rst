@@ -191,10 +191,10 @@ The cable-skew allowance of the board is set at the pins from that rule. A
 word completes deserialization 0.5 to 5 bit times after its last bit reaches
 the pin. The delay tap and the sampling point take 0.5 to 2 bit times of this
 (the tap spans 1.5 bit times at the assumed 25 ps a tap), and the word's bit
-offset in the capture cycle takes 0 to 3. The timing word's offset is 1 or 2
-after the start-up alignment, so it completes 1.5 to 4 bit times after its
+offset in the capture cycle takes 0 to 3. The timing word's offset is 0 or 1
+after the start-up alignment, so it completes 0.5 to 3 bit times after its
 last bit. The first bit of data word n must therefore reach its pin between
-4.5 bit times (8.9 ns) before and 20.5 bit times (40.4 ns) after the first
+5.5 bit times (10.8 ns) before and 19.5 bit times (38.4 ns) after the first
 bit of timing word n, whatever the capture phase of its lane.
 
 4. Ring Assembly
@@ -373,11 +373,19 @@ to 93 MHz, and the monitor domain is timed at 93 MHz.
 
 The board frame counter is a 32-bit count in the left capture domain. Board
 frame n begins in the capture cycle in which the timing word of frame n has
-been completely received. When the timing receiver locks, bits 1:0 of the
-counter are loaded from the f of the timing word, and from then on the counter
-steps once per timing word. Before the timing receiver is locked the counter
-steps every four capture cycles on its own, so the output lanes keep their
-framing. A resync command in the timing word of a frame sets the counter to 0
+been completely received, or one cycle before it after a lock on the
+neighbouring eye, as described below. The counter steps every four capture cycles on its
+own, locked or not, so the output lanes keep their framing, and a fall of the
+timing lock never moves the frame. The first timing word after each lock
+places the count. A word that completes in the last cycle of a frame loads
+bits 1:0 of the counter from its f. A word that completes one capture cycle
+later and carries the f of the frame already begun leaves the counter as it
+is, if the start-up alignment left the word at bit offset 0 and the lock now
+finds it at offset 3, one bit later on the neighbouring eye (Clock and Reset
+Plan, section 2). Any other first word holds the frame in its last cycle up to
+the next timing word, four cycles later, which ends it and loads the f, so
+that one frame lasts 5 to 7 cycles and the boundary moves to the word. The
+hold ends on time when the lock falls during it. A resync command in the timing word of a frame sets the counter to 0
 for the next frame. The front-ends restart their counts at the same frame, so
 the machine must send resync only in a frame n with n mod 4 = 3, where f does
 not jump. A resync in any other frame makes every receiver see a step in f, and
@@ -444,15 +452,14 @@ without a change of L.
 At the pins the latency is 16 frames plus the timing word itself, its
 deserialization and the output lanes' serial delay. It therefore depends on
 the bit offset of the timing word in the capture cycle, which the start-up
-alignment leaves at 1 or 2 (CLOCK_STATUS), and on the sampling point within
+alignment leaves at 0 or 1 (CLOCK_STATUS), and on the sampling point within
 the bit. From the first bit of timing word N to the first bit of its decision
-it lies between about 18.16 and 18.29 frames. The top-level testbench, whose
-timing word lies at offset 1, measures 18.23 frames, and 18.29 frames with the
-word moved to offset 2. The figure of a board can change from one
-configuration to the next, but within a run it stays the same after every
-reset, retrain and reference loss, because none of them moves the left capture
-phase, and a lock of the timing receiver on the neighbouring eye leaves the
-timing word in the same capture cycle (Clock and Reset Plan, section 2).
+it lies between about 18.10 and 18.23 frames. The top-level testbench
+measures 18.11 to 18.17 frames at offset 0 and 18.23 frames at offset 1. The
+figure of a board can change from one configuration to the next, but within a
+run it stays the same after every reset, retrain and reference loss, because
+none of them moves the left capture phase, and a lock of the timing receiver
+on the neighbouring eye leaves the board frame in place (section 8.2).
 
 10. Timing and Accept Words
 ===========================
@@ -714,8 +721,9 @@ timing word after the timing receiver locks again. The counter takes no timing
 word on the standby clock, where the timing lane drifts against the board and
 its receiver may relock many times, so it realigns once, after the return.
 Every output word is framed from the loss up to that realignment. When the
-board returns more than half a capture cycle away from the timing words, which
-a standby clock off the reference frequency brings about after a long enough
+timing words have drifted so far that the first one after the return no
+longer completes where the rule of section 8.2 keeps the frame, which a
+standby clock off the reference frequency brings about after a long enough
 loss, the realignment moves the output word boundary once, by the capture
 cycles drifted, so the receivers of the output lanes see one framing break
 there. Every decision after it leaves at the latency that the run had before

@@ -21,7 +21,7 @@ LINK_PLUSARGS ?= +pll_lock_ns=2000
 VERILATOR_SIM := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 VERILATOR_LINT := verilator --lint-only -Wall --timing --timescale 1ns/1ps tb/link/link_lint.vlt rtl/link/link_lint.vlt
 
-.PHONY: link-lint link-sim link-sim-icarus link-drift link-synth link-timing
+.PHONY: link-lint link-sim link-sim-icarus link-drift link-synth link-timing link-proof
 
 # ---------------------------------------------------------------- lint
 link-lint:
@@ -124,5 +124,24 @@ link-timing: link-synth
 	    echo "$$run seed $$seed: $${result#*: }"; \
 	    case "$$result" in *PASS*) ;; *) status=1 ;; esac; \
 	  done; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------- proof
+# The frame length properties of the board frame counter are proved by
+# induction, and the cover task shows that a lock fall at the last cycle of
+# an aligned frame, a hold and a standby change are reachable under the
+# receiver assumptions. An unknown result fails like a failed proof.
+LINK_PROOF := $(abspath $(LINK_BUILD))/proof
+
+link-proof:
+	@mkdir -p $(LINK_PROOF)
+	status=0; \
+	for task in prove cover; do \
+	  rm -rf $(LINK_PROOF)/$$task; \
+	  ( cd formal/frame_counter && timeout 1200 sby -f -d $(LINK_PROOF)/$$task frame_counter.sby $$task ) \
+	    > $(LINK_PROOF)/$$task.log 2>&1 || status=1; \
+	  grep -q "^PASS" $(LINK_PROOF)/$$task/status 2>/dev/null || status=1; \
+	  echo "frame_counter $$task: $$(head -c 200 $(LINK_PROOF)/$$task/status 2>/dev/null || echo 'no status')"; \
 	done; \
 	exit $$status

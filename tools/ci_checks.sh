@@ -22,6 +22,7 @@ declare -A command=(
     [model-selftest]="make -s model-selftest"
     [pinplan]="make -s pinplan-check"
     [hold-check]="make -s hold-check"
+    [link-proof]="make -s link-proof"
     [lint]="make -s -j3 lint"
     [mutations]="make -s mutations"
     [tb-unit]="make -s tb-unit"
@@ -39,7 +40,7 @@ declare -A command=(
 
 require_tools() {
     local missing=0
-    for tool in yosys verilator nextpnr-ecp5 ecppack iverilog "$PYTHON"; do
+    for tool in yosys verilator nextpnr-ecp5 ecppack iverilog sby yosys-smtbmc yices-smt2 "$PYTHON"; do
         if ! command -v "$tool" >/dev/null; then
             echo "missing tool: $tool"
             missing=1
@@ -107,7 +108,7 @@ run_lane lint tb-top-short &
 image_lane=$!
 run_lane tb-unit mutations &
 bench_lane=$!
-run_lane generated documents framecheck model-selftest pinplan hold-check \
+run_lane generated documents framecheck model-selftest pinplan hold-check link-proof \
          clock-source-sim ring-dev readout-sim monitor-sim peak-sim resolver-sim ctrl-sim &
 block_lane=$!
 wait "$synthesis_pid" "$image_lane" "$bench_lane" "$block_lane"
@@ -116,7 +117,7 @@ wait "$synthesis_pid" "$image_lane" "$bench_lane" "$block_lane"
 passed=0
 failed=0
 failures=()
-for name in tools generated documents framecheck model-selftest pinplan hold-check lint \
+for name in tools generated documents framecheck model-selftest pinplan hold-check link-proof lint \
             tb-top-short tb-unit mutations clock-source-sim ring-dev readout-sim monitor-sim \
             peak-sim resolver-sim ctrl-sim synth fit; do
     report "$name"

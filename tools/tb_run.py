@@ -19,7 +19,12 @@ FRAME_PS = 16 * 1.0e6 / 508.0
 BIT_PS = 1.0e6 / 508.0
 LATENCY_TOLERANCE_PS = 0.5 * BIT_PS
 LATENCY_FRAMES = 16
-MAX_PIN_LATENCY_FRAMES = 32
+
+# The specification gives the pin-to-pin latency as about 18.10 to 18.23
+# frames, to two decimals, so a run is held to that range widened by half
+# of the last digit.
+PIN_LATENCY_FRAMES = (18.10, 18.23)
+PIN_LATENCY_ROUNDING = 0.005
 
 TB_COMMON = [
     "tb/common/tb_pkg.sv",
@@ -345,16 +350,18 @@ def latency_checks(results):
                     f"latency {r['latency']:.1f} ps differs from {reference['name']} ({reference['latency']:.1f} ps)"
 
     # The checker holds every decision to L = 16 board frames through the
-    # frame number of its word. At the pins, board frame N begins only once
-    # timing word N has been received whole, so the serial delays add at
-    # least one frame. They are not bounded further in the specification,
-    # and the customer's limit of 32 frames is taken as the upper bound.
+    # frame number of its word. At the pins the timing word, its
+    # deserialization and the output serializer add the rest, which depends
+    # on the timing word's bit offset after the start-up alignment and on
+    # the sampling point, and the specification bounds the sum.
+    low = PIN_LATENCY_FRAMES[0] - PIN_LATENCY_ROUNDING
+    high = PIN_LATENCY_FRAMES[1] + PIN_LATENCY_ROUNDING
     for r in timed:
         frames = r["latency"] / FRAME_PS
-        if not LATENCY_FRAMES + 1 <= frames <= MAX_PIN_LATENCY_FRAMES:
+        if not low <= frames <= high:
             r["passed"] = False
             r["reason"] = (r["reason"] + "; " if r["reason"] else "") + \
-                f"pin-to-pin latency {frames:.4f} frames is outside {LATENCY_FRAMES + 1} to {MAX_PIN_LATENCY_FRAMES}"
+                f"pin-to-pin latency {frames:.4f} frames is outside {low:.3f} to {high:.3f}"
 
 
 # ---------------------------------------------------------------- coverage

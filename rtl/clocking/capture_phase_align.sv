@@ -6,10 +6,12 @@ module capture_phase_align (
   input  logic clk_sequencer,
   input  logic clocks_ready,
   input  logic timing_locked,
-  input  logic word_at_cycle_edge,
+  input  logic word_in_first_half,
+  input  logic word_at_cycle_end,
   output logic divider_slip,
   output logic capture_hold,
-  output logic slipped
+  output logic slipped,
+  output logic start_at_cycle_end
 );
 
   typedef enum logic [2:0] {
@@ -27,7 +29,8 @@ module capture_phase_align (
   logic [1:0]   slip_count;
 
   (* ASYNC_REG = "TRUE" *) logic [1:0] locked_sync;
-  (* ASYNC_REG = "TRUE" *) logic [1:0] edge_sync;
+  (* ASYNC_REG = "TRUE" *) logic [1:0] half_sync;
+  (* ASYNC_REG = "TRUE" *) logic [1:0] end_sync;
 
   initial begin
     state        = WAIT_TIMING;
@@ -36,38 +39,43 @@ module capture_phase_align (
     divider_slip = 1'b0;
     capture_hold = 1'b0;
     slipped      = 1'b0;
+    start_at_cycle_end = 1'b0;
     locked_sync  = '0;
-    edge_sync    = '0;
+    half_sync    = '0;
+    end_sync     = '0;
   end
 
   // ---------------------------------------------------------------- timing lane
-  // Both inputs come from the left capture domain. The offset is static
+  // The inputs come from the left capture domain. The offset is static
   // while the timing receiver stays locked, and it is read only after the
   // lock has been seen for 16 cycles.
   always_ff @(posedge clk_sequencer) begin
     locked_sync <= {locked_sync[0], timing_locked};
-    edge_sync   <= {edge_sync[0], word_at_cycle_edge};
+    half_sync   <= {half_sync[0], word_in_first_half};
+    end_sync    <= {end_sync[0], word_at_cycle_end};
   end
 
   // ---------------------------------------------------------------- phase choice
   // The divider starts in either of two phases and the pins follow it. A
-  // timing word that ends in the first or last bit of a capture cycle slips
-  // the divider by one edge clock period, with the left receivers held in
-  // reset, so the word ends in one of the two middle bits. A later lock on
-  // the neighbouring eye then still ends the word in the same capture cycle,
-  // and the board frame keeps its place against the pins. The offset is read
-  // again after each slip, because the relock can itself take the other eye.
+  // timing word that ends in the first half of a capture cycle (bit offset 2
+  // or 3) slips the divider by one edge clock period, with the left
+  // receivers held in reset, so the word ends at offset 0 or 1. The offset
+  // is read again after each slip, because the relock can take the other
+  // eye. A word left at offset 0 is flagged, so that the board frame counter
+  // keeps the chosen capture cycle when a later lock on the neighbouring eye
+  // ends the word a bit later, in the next cycle.
   always_ff @(posedge clk_sequencer) begin
     wait_count <= wait_count + 1'b1;
     unique case (state)
       WAIT_TIMING:
         if (!clocks_ready || !locked_sync[1]) begin
           wait_count <= '0;
-        end else if (wait_count == '1 && edge_sync[1] && slip_count != 2'(MAX_SLIPS)) begin
+        end else if (wait_count == '1 && half_sync[1] && slip_count != 2'(MAX_SLIPS)) begin
           capture_hold <= 1'b1;
           state        <= HOLD_CAPTURE;
         end else if (wait_count == '1) begin
-          state <= ALIGNED;
+          start_at_cycle_end <= end_sync[1];
+          state              <= ALIGNED;
         end
       HOLD_CAPTURE:
         if (wait_count == '1) begin

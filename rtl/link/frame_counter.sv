@@ -7,6 +7,7 @@ module frame_counter (
   input  logic        rst_capture,
 
   input  logic        standby,
+  input  logic        word_late,
   input  logic        timing_locked,
   input  logic        timing_word_valid,
   input  logic [15:0] timing_word,
@@ -38,8 +39,8 @@ module frame_counter (
   // On the standby clock the timing and accept lanes drift against the
   // board, so no word of either is taken there and the counter steps every
   // four cycles. The marker compare starts again after the return. The lock
-  // is registered with the standby level folded in, which keeps the gate out
-  // of the boundary decode. It is never late for a word, because the
+  // is registered with the standby level folded in and qualifies the word
+  // strobe only where it realigns. It is never late for a word, because the
   // receiver raises its word strobe a cycle after a take in the locked state.
   logic locked;
   logic word_valid;
@@ -47,26 +48,31 @@ module frame_counter (
   assign word_valid = timing_word_valid && !standby;
 
   // ---------------------------------------------------------------- boundary
-  // Without a locked timing lane the counter steps every four capture cycles,
-  // so the output lanes stay framed. After lock the count runs on by itself
-  // up to the first timing word, and from then on each timing word ends a
-  // frame. The first one loads bits 1:0 from its f when it falls in the last
-  // cycle of a frame. Otherwise that frame is held at its last cycle until
-  // the next word, so a realignment makes one frame 4 to 7 cycles long and
-  // never shortens one. The output slot lookup then always sees a frame
-  // number that stays for at least four cycles, and the Gray copy for the
-  // core at least three.
-  logic [1:0]  timing_frame;
-  logic        skipping;
-  logic        resync;
-  logic        resync_pending;
+  // The counter steps every four capture cycles on its own, and the timing
+  // word only places the count after each lock. The first word after a lock
+  // that falls in the last cycle of a frame loads bits 1:0 from its f. A
+  // first word one cycle late with the f of the current frame keeps the
+  // frame as it is, when the lock has moved the word one bit past the edge
+  // of the capture cycle chosen at start-up (word_late). Any other first word
+  // holds its frame at the last cycle up to four cycles after that word,
+  // where the next word is due, so a realignment makes one frame 4 to 7
+  // cycles long and never shortens one. The hold ends on time when the lock
+  // falls, and no fall of the lock moves the boundary. The output slot
+  // lookup then always sees a frame number that stays for at least four
+  // cycles, and the Gray copy for the core at least three.
+  logic [1:0] timing_frame;
+  logic       late_allowed;
+  logic       holding;
+  logic [3:0] hold_timer;
+  logic       resync;
+  logic       resync_pending;
 
   assign timing_frame = l1t_pkg::word_frame(timing_word);
   assign resync       = word_valid && timing_word[RESYNC_BIT];
 
   // The frame boundary is decoded in five copies, one for the control bits
-  // and one for each half of the count and of its Gray copy. The timing word
-  // valid otherwise reaches about seventy clock enables through one gate and
+  // and one for each half of the count and of its Gray copy. The boundary
+  // otherwise reaches about seventy clock enables through one gate and
   // crosses the left side twice.
   localparam int COPIES = 5;
 
@@ -88,7 +94,8 @@ module frame_counter (
       .timing_word_valid (timing_word_valid),
       .timing_frame      (timing_frame),
       .aligned           (aligned),
-      .skipping          (skipping),
+      .holding           (holding),
+      .hold_end          (hold_timer[3]),
       .frame_cycle       (frame_cycle),
       .frame_low         (frame_number[1:0]),
       .last              (step[c]),
@@ -149,25 +156,43 @@ module frame_counter (
     end
   end
 
+  // A first word lands in place, one cycle late by the allowed bit, or
+  // elsewhere, where it starts the hold
+  logic word_in_place;
+  logic word_credited;
+
+  assign word_in_place = frame_cycle == 2'd3 && !holding;
+  assign word_credited = late_allowed && frame_cycle == 2'd0 && !holding
+                      && timing_frame == frame_number[1:0];
+
   always_ff @(posedge clk_capture or posedge rst_capture) begin
     if (rst_capture) begin
       locked         <= 1'b0;
+      late_allowed   <= 1'b0;
       frame_number   <= '0;
       frame_gray     <= '0;
       gray_realign   <= '0;
       frame_cycle    <= '0;
       aligned        <= 1'b0;
-      skipping       <= 1'b0;
+      holding        <= 1'b0;
+      hold_timer     <= '0;
       resync_pending <= 1'b0;
     end else begin
-      locked <= timing_locked && !standby;
+      locked       <= timing_locked && !standby;
+      late_allowed <= word_late;
 
-      if (!locked || aligned) begin
-        aligned  <= locked;
-        skipping <= 1'b0;
-      end else if (timing_word_valid) begin
-        aligned  <= frame_last;
-        skipping <= !frame_last;
+      hold_timer <= {hold_timer[2:0], 1'b0};
+      if (hold_timer[3]) holding <= 1'b0;
+
+      if (!locked) begin
+        aligned <= 1'b0;
+      end else if (!aligned && word_valid) begin
+        if (hold_timer[3] || word_in_place || word_credited) begin
+          aligned <= 1'b1;
+        end else if (!holding) begin
+          holding       <= 1'b1;
+          hold_timer[0] <= 1'b1;
+        end
       end
 
       if (step[1]) frame_number[15:0]  <= next_frame[15:0];
@@ -269,7 +294,8 @@ module frame_step_decode #(
   input  logic [1:0] timing_frame,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic       aligned,
-  input  logic       skipping,
+  input  logic       holding,
+  input  logic       hold_end,
   input  logic [1:0] frame_cycle,
   input  logic [1:0] frame_low,
   output logic       last,
@@ -279,15 +305,9 @@ module frame_step_decode #(
 );
 
   logic boundary;
-
-  always_comb begin
-    if (timing_locked && aligned) boundary = timing_word_valid;
-    else if (timing_locked)       boundary = frame_cycle == 2'd3 && (timing_word_valid || !skipping);
-    else                          boundary = frame_cycle == 2'd3;
-  end
-
   logic realigning;
 
+  assign boundary   = (frame_cycle == 2'd3 && !holding) || hold_end;
   assign realigning = timing_locked && timing_word_valid && !aligned;
   assign realign    = boundary && realigning;
 

@@ -254,10 +254,25 @@ module l1t_top
   // wrong bits. The counter takes no timing word there and realigns once
   // after the return, when the return strobe has reset the timing receiver
   // and it locks again.
+  //
+  // A lock on the neighbouring eye can end a timing word that the start-up
+  // alignment left at offset 0 one bit later, at offset 3 of the next
+  // capture cycle. The counter then keeps the frame that the start-up chose.
+  logic start_at_cycle_end;
+  logic start_at_cycle_end_capture;
+
+  cdc_sync start_offset_sync (
+    .clk (clk_capture_left),
+    .rst (rst_frame_counter),
+    .in  (start_at_cycle_end),
+    .out (start_at_cycle_end_capture)
+  );
+
   frame_counter board_frame (
     .clk_capture         (clk_capture_left),
     .rst_capture         (rst_frame_counter),
     .standby             (lost_capture),
+    .word_late           (start_at_cycle_end_capture && timing_bit_offset[1:0] == 2'd3),
     .timing_locked       (timing_locked),
     .timing_word_valid   (timing_word_valid),
     .timing_word         (timing_word),
@@ -283,10 +298,12 @@ module l1t_top
     .clk_sequencer       (clk_control),
     .clocks_ready        (left_ready),
     .timing_locked       (timing_locked),
-    .word_at_cycle_edge  (timing_bit_offset[1] == timing_bit_offset[0]),
+    .word_in_first_half  (timing_bit_offset[1]),
+    .word_at_cycle_end   (timing_bit_offset[1:0] == 2'd0),
     .divider_slip        (left_divider_slip),
     .capture_hold        (left_capture_hold),
-    .slipped             (left_slipped)
+    .slipped             (left_slipped),
+    .start_at_cycle_end  (start_at_cycle_end)
   );
 
   // ==========================================================================

@@ -14,7 +14,8 @@ module clock_status_ooc (
   input  logic        left_ready,
   input  logic        right_ready,
   input  logic        timing_locked,
-  input  logic        word_at_cycle_edge,
+  input  logic        word_in_first_half,
+  input  logic        word_at_cycle_end,
   input  logic        board_reset,
   input  logic [4:0]  request,
   input  logic [31:0] core_frame,
@@ -26,6 +27,7 @@ module clock_status_ooc (
   output logic        reference_lost,
   output logic        divider_slip,
   output logic        slipped,
+  output logic        start_at_cycle_end,
   output logic [5:0]  resets,
   output logic [15:0] latency_status
 );
@@ -64,10 +66,12 @@ module clock_status_ooc (
     .clk_sequencer       (clk_control),
     .clocks_ready        (left_ready),
     .timing_locked       (timing_locked),
-    .word_at_cycle_edge  (word_at_cycle_edge),
+    .word_in_first_half  (word_in_first_half),
+    .word_at_cycle_end   (word_at_cycle_end),
     .divider_slip        (divider_slip),
     .capture_hold        (capture_hold),
-    .slipped             (slipped)
+    .slipped             (slipped),
+    .start_at_cycle_end  (start_at_cycle_end)
   );
 
   reset_controller resets_by_domain (

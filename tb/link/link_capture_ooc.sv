@@ -31,6 +31,7 @@ module link_capture_ooc
   input  logic [31:0]                 orbit_length,
   input  logic                        force_idle,
   input  logic                        standby,
+  input  logic                        start_at_cycle_end,
 
   output logic [31:0]                 frame_gray,
   output logic [15:0]                 marker_errors,
@@ -91,6 +92,10 @@ module link_capture_ooc
   logic [1:0]       timing_locked;
   logic [1:0]       timing_valid;
   logic [1:0][15:0] timing_word;
+  logic [1:0][3:0]  timing_bit_offset;
+  logic [1:0]       timing_offset;
+
+  assign timing_offset = timing_bit_offset[0][1:0];
 
   for (genvar t = 0; t < 2; t++) begin : timing_link
     link_receiver_fabric #(.LANES (1), .TIMING_LANE (1'b1)) receiver (
@@ -111,7 +116,7 @@ module link_capture_ooc
       .loss_count        (),
       .retrain_count     (),
       .delay_tap         (),
-      .bit_offset        ()
+      .bit_offset        (timing_bit_offset[t])
     );
   end
 
@@ -125,15 +130,21 @@ module link_capture_ooc
   logic        realign;
   logic [3:0][13:0] lane_payload;
 
-  // The image takes the standby level from a synchronizer register
+  // The image takes the standby level and the start-up offset flag from
+  // synchronizer registers
   logic standby_sync;
+  logic start_sync;
 
-  always_ff @(posedge clk_capture) standby_sync <= standby;
+  always_ff @(posedge clk_capture) begin
+    standby_sync <= standby;
+    start_sync   <= start_at_cycle_end;
+  end
 
   frame_counter counter (
     .clk_capture         (clk_capture),
     .rst_capture         (rst_capture),
     .standby             (standby_sync),
+    .word_late           (start_sync && timing_offset == 2'd3),
     .timing_locked       (timing_locked[0]),
     .timing_word_valid   (timing_valid[0]),
     .timing_word         (timing_word[0]),

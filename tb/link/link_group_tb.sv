@@ -66,8 +66,8 @@ module link_group_tb;
 
   // ---------------------------------------------------------------- capture phase
   // With +phase_slip=1 the start-up slips the divider once the timing
-  // receiver locks, as the image does for a timing word that ends at the
-  // edge of a capture cycle, and the group trains again.
+  // receiver locks, as the image does for a timing word that ends in the
+  // first half of a capture cycle, and the group trains again.
   bit   phase_slip = 1'b0;
   logic timing_locked;
   logic slipped;
@@ -76,10 +76,12 @@ module link_group_tb;
     .clk_sequencer      (clk_control),
     .clocks_ready       (!rst_board),
     .timing_locked      (timing_locked),
-    .word_at_cycle_edge (phase_slip && !slipped),
+    .word_in_first_half (phase_slip && !slipped),
+    .word_at_cycle_end  (1'b0),
     .divider_slip       (divider_slip),
     .capture_hold       (capture_hold),
-    .slipped            (slipped)
+    .slipped            (slipped),
+    .start_at_cycle_end ()
   );
 
   // ==========================================================================

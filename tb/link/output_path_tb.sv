@@ -156,6 +156,7 @@ module output_path_tb;
     .clk_capture         (clk_capture),
     .rst_capture         (rst_capture),
     .standby             (1'b0),
+    .word_late           (1'b0),
     .timing_locked       (timing_locked),
     .timing_word_valid   (timing_valid),
     .timing_word         (timing_word),

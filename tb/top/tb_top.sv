@@ -43,6 +43,7 @@ module tb_top;
   int          stimulus_frames;
   int          failures;
   int          skew_bits;
+  int          skew_step_ps;
   string       stop_text;
   int          reference_stop;
 
@@ -63,18 +64,26 @@ module tb_top;
 
   // ---------------------------------------------------------------- reference
   // Edges stay on the machine grid while the reference is stopped, so it
-  // returns in its old phase.
+  // returns in its old phase. +reference_phase_ps=n delays the grid against
+  // the lanes, which moves the capture clocks and every sampling point.
   logic reference;
   int   reference_state;
+  int   reference_phase_ps;
+  bit   reference_phase_bad;
 
   initial begin
     longint half_period;
+    if (!$value$plusargs("reference_phase_ps=%d", reference_phase_ps)) reference_phase_ps = 0;
+    if (reference_phase_ps < 0 || real'(reference_phase_ps) >= REFERENCE_PS) begin
+      reference_phase_bad = 1'b1;
+      reference_phase_ps  = 0;
+    end
     reference       = 1'b1;
     reference_state = REFERENCE_RUN;
     half_period     = 0;
     forever begin
       half_period++;
-      #(half_period * REFERENCE_PS / 2.0 - $realtime);
+      #(half_period * REFERENCE_PS / 2.0 + real'(reference_phase_ps) - $realtime);
       case (reference_state)
         REFERENCE_STOP_LOW:  reference = 1'b0;
         REFERENCE_STOP_HIGH: reference = 1'b1;
@@ -373,6 +382,7 @@ module tb_top;
   task automatic watch_word(input lane_word_t word);
     follow_drift(word);
     time_valid_decision(word);
+    check_relock_word(word);
   endtask
 
   // Words are taken as late as the checker groups its own, once it has
@@ -396,13 +406,15 @@ module tb_top;
 
 `ifndef TB_GATE
   // ---------------------------------------------------------------- board frames
-  // While the board runs on the standby clock its frame counter must count
-  // on by itself, four capture cycles a frame and one number at a time. A
-  // frame of another length after the switch back is the realignment, and
-  // is printed.
+  // The board frame counter steps every four capture cycles, locked or not.
+  // While the board runs on the standby clock it must also step the number
+  // by one each time. A frame of another length after the switch back is
+  // the realignment, and is printed. Any other frame of another length from
+  // board frame 0 on moves the word boundary of every output lane and fails.
   logic [31:0] counter_number;
   int          counter_cycles;
   bit          counter_seen;
+  int          counter_faults;
 
   function automatic bit after_return(input real at_ps);
     foreach (decisions.return_switch_ps[r])
@@ -411,6 +423,7 @@ module tb_top;
   endfunction
 
   always @(negedge dut.clk_capture_left) begin
+    string lock_text;
     counter_cycles++;
     if (dut.frame_number !== counter_number) begin
       if (counter_seen && (counter_cycles != 4 || dut.frame_number - counter_number != 32'd1)) begin
@@ -420,13 +433,158 @@ module tb_top;
         else if (after_return($realtime))
           $display("[%t] board frame counter realigned after the reference return: frame %0d lasted %0d capture cycles, the number stepped by %0d",
                    $realtime, counter_number, counter_cycles, int'(dut.frame_number - counter_number));
+        else if (counter_cycles != 4 && $realtime > decisions.frame_origin(0)) begin
+          lock_text = dut.timing_locked === 1'b1 ? "locked" : "not locked";
+          counter_faults++;
+          if (counter_faults <= 10)
+            fail($sformatf("board frame %0d lasted %0d capture cycles, so the word boundary of every output lane moved (timing receiver %s)",
+                           counter_number, counter_cycles, lock_text));
+        end
       end
       counter_seen   = 1'b1;
       counter_number = dut.frame_number;
       counter_cycles = 0;
     end
+    lock_watch_cycle();
   end
+
+  // ---------------------------------------------------------------- timing lock
+  // Each fall of the timing lock from board frame 0 on, outside the
+  // reference-loss windows, opens a span that the first timing word taken
+  // after the relock closes. The output lanes must send no-decision words
+  // in the frames of the span, that frame included, and decisions around
+  // it. The word of the frame after the fall may be either, because the
+  // lock can fall after its slot was loaded.
+  real capture_edge_ps;
+  int  lock_fall_frame [$];
+  int  lock_first_frame [$];
+  bit  aligned_before;
+
+  always @(posedge dut.clk_capture_left) capture_edge_ps = $realtime;
+
+  always @(negedge dut.timing_locked) begin
+    string where;
+    if ($realtime > decisions.frame_origin(0)) begin
+      where = dut.on_standby === 1'b1 ? ", on the standby clock" : "";
+      $display("[%t] timing lock fell in capture cycle %0d of board frame %0d, %.0f ps into the cycle%s", $realtime,
+               dut.frame_cycle, dut.frame_number, $realtime - capture_edge_ps, where);
+      if (dut.on_standby !== 1'b1 && !in_reference_window($realtime)) begin
+        lock_fall_frame.push_back(int'(dut.frame_number));
+        lock_first_frame.push_back(-1);
+      end
+    end
+  end
+
+  task automatic lock_watch_cycle();
+    int last;
+    last = lock_first_frame.size() - 1;
+    if (dut.frame_aligned === 1'b1 && !aligned_before && last >= 0 && lock_first_frame[last] < 0) begin
+      lock_first_frame[last] = int'(dut.frame_number);
+      $display("[%t] board frame counter took its first timing word after the relock, board frame %0d begins with it, timing word at bit offset %0d, %0d frames after the lock fell",
+               $realtime, dut.frame_number, dut.timing_bit_offset[1:0], int'(dut.frame_number) - lock_fall_frame[last]);
+    end
+    aligned_before = dut.frame_aligned === 1'b1;
+  endtask
+`else
+  int lock_fall_frame [$];
+  int lock_first_frame [$];
 `endif
+
+  function automatic bit in_reference_window(input real at_ps);
+    foreach (return_loss[r])
+      if (at_ps >= decisions.frame_origin(return_loss[r]) - FRAME_PS && at_ps < return_end_ps[r] + 4.0 * FRAME_PS)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Lane 0 words around a relock, as the second decoder takes them
+  localparam int RULE_NODEC_OR_MASK = 7;
+
+  int relock_nodec;
+  int relock_valid;
+  int relock_faults;
+
+  task automatic check_relock_word(input lane_word_t word);
+    int  board;
+    int  frame;
+    int  span;
+    bit  no_decision;
+    if (lock_fall_frame.size() == 0 || !decisions.have_offset || watch_in_break(word.start_ps)
+        || in_reference_window(word.start_ps)) return;
+    board = decisions.word_board(word.start_ps, word.f);
+    frame = board - LATENCY;
+    if (frame < 0 || frame >= frames) return;
+    no_decision = word.payload == NO_DECISION_LANE0;
+    if (fault_demo == "relock_nodec" && board == lock_fall_frame[0] + 40) no_decision = 1'b0;
+    span = -1;
+    foreach (lock_fall_frame[i])
+      if (board > lock_fall_frame[i] && (lock_first_frame[i] < 0 || board <= lock_first_frame[i])) span = i;
+    if (span >= 0) begin
+      if (no_decision) relock_nodec++;
+      else if (board > lock_fall_frame[span] + 1) begin
+        relock_faults++;
+        if (relock_faults <= 10)
+          fail($sformatf("board frame %0d: a decision was sent %0d frames after the timing lock fell in board frame %0d, before the counter took its first timing word%s",
+                         board, board - lock_fall_frame[span], lock_fall_frame[span],
+                         lock_first_frame[span] < 0 ? "" : $sformatf(" (board frame %0d)", lock_first_frame[span])));
+      end
+      return;
+    end
+    if ((int'(decisions.policy[frame]) & 15) != RULE_NODEC_OR_MASK) return;
+    if (fault_demo == "relock_valid" && relock_valid == 100) no_decision = 1'b1;
+    if (!no_decision) relock_valid++;
+    else begin
+      relock_faults++;
+      if (relock_faults <= 10)
+        fail($sformatf("board frame %0d: no-decision word outside the span from a fall of the timing lock to the first timing word taken after it",
+                       board));
+    end
+  endtask
+
+  task automatic relock_summary();
+    if (fault_demo == "relock_missing" && lock_first_frame.size() != 0) lock_first_frame[0] = -1;
+    foreach (lock_fall_frame[i])
+      if (lock_first_frame[i] < 0)
+        fail($sformatf("the timing lock fell in board frame %0d and the counter took no timing word after it", lock_fall_frame[i]));
+      else
+        $display("relock: lock fell in board frame %0d, first timing word taken in board frame %0d", lock_fall_frame[i],
+                 lock_first_frame[i]);
+    if (lock_fall_frame.size() != 0)
+      $display("relock: %0d no-decision words inside the spans, %0d decisions around them", relock_nodec, relock_valid);
+  endtask
+
+  // ---------------------------------------------------------------- output framing
+  // From board frame 0 on, no output lane may break its framing outside the
+  // reference-loss windows, where the checker judges the realignment.
+  localparam int MAX_BREAK_REPORTS = 10;
+
+  task automatic framing_summary();
+    lane_break_t list [$];
+    int          count;
+    string       resumed;
+    string       lost_text;
+    count = 0;
+    for (int k = 0; k < 4; k++) begin
+      decisions.lane_breaks(k, list);
+      if (fault_demo == "lane_break" && k == 2)
+        list.push_back('{first_ps: decisions.frame_origin(frames / 2), good_ps: decisions.frame_origin(frames / 2 - 1),
+                         good_f: 2'(frames / 2 - 1), resume_ps: 0.0, resume_f: 2'd0, run_ps: 0.0, lost: 1'b0,
+                         ended: 1'b0});
+      foreach (list[b]) begin
+        if (list[b].first_ps < decisions.frame_origin(0) || in_reference_window(list[b].first_ps)) continue;
+        count++;
+        resumed = list[b].ended ? $sformatf(", framed again from board frame %0d",
+                                            decisions.word_board(list[b].resume_ps, list[b].resume_f))
+                                : ", not framed again by the end of the run";
+        lost_text = list[b].lost ? ", word lock lost" : "";
+        if (count <= MAX_BREAK_REPORTS)
+          fail($sformatf("output lane %0d broke its framing after the word of board frame %0d%s%s", k,
+                         decisions.word_board(list[b].good_ps, list[b].good_f), resumed, lost_text));
+      end
+    end
+    resumed = return_loss.size() != 0 ? ", outside the reference-loss windows" : "";
+    if (count == 0) $display("framing: no framing break on the four output lanes from board frame 0 on%s", resumed);
+  endtask
 
   task automatic return_summary();
     foreach (window_first[i]) begin
@@ -796,17 +954,96 @@ module tb_top;
     bit    ended;
 
     text = $sformatf("reset of domain %0d", domain);
+    if (domain == DOMAIN_CAPTURE_LEFT && (reset_cycle >= 0 || timing_step_bits != 0) && access != 0) begin
+      fail($sformatf("%s: +reset_cycle and +reset_timing_step_bits take no first-cycle access", text));
+      return;
+    end
     if (access != 0) begin
       reset_with_access(domain, duration_ps, 1'b0, access, 16'(address), 32'(wdata), expect_error != 0,
                         32'(expect_rdata), 32'(rdata_mask), taken_within, text);
       return;
     end
+    if (domain == DOMAIN_CAPTURE_LEFT && reset_cycle >= 0) begin
+      wait_board_cycle(reset_cycle, text, ended);
+      if (!ended) return;
+    end
     hold_reset(domain, 1'b1);
+    if (domain == DOMAIN_CAPTURE_LEFT && timing_step_bits != 0) step_timing_pair(text);
     #(duration_ps);
     if (domain_reset(domain) !== 1'b1) fail($sformatf("%s: reset not asserted", text));
     release_request(domain, text);
     wait_reset_end(domain, text, ended);
     if (ended) $display("[%t] %s ended", $realtime, text);
+  endtask
+
+  // ---------------------------------------------------------------- reset in a chosen capture cycle
+  // The request is taken at the next control edge, and a board frame is two
+  // control cycles, so the control edges fall in only two of its four
+  // capture cycles. The other two need the control divider in the other
+  // half of its start phases (+pll_phase). The request is raised just after
+  // the control edge ahead of the one that falls in the wanted cycle. An
+  // edge that meets a capture edge would race the capture registers, so it
+  // is refused.
+  localparam int  CYCLE_WAIT_EDGES = 16;
+  localparam real CYCLE_EDGE_GUARD_PS = 100.0;
+
+  int reset_cycle;
+  int timing_step_bits;
+  int timing_steps;
+
+  task automatic wait_board_cycle(input int cycle, input string text, output bit found);
+`ifndef TB_GATE
+    real into_ps;
+    int  landing;
+    int  seen;
+    found = 1'b0;
+    seen  = 0;
+    for (int k = 0; k < CYCLE_WAIT_EDGES && !found; k++) begin
+      @(posedge control_clock);
+      #1;
+      into_ps = $realtime - 1.0 - capture_edge_ps;
+      landing = (int'(dut.frame_cycle) + 2) % 4;
+      seen   |= 1 << landing;
+      found   = landing == cycle;
+    end
+    if (!found) begin
+      fail($sformatf("%s: no control edge falls in capture cycle %0d of a board frame at this control divider phase (cycles %b seen)",
+                     text, cycle, 4'(seen)));
+      return;
+    end
+    if (into_ps < CYCLE_EDGE_GUARD_PS || into_ps > REFERENCE_PS - CYCLE_EDGE_GUARD_PS) begin
+      fail($sformatf("%s: the control edge falls %.0f ps from a capture edge, too close to place the reset in a capture cycle",
+                     text, into_ps));
+      found = 1'b0;
+      return;
+    end
+    $display("[%t] %s: request taken at the next control edge, %.0f ps into capture cycle %0d of board frame %0d",
+             $realtime, text, into_ps, cycle, dut.frame_number + (int'(dut.frame_cycle) + 2) / 4);
+`else
+    fail($sformatf("%s: a reset in a chosen capture cycle needs the counter probes, absent in this build", text));
+    found = 1'b0;
+`endif
+  endtask
+
+  // The timing pair moves while the left capture domain is held in reset,
+  // so the relock finds the timing word that many bits later. The checker
+  // keeps measuring from the timing word as first sent, which the data
+  // lanes still follow.
+  task automatic step_timing_pair(input string text);
+    longint waited;
+    waited = 0;
+    while (domain_reset(DOMAIN_CAPTURE_LEFT) !== 1'b1 && waited < 1000000) begin
+      #100;
+      waited += 100;
+    end
+    if (domain_reset(DOMAIN_CAPTURE_LEFT) !== 1'b1) begin
+      fail($sformatf("%s: reset not asserted, timing pair left in place", text));
+      return;
+    end
+    skew_ps[TIMING_LANE] += timing_step_bits * BIT_PS;
+    timing_steps += timing_step_bits;
+    $display("[%t] %s: timing pair moved %0d bit times later during the reset, %0d in all", $realtime, text,
+             timing_step_bits, timing_steps);
   endtask
 
   // ---------------------------------------------------------------- first cycle from the pins
@@ -1810,10 +2047,12 @@ module tb_top;
   // ---------------------------------------------------------------- clock status
   // Left PLL and right PLL locked, reference present, timing receiver
   // locked and the start-up slip bit unchanged since configuration. The
-  // start-up alignment leaves the timing word at bit offset 1 or 2, and a
-  // later lock on the neighbouring eye moves it by one bit at most. The
-  // write latency must not exceed L - 3 with a decision in the word being
-  // sent.
+  // start-up alignment leaves the timing word at bit offset 0 or 1, and a
+  // later lock on the neighbouring eye moves it by one bit at most, across
+  // the edge of the capture cycle too (0 to 3 or 3 to 0). After the timing
+  // pair has been moved by whole bits the relock must find the word that
+  // many bits later, or the run does not test what it states. The write
+  // latency must not exceed L - 3 with a decision in the word being sent.
   localparam logic [15:0] ADDRESS_CLOCK_STATUS = 16'h0010;
   localparam logic [15:0] ADDRESS_LATENCY      = 16'h0014;
 
@@ -1835,6 +2074,7 @@ module tb_top;
     else begin
       if (fault_demo == "status") data[6] = 1'b0;
       if (fault_demo == "startup_offset") data[5:4] = 2'd3;
+      if (fault_demo == "relock_offset" && !startup) data[5:4] += 2'd2;
       $display("[%t] %s: CLOCK_STATUS %02h, timing word at bit offset %0d%s", $realtime, text, data[7:0],
                data[5:4], startup ? $sformatf(" after the start-up alignment, first found at %0d",
                                               data[7] ? (int'(data[5:4]) + 2) % 4 : int'(data[5:4])) : "");
@@ -1842,13 +2082,17 @@ module tb_top;
         fail($sformatf("%s: CLOCK_STATUS %02h, expected both PLLs locked, the reference present and the timing receiver locked",
                        text, data[7:0]));
       if (startup) begin
-        if (data[5:4] == 2'd0 || data[5:4] == 2'd3)
-          fail($sformatf("%s: timing word at bit offset %0d after the start-up alignment, 1 or 2 expected", text,
+        if (data[5:4] > 2'd1)
+          fail($sformatf("%s: timing word at bit offset %0d after the start-up alignment, 0 or 1 expected", text,
                          data[5:4]));
         startup_offset_taken = 1'b1;
         startup_offset       = int'(data[5:4]);
-      end else if (startup_offset_taken
-                   && (int'(data[5:4]) > startup_offset + 1 || int'(data[5:4]) < startup_offset - 1))
+      end else if (startup_offset_taken && timing_steps != 0) begin
+        if (int'(data[5:4]) != ((startup_offset - timing_steps) % 4 + 4) % 4)
+          fail($sformatf("%s: timing word at bit offset %0d after the timing pair moved %0d bit times later, %0d expected from the start-up offset %0d",
+                         text, data[5:4], timing_steps, ((startup_offset - timing_steps) % 4 + 4) % 4,
+                         startup_offset));
+      end else if (startup_offset_taken && (int'(data[5:4]) - startup_offset + 4) % 4 == 2)
         fail($sformatf("%s: timing word at bit offset %0d, more than one bit from its start-up offset %0d", text,
                        data[5:4], startup_offset));
       if (!status_first_taken) begin
@@ -2013,6 +2257,13 @@ module tb_top;
     // stop the reference at the other level. Latencies are taken from the
     // first bit of the timing word as sent.
     if ($value$plusargs("timing_skew_bits=%d", skew_bits)) skew_ps[TIMING_LANE] += skew_bits * BIT_PS;
+    if ($value$plusargs("timing_skew_ps=%d", skew_step_ps)) skew_ps[TIMING_LANE] += skew_step_ps;
+    if (reference_phase_bad) fail($sformatf("+reference_phase_ps must lie from 0 to %.0f", REFERENCE_PS));
+    if (!$value$plusargs("reset_cycle=%d", reset_cycle)) reset_cycle = -1;
+    if (!$value$plusargs("reset_timing_step_bits=%d", timing_step_bits)) timing_step_bits = 0;
+    if (reset_cycle > 3) fail($sformatf("+reset_cycle=%0d names no capture cycle of a board frame", reset_cycle));
+    if (reference_phase_ps != 0 || skew_ps[TIMING_LANE] != 0.0)
+      $display("reference delayed %0d ps, timing pair delayed %.0f ps", reference_phase_ps, skew_ps[TIMING_LANE]);
     if ($value$plusargs("reference_stop=%s", stop_text))
       case (stop_text)
         "high":  reference_stop = REFERENCE_STOP_HIGH;
@@ -2050,6 +2301,12 @@ module tb_top;
     timed_summary();
     while (return_watch.words.size() > 0) watch_word(return_watch.words.pop_front());
     return_summary();
+    framing_summary();
+    relock_summary();
+    if (timing_steps != 0 && decisions.have_offset)
+      $display("timing pair moved %0d bit times later: from the first bit of the timing word as now sent the latency reads %.4f frames, the run's %.4f less %0d bit times, with the decisions unchanged against the data lanes",
+               timing_steps, (decisions.offset_ps - timing_steps * BIT_PS) / FRAME_PS + LATENCY,
+               decisions.offset_ps / FRAME_PS + LATENCY, timing_steps);
     readout_analysis();
     if (!register_stream_done) fail("register actions were still running when the run ended");
     failures += decisions.failures + host.failures;

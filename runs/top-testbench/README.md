@@ -382,3 +382,127 @@ standby clock slow against the reference, a loss long enough for the board
 to drift a whole frame (10,000 frames at 100 ppm), readout enabled through
 a loss (the spurious accepts could then leave as events), and the
 scenario on the synthesized netlist, which has no counter probe.
+
+## 6. Timing Lock Falls and the Start-Up at Offset 0
+
+The board frame counter of 7ce123b stepped on the timing word while it was
+locked and aligned. A reset of the left capture domain that dropped the
+timing lock in the last capture cycle of a board frame reached the
+receiver at once but the counter's registered lock only at the next edge,
+so the word strobe that ends the frame never came and the frame lasted 5
+cycles. The relock then found the timing word one cycle off the boundary
+and held a frame for 7 cycles to move back. Every output lane broke its
+framing twice. The start-up alignment of 7ce123b also slipped the left
+divider for a word at bit offset 0 and left it at offset 2, a bit longer
+at the pins than the specification's figure. In the working tree on
+7ce123b the counter steps every four capture cycles locked or not, the
+alignment slips only for offsets 2 and 3, and a first word one cycle late
+with the f of the current frame is credited when the start-up ended at
+offset 0 and the relock finds it at offset 3.
+
+The testbench gained the checks below. They run in every scenario.
+
+| Check | Rule |
+|---|---|
+| framing | no break on any output lane from board frame 0 on, outside the reference-loss windows |
+| frame length (RTL build) | every board frame from frame 0 on lasts four capture cycles, except the realignment after a reference return |
+| relock | after a fall of the timing lock outside the reference-loss windows, no-decision words from the second frame after the fall to the frame that the first timing word taken begins, and decisions in every other frame that the capture-left reset rule leaves open |
+| start-up offset | 0 or 1, and every later reading within one bit around the capture cycle; after a timing pair step, the start-up offset less the step |
+| pin latency (runner) | 18.095 to 18.235 frames, the specification's 18.10 to 18.23 widened by half of the last digit |
+
+Three scenarios were added. reset_capture_left_each_cycle requests one
+capture-left reset per variant so that the reset controller takes it at
+the control edge in capture cycle 0, 1, 2 or 3 of a board frame (control
+divider phases 9 and 3). startup_timing_phases starts at four reference and
+timing pair phases at which the alignment finds the word at offset 0 or 2.
+reset_capture_left_late_word starts at offset 0 and moves the timing pair
+alone one bit later while the left capture domain is held in reset. Each
+was run on 7ce123b (its rtl tree exported by `git archive` and given
+through TB_RTL_FILES) and on the working tree, with the same testbench.
+
+| Scenario | 7ce123b | Working tree on 7ce123b |
+|---|---|---|
+| reset_capture_left_each_cycle_0 to _2 | PASS, lock falls in cycles 0, 1, 2 | PASS |
+| reset_capture_left_each_cycle_3 | FAIL, board frame 158 lasts 5 cycles and 387 lasts 7, two breaks on every lane | PASS |
+| startup_timing_phases_0 to _3 | FAIL, offset 2 (first found at 0), 18.2367, 18.2393, 18.2840, 18.2830 frames | PASS, offset 0, 18.1117, 18.1143, 18.1590, 18.1580 frames |
+| reset_capture_left_late_word_0 | FAIL, start-up at offset 2, 18.2917 | PASS, offset 0, relock at offset 3, 18.1667 |
+| reset_capture_left_late_word_1 | FAIL, start-up at offset 2, 18.2367 | PASS, offset 0, relock at offset 3, 18.1117 |
+| reference_loss_drifting_words_1 and _3, reference_loss_drifting_twice_1 | FAIL, offset 2, 18.2917 | PASS, offset 0, 18.1667 |
+| reset_capture_left_midtraffic, tracks_background | PASS | PASS |
+
+```
+timing lock fell in capture cycle 3 of board frame 158, 3937 ps into the cycle
+FAIL board frame 158 lasted 5 capture cycles, so the word boundary of every output lane moved (timing receiver not locked)
+FAIL board frame 387 lasted 7 capture cycles, so the word boundary of every output lane moved (timing receiver locked)
+FAIL output lane 1 broke its framing after the word of board frame 158, framed again from board frame 194, word lock lost
+```
+
+The block above is variant 3 on 7ce123b. On the working tree every
+variant relocks 229 to 231 frames after the fall, sends no-decision words
+in exactly the frames from the fall to the frame begun by the first timing
+word taken, and decides every other frame at 18.2292 frames. In
+reset_capture_left_late_word the status read after the relock shows
+offset 3, no lane breaks and the decisions leave at the run's latency
+against the data lanes. Measured from the timing word as sent after the
+step, that latency reads one bit time less (18.1042 and 18.0492 frames).
+
+```
+status at frame 60: CLOCK_STATUS 47, timing word at bit offset 0 after the start-up alignment, first found at 0
+board frame counter took its first timing word after the relock, board frame 388 begins with it, timing word at bit offset 3, 230 frames after the lock fell
+status at frame 1202: CLOCK_STATUS 77, timing word at bit offset 3
+```
+
+Each new check was seen to fail once. The late-word credit was taken out
+in a copy of the working-tree RTL (word_late tied to 0), and both variants
+of reset_capture_left_late_word then fail with board frame 388 lasting 5
+cycles and every lane breaking there. The others were spoiled with
+`+fault_demo` on the working tree.
+
+| Check | Failing input | Message |
+|---|---|---|
+| frame length, framing | 7ce123b, reset_capture_left_each_cycle_3 | board frame 158 lasted 5 capture cycles |
+| late-word credit | word_late tied to 0, reset_capture_left_late_word | board frame 388 lasted 5 capture cycles |
+| start-up offset 0 or 1 | 7ce123b, startup_timing_phases | timing word at bit offset 2 after the start-up alignment, 0 or 1 expected |
+| pin latency range | 7ce123b, startup_timing_phases and the offset-2 variants | pin-to-pin latency 18.2367 frames is outside 18.095 to 18.235 |
+| later offset within one bit | `relock_offset` on reset_capture_left_each_cycle_0 | timing word at bit offset 3, more than one bit from its start-up offset 1 |
+| offset after the step | `relock_offset` on reset_capture_left_late_word_0 | timing word at bit offset 1 after the timing pair moved 1 bit times later, 3 expected |
+| decision inside the span | `relock_nodec` | board frame 199: a decision was sent 40 frames after the timing lock fell in board frame 159 |
+| no-decision outside the span | `relock_valid` | board frame 485: no-decision word outside the span |
+| relock required | `relock_missing` | the timing lock fell in board frame 159 and the counter took no timing word after it |
+| reset cycle reachable | control divider phase 3 for cycle 0 | no control edge falls in capture cycle 0 of a board frame at this control divider phase (cycles 1010 seen) |
+| framing break report | `lane_break` on tracks_background | output lane 2 broke its framing |
+
+The four start phases of startup_timing_phases end at offset 0 without a
+slip on the working tree (CLOCK_STATUS 47). The slip from offset 2 to 0 is
+taken in reference_loss_drifting_words_1 (CLOCK_STATUS c7, first found at
+2), and the slip from 3 to 1 in every scenario at the default phases
+(d7). The pin latency of each start state is given below, working tree
+against 7ce123b.
+
+| Start state | Offset | Working tree, frames | 7ce123b, frames |
+|---|---|---:|---:|
+| default phases (48 runs) | 1 | 18.2292 | 18.2292 |
+| timing pair 1 or 3 bits late (4 runs) | 0 (2 on 7ce123b) | 18.1667 | 18.2917 |
+| reference 600 ps, timing pair 362 ps | 0 (2) | 18.1117 | 18.2367 |
+| reference 2,144 ps, timing pair 1,826 ps | 0 (2) | 18.1143 | 18.2393 |
+| reference 2,777 ps, timing pair 1,049 ps | 0 (2) | 18.1590 | 18.2840 |
+| reference 2,953 ps, timing pair 1,256 ps | 0 (2) | 18.1580 | 18.2830 |
+
+The short set on the working tree (`make tb-top-short`, 392 s on 14
+workers with the build of 348 s) gave 55 passed, 0 failed and the known
+misses drifting_phase and reference_loss_drift. Every scenario printed no
+framing break from board frame 0 on outside its reference-loss windows.
+
+```
+2 known misses
+55 passed, 0 failed
+```
+
+Not checked: the relock rule and the frame length on the synthesized
+netlist, which has no counter probes (the framing check runs there, and
+the earlier gate run logged 4 framing errors and a loss on every lane, as
+each RTL run does before board frame 0, which was not confirmed there, so
+`make tb-gate` was not run); a relock at offset 1 after a start
+at offset 0; a step of the timing pair earlier instead of later; a
+capture-left reset during the start-up slip; and a start at offset 1 whose
+relock takes offset 2.

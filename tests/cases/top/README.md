@@ -29,10 +29,22 @@ The keys of the `[traffic]` table are listed below.
 A scenario runs once, or once for each list of testbench arguments in
 `plusarg_sets` (`short_plusarg_sets` replaces it in the short run), as
 variants numbered from 0. Besides the PLL and divider start phases of the
-simulation models, two arguments change a variant's stimulus:
-`+timing_skew_bits=n` delays the timing pair by n bit times, and
-`+reference_stop=high` or `low` sets the level at which every reference
-stop of the scenario holds the reference. `latency_group` names the group
+simulation models, the arguments below change a variant's stimulus.
+
+| Argument                     | Effect                                                   |
+|------------------------------|----------------------------------------------------------|
+| `+timing_skew_bits=n`        | delays the timing pair by n bit times                    |
+| `+timing_skew_ps=n`          | delays the timing pair by n ps                           |
+| `+reference_phase_ps=n`      | delays the reference by n ps (0 to one reference period) against every lane, which moves the capture clocks and the sampling points |
+| `+reference_stop=high`, `low` | the level at which every reference stop of the scenario holds the reference |
+| `+reset_cycle=c`             | every capture-left reset of the scenario is requested so that the reset controller takes it at the control edge that falls in capture cycle c (0 to 3) of a board frame |
+| `+reset_timing_step_bits=n`  | the timing pair moves n bit times later while each capture-left reset is held |
+
+The control edges fall in only two of the four capture cycles of a board
+frame, so `+reset_cycle` needs a control divider start phase
+(`+pll_phase`) that places one in the wanted cycle. The run fails when
+none does, or when the edge lies within 100 ps of a capture edge.
+`latency_group` names the group
 whose runs must all measure the same pin-to-pin latency, one name for the
 whole scenario or a list with one name per variant. It defaults to
 `default`, the group of `tracks_background`, and a scenario or variant that
@@ -212,11 +224,15 @@ present, the timing receiver locked and the start-up slip bit unchanged,
 and LATENCY a decision in the word being sent with a write latency of at
 most 13 frames. A `status` event with `startup = true` is taken before
 anything retrains the timing receiver, and its bit offset of the timing
-word (bits 5:4) must be 1 or 2, where the start-up alignment leaves it. The
+word (bits 5:4) must be 0 or 1, where the start-up alignment leaves it. The
 testbench prints the offset at which the alignment first found the word,
 two bits away when the slip bit is set. Every later reading must lie within
-one bit of the start-up offset, because a relock may take the neighbouring
-eye. A run without a start-up reading prints the offset only.
+one bit of the start-up offset, counted around the capture cycle (3 is one
+bit from 0), because a relock may take the neighbouring eye. After
+`+reset_timing_step_bits` has moved the timing pair, the reading must be
+the start-up offset less the bits moved, modulo 4, or the run does not test
+the relock it states. A run without a start-up reading prints the offset
+only.
 
 ## 4. Readout and Monitoring
 
@@ -274,10 +290,7 @@ them. The runs of one build must measure the same latency within each
 latency group (section 1), to half a bit, because the figure depends on the
 timing word's bit offset in the capture cycle and on the sampling point.
 The frame number of each output word holds the decision of frame N to board
-frame N + 16. At the pins the latency from the first bit of timing word N
-must lie between 17 and 32 frames in every run, because board frame N
-begins only once timing word N has been received whole, and 32 frames is
-the customer's limit.
+frame N + 16.
 
 Frames whose input slots are read while the core is held in reset must carry
 the no-decision word, and the window around a core reset grows with the
@@ -346,6 +359,28 @@ instead. Each must leave at the run's latency, in the board frame of its
 number, and every return must be followed by at least one, so a run that
 ends before the board decides again fails. The testbench prints the frames
 it timed and the latency range it measured over them.
+
+From board frame 0 on, no output lane may break its framing outside the
+reference-loss windows (from a frame before the loss to the end of the
+return window), and on the RTL build every board frame must last four
+capture cycles, except the realignment after a reference return. Each
+break is reported with the last good word before it.
+
+On the RTL build the testbench prints every fall of the timing lock from
+board frame 0 on, with the capture cycle of the board frame in which it
+fell, and the board frame that the first timing word taken after the
+relock begins. Outside the reference-loss windows each fall opens a span
+that this frame closes, and the second lane 0 decoder judges the words
+around it (Specification, sections 11 and 13). Inside the span every word
+from the second frame after the fall must be the no-decision word, because
+the lock can fall after the slot of the first was loaded. Outside every
+span, a frame that the capture-left reset rule would otherwise let carry
+the no-decision word must carry a decision. A fall after which the counter
+takes no timing word before the end of the run fails.
+
+The pin-to-pin latency of every run must lie between 18.095 and 18.235
+frames, the specification's 18.10 to 18.23 frames widened by half of the
+last digit given.
 
 The skew scenario places links of both sides at each end of the cable-skew
 allowance, 0.5 frame early and 1.5 frames late against the timing word.
