@@ -57,17 +57,26 @@ module link_receiver_logic #(
   end
 
   // Both parity groups are summed a cycle early from the bits that will
-  // shift into place, so the frame check of a word is two gates deep.
+  // shift into place.
+  logic       parity_low_next;
+  logic       parity_high_next;
+  logic       aligned_parity_next;
+  logic [1:0] decoded_next;
   logic       head_parity_low;
   logic       head_parity_high;
   logic       aligned_parity;
   logic [1:0] decoded_frame;
   logic       word_taken;
 
+  assign parity_low_next     = ^window[10:3];
+  assign parity_high_next    = window[11] ^ (^window[2:0]);
+  assign aligned_parity_next = ^joined[{1'b0, bit_offset[1:0]} +: 4];
+  assign decoded_next        = {parity_high_next ^ aligned_parity_next, parity_low_next};
+
   always_ff @(posedge clk_capture) begin
-    head_parity_low  <= ^window[10:3];
-    head_parity_high <= window[11] ^ (^window[2:0]);
-    aligned_parity   <= ^joined[{1'b0, bit_offset[1:0]} +: 4];
+    head_parity_low  <= parity_low_next;
+    head_parity_high <= parity_high_next;
+    aligned_parity   <= aligned_parity_next;
   end
 
   assign decoded_frame = {head_parity_high ^ aligned_parity, head_parity_low};
@@ -109,12 +118,29 @@ module link_receiver_logic #(
 
   // The phase compare and the parking flag are registered a cycle ahead, so
   // the word strobe is a two-input gate.
+  logic take_next;
   logic take_armed;
 
-  always_ff @(posedge clk_capture) take_armed <= cycle_phase + 2'd1 == bit_offset[3:2] && !parked;
+  assign take_next  = cycle_phase + 2'd1 == bit_offset[3:2] && !parked;
+  assign word_taken = take_armed && (state == LOCKING || state == LOCKED);
 
-  assign word_taken  = take_armed && (state == LOCKING || state == LOCKED);
-  assign frame_error = decoded_frame != expected_frame;
+  // The frame check is formed a cycle ahead from the next decoded and
+  // expected frames, because it clears the slots and steers the state in the
+  // cycle of the take. A locked lane steps the expected frame on whatever
+  // arrives, so a damaged word costs one check error and never moves a
+  // payload to another slot.
+  logic [1:0] expected_next;
+
+  always_comb begin
+    expected_next = expected_frame;
+    if (word_taken && state == LOCKING) expected_next = decoded_frame + 2'd1;
+    if (word_taken && state == LOCKED)  expected_next = expected_frame + 2'd1;
+  end
+
+  always_ff @(posedge clk_capture) begin
+    take_armed  <= take_next;
+    frame_error <= decoded_next != expected_next;
+  end
 
   // Errors among the last eight words, kept as a running count
   assign window_errors = recent_errors + 3'(frame_error) - 3'(error_window[7]);
@@ -135,7 +161,8 @@ module link_receiver_logic #(
       lost              <= 1'b0;
       retrain_count     <= '0;
     end else begin
-      grant_seen <= scan_grant;
+      grant_seen     <= scan_grant;
+      expected_frame <= expected_next;
       if (scan_grant && !grant_seen) begin
         first_scan <= 1'b0;
         if (!first_scan && retrain_count != 8'hFF) retrain_count <= retrain_count + 8'd1;
@@ -158,7 +185,6 @@ module link_receiver_logic #(
         // A lock attempt gives up under the loss rule of a locked lane
         LOCKING: begin
           if (word_taken) begin
-            expected_frame <= decoded_frame + 2'd1;
             if (!frame_error && lock_run == 5'(LOCK_WORDS - 1)) begin
               state <= LOCKED;
             end else if (window_errors[2]) begin
@@ -167,14 +193,9 @@ module link_receiver_logic #(
           end
         end
 
-        // The expected frame steps on whatever arrives, so a damaged word
-        // costs one check error and never moves a payload to another slot.
         LOCKED: begin
-          if (word_taken) begin
-            expected_frame <= expected_frame + 2'd1;
-            if (frame_error && check_error_count != 8'hFF)
-              check_error_count <= check_error_count + 8'd1;
-          end
+          if (word_taken && frame_error && check_error_count != 8'hFF)
+            check_error_count <= check_error_count + 8'd1;
           if ((word_taken && window_errors[2]) || quiet) state <= SCAN;
         end
 

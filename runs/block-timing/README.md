@@ -318,3 +318,112 @@ of four, but `make link-timing` requires all four and fails. The first
 form's four seeds came from a placement that the next small change did not
 keep, so the fabric's figure moves by up to 30 MHz with placement alone.
 The data receiver paths have not been worked on.
+
+## 10. Registered Frame Check of the Data Receivers
+
+A data receiver clears the slot of a damaged word through the synchronous
+reset of the slot's 14 flip-flops. That reset was formed from the parity
+registers through the decoded frame, its compare with the expected frame, the
+locked state and the slot select, four LUT levels in front of an LSR setup of
+0.36 ns. The runs below were made on the working tree on 7ce123b, whose
+board frame counter decodes its boundary in a single LUT. Without the change
+this slot clear was the worst path of seed 2 of the capture fabric and of
+every seed of the receiver group, and the same frame error reached the lock
+state through the error window count on the worst path of seed 3. The path
+of seed 2 was:
+
+```
+Info:   clk-to-q  0.46  0.46 Source data_group[0].receivers.lane[2].logic_part.head_parity_high_TRELLIS_FF_Q.Q
+Info:      logic  0.21  1.77 Source data_group[0].receivers.lane[2].logic_part.aligned_parity_LUT4_D.F
+Info:      logic  0.21  2.35 Source data_group[0].receivers.lane[2].logic_part.frame_error_LUT4_Z.F
+Info:      logic  0.21  3.57 Source data_group[0].receivers.lane[2].logic_part.locked_LUT4_C.F
+Info:      logic  0.21  4.42 Source data_group[0].receivers.lane[2].logic_part.locked_LUT4_C_Z_LUT4_D.F
+Info:    routing  1.20  5.62 Net data_group[0].receivers.lane[2].logic_part.locked_LUT4_C_Z_LUT4_D_Z (85,31) -> (86,40)
+Info:      setup  0.36  5.97 Source data_group[0].receivers.lane[2].logic_part.slot_payload_TRELLIS_FF_Q_42.LSR
+```
+
+The frame check is now a register. The next expected frame is formed from
+the take strobe, the state and the decoded frame, and the frame error is
+registered from it and from the next decoded frame, whose parity groups were
+already summed a cycle early. The clear of a slot is then two LUT levels
+behind registers (before four), and the next lock state two to three (before
+four). A slot is written at the end of the same capture cycle as before, so
+the word completion times of specification section 3.4 do not move.
+
+A first form also registered a select for each slot, the next take strobe
+and a match of the next expected frame with the slot number, which left the
+clear and the enable one LUT behind registers. It cost five flip-flops a data
+lane and put the receivers at 8,050 cells in the image, above their budget of
+8,000 (whole image 68,212). The selects were taken out again, and a data or
+timing receiver now gains one flip-flop. The image then packs the receivers
+to 7,992 cells and 7,133 flip-flops (7,848 and 7,101 before) and the whole
+image to 68,154 cells (`make fit-check`). A third form, which registered the
+frame error against the present expected frame, saves the next-frame
+multiplexer but differs from the old receiver when a lock attempt takes two
+words in successive cycles just after the scan, so it was not kept (section
+10.1).
+
+`make link-timing` (static placer, clk_capture 170.21 MHz) was run on the
+same tree without the change, with the first form and with the kept form.
+
+| Seed | Capture fabric before (MHz) | First form | Kept form | Receiver group before (MHz) | First form | Kept form |
+|---|---:|---:|---:|---:|---:|---:|
+| 1 | 178.95 | 179.21 | 184.40 | 202.10 | 209.82 | 180.34 |
+| 2 | 167.42 | 182.72 | 186.57 | 203.79 | 212.81 | 199.92 |
+| 3 | 182.05 | 188.25 | 187.55 | 188.04 | 204.16 | 191.35 |
+| 4 | 180.44 | 181.55 | 184.37 | 210.44 | 217.20 | 216.83 |
+
+With the kept form every seed of both blocks meets the target, and the lowest
+capture seed (184.37 MHz) is above the 177.1 MHz measured before the output
+slot changes of 0f57b84. The fabric packs to 9,662 TRELLIS_COMB cells and
+7,364 flip-flops out of context (9,869 and 7,332 without the change). No
+receiver path is the worst of any capture seed. The worst paths end in the
+board frame counter's enables (seed 1, 5.42 ns), a scan engine's clear of
+run_length and its parking enable (seeds 2 and 3) and a delay control enable
+(seed 4). With the first form every seed ended in the scan engine clear:
+
+```
+Info:   clk-to-q  0.46  0.46 Source timing_link[1].receiver.engine.centre_wait_TRELLIS_FF_Q_2.Q
+Info:      logic  0.21  1.44 Source timing_link[1].receiver.engine.run_longer_LUT4_D_C_LUT4_Z.F
+Info:      logic  0.21  3.86 Source timing_link[1].receiver.engine.run_open_LUT4_D_Z_LUT4_D_Z_LUT4_Z.F
+Info:      logic  0.21  4.71 Source timing_link[1].receiver.engine.run_length_TRELLIS_FF_Q_1_LSR_LUT4_Z.F
+Info:    routing  0.52  5.22 Net timing_link[1].receiver.engine.run_length_TRELLIS_FF_Q_1_LSR (86,57) -> (87,57)
+Info:      setup  0.36  5.58 Source timing_link[1].receiver.engine.run_length_TRELLIS_FF_Q_5.LSR
+```
+
+In the receiver group of the first form the worst path of seeds 1, 2 and 4
+ran from lock_run through its carry-chain compare to the lock state (4.60 to
+4.77 ns), and that of seed 3 through the same scan engine clear (4.90 ns).
+
+### 10.1 Equivalence with the Old Receiver
+
+`make link-sim` passed all 30 runs with both forms. The receiver logic of
+7ce123b and the new one were also compared formally outside the checkout, as
+a data lane and as a timing lane, with every input free except the reset,
+which is asserted in the first cycle, and with every flip-flop starting at 0
+as after configuration. The table lists the checks of the first form and,
+in its last rows, of the kept form.
+
+| Form | Check | Engine | Data lane | Timing lane |
+|---|---|---|---|---|
+| first | every output compared in every cycle | abc pdr | proved, unbounded | proved, unbounded |
+| first | every output compared in every cycle | abc bmc3 | 37 cycles, stopped at 1,200 s | not run |
+| first | 42 (timing lane 38) signals of equal name compared while the reset is low | smtbmc, yices | 48 cycles passed, k-induction of depth 6 closed | 48 cycles passed, k-induction of depth 6 closed |
+| kept | every output compared in every cycle | abc pdr | proved, unbounded | proved, unbounded |
+| third | every output compared, cycle phase counted as in the scan engine | abc pdr | fails at step 16 | fails at step 17 |
+
+The named-signal check leaves out cycles in which the reset is high, because
+the registered frame error can differ from the old combinational one there,
+where no word is taken. Planted differences were reported by the output
+check: a slot select built from the present instead of the next expected
+frame (first form, cycle 4), a frame error registered from the present
+decoded frame (first form, cycle 10) and a frame error registered against
+the present expected frame (kept form, which is the third form, failed).
+
+The scan engine clear was not worked on. Paths from the IDDRX2F outputs are
+not timed out of context. The frame error is two LUT levels from the
+samples, against three for the aligned parity register that was there
+before. The whole image was not placed, hold was not examined, and `make
+link-sim-icarus` and `make link-drift` were not run. The top-level testbench
+ran on the first form (runs/top-testbench, section 6), whose outputs the
+kept form equals in every cycle by the proof above.
