@@ -96,9 +96,10 @@ offset 0.
 A later lock of the timing receiver can take the neighbouring eye, one bit
 earlier or later. From offset 1 the word still completes in the same capture
 cycle. From offset 0 a lock one bit later ends it at offset 3 of the next
-capture cycle, and the board frame counter, told of the start-up offset, takes
-that word as one cycle late and keeps the frame (Specification, section 8.2).
-Either way the board frame keeps its place against the pins. The right
+capture cycle, and the board frame counter, told of the start-up offset, then
+begins each frame one cycle before the cycle in which its word completes
+(Specification, section 8.2). Either way the board frame keeps its place
+against the pins. The right
 divider keeps the phase it started in, because the right receivers only fill
 frame-numbered slots.
 
@@ -165,13 +166,15 @@ and regain lock on standby without moving the frame. The return strobe resets
 the timing receiver, and the counter realigns once, when it locks again.
 Every output word is framed from the loss up to that realignment. When the
 timing words have drifted so far that the first one after the return no
-longer completes in the last cycle of a board frame, or one bit past it as
-section 2 allows, the realignment moves the output word boundary once, by the
-capture cycles drifted, so the receivers of the output lanes see one framing
-break there. Every decision after it leaves at the latency that the run had
-before the loss, because the PLL brings the capture clock back to its phase
-against the reference and the counter keeps the frame that the start-up
-alignment chose (section 2).
+longer completes where section 2 places it, the realignment moves the output
+word boundary once, by the capture cycles drifted, so the receivers of the
+output lanes see one framing break there. Every decision after it leaves at
+the latency that the run had before the loss, because the PLL brings the
+capture clock back to its phase against the reference and the counter places
+the boundary against the word as the start-up alignment chose it (section 2),
+wherever the drift has left the count. A board that comes back behind the
+words moves the boundary forward instead and skips one frame number
+(Specification, section 15.1).
 
 The receive clock plays no part in this, so the board behaves the same with
 the Ethernet link up, down or at 100 Mb/s. The Ethernet domain is held in

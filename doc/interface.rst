@@ -114,10 +114,11 @@ accept  9:0    Accepted frame number mod 1024
 ======  =====  ======================================================
 
 Board frame n begins in the capture cycle in which timing word n has been
-completely received. The board frame counter is 32 bits wide, steps every
-four capture cycles whether the timing receiver is locked or not, and keeps
-counting through a capture reset. The first timing word after each lock
-places the count and loads bits 1:0 from its f (specification, section 8.2).
+completely received, or one cycle before it when a lock on the neighbouring
+eye has moved the word one cycle later. The board frame counter is 32 bits
+wide, steps every four capture cycles whether the timing receiver is locked
+or not, and keeps counting through a capture reset. The first timing word
+after each lock places the count (specification, section 8.2).
 
 A resync sets the counter to 0 for the frame after the word that carries it.
 The machine must send resync only in a frame n with n mod 4 = 3, where f does

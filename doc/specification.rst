@@ -373,19 +373,37 @@ to 93 MHz, and the monitor domain is timed at 93 MHz.
 
 The board frame counter is a 32-bit count in the left capture domain. Board
 frame n begins in the capture cycle in which the timing word of frame n has
-been completely received, or one cycle before it after a lock on the
-neighbouring eye, as described below. The counter steps every four capture cycles on its
+been completely received. After a lock on the neighbouring eye that ends the
+word one capture cycle later, it begins one cycle before the cycle in which
+the word completes. That is the case when the start-up alignment left the word
+at bit offset 0 and the lock finds it at offset 3, one bit later (Clock and
+Reset Plan, section 2). The counter steps every four capture cycles on its
 own, locked or not, so the output lanes keep their framing, and a fall of the
-timing lock never moves the frame. The first timing word after each lock
-places the count. A word that completes in the last cycle of a frame loads
-bits 1:0 of the counter from its f. A word that completes one capture cycle
-later and carries the f of the frame already begun leaves the counter as it
-is, if the start-up alignment left the word at bit offset 0 and the lock now
-finds it at offset 3, one bit later on the neighbouring eye (Clock and Reset
-Plan, section 2). Any other first word holds the frame in its last cycle up to
-the next timing word, four cycles later, which ends it and loads the f, so
-that one frame lasts 5 to 7 cycles and the boundary moves to the word. The
-hold ends on time when the lock falls during it. A resync command in the timing word of a frame sets the counter to 0
+timing lock never moves the frame.
+
+The first timing word after each lock places the count, wherever the counter
+stands against it, by the rules below.
+
+=====================  ==============================  ====================================
+Timing word            First word after the lock       Counter
+=====================  ==============================  ====================================
+in its start-up cycle  in the last cycle of a frame    loads bits 1:0 from its f
+in its start-up cycle  in any other cycle              holds the frame in its last cycle up
+                                                       to the next word, four cycles later,
+                                                       which ends the frame and loads the f
+one cycle later        in the first cycle of a frame   leaves the count as it is
+                       with the word's f
+one cycle later        anywhere else                   holds the frame in its last cycle up
+                                                       to three cycles after the word, then
+                                                       ends it and loads the f that follows
+                                                       the word's
+=====================  ==============================  ====================================
+
+A realignment therefore makes one frame 4 to 7 cycles long and never shortens
+one, and the counter has taken the second word of a lock at the latest. A
+hold ends on time when the lock falls during it.
+
+A resync command in the timing word of a frame sets the counter to 0
 for the next frame. The front-ends restart their counts at the same frame, so
 the machine must send resync only in a frame n with n mod 4 = 3, where f does
 not jump. A resync in any other frame makes every receiver see a step in f, and
@@ -727,7 +745,12 @@ standby clock off the reference frequency brings about after a long enough
 loss, the realignment moves the output word boundary once, by the capture
 cycles drifted, so the receivers of the output lanes see one framing break
 there. Every decision after it leaves at the latency that the run had before
-the loss. The monitor and the switch have no reset, so neither a register
+the loss, because the realignment places the boundary against the word by the
+rules of section 8.2, wherever the drift has left the count and on either eye
+of the timing lane. No frame is shortened, so a board that comes back 1 to 3
+capture cycles behind the timing words, as after a standby clock slow against
+the reference, lengthens the frame before the break by 4 less that number of
+cycles and skips one frame number there. The monitor and the switch have no reset, so neither a register
 request nor an Ethernet reset moves the PLL input.
 
 15.2 Ethernet Link Down

@@ -128,20 +128,21 @@ link-timing: link-synth
 	exit $$status
 
 # ---------------------------------------------------------------- proof
-# The frame length properties of the board frame counter are proved by
-# induction, and the cover task shows that a lock fall at the last cycle of
-# an aligned frame, a hold and a standby change are reachable under the
-# receiver assumptions. An unknown result fails like a failed proof.
+# The frame length and word placement properties of the board frame counter,
+# and the f that the timing receiver hands it, are proved by induction. Each
+# cover task shows that the cases of its proof are reachable under the
+# assumptions. An unknown result fails like a failed proof.
 LINK_PROOF := $(abspath $(LINK_BUILD))/proof
 
 link-proof:
 	@mkdir -p $(LINK_PROOF)
 	status=0; \
-	for task in prove cover; do \
-	  rm -rf $(LINK_PROOF)/$$task; \
-	  ( cd formal/frame_counter && timeout 1200 sby -f -d $(LINK_PROOF)/$$task frame_counter.sby $$task ) \
-	    > $(LINK_PROOF)/$$task.log 2>&1 || status=1; \
-	  grep -q "^PASS" $(LINK_PROOF)/$$task/status 2>/dev/null || status=1; \
-	  echo "frame_counter $$task: $$(head -c 200 $(LINK_PROOF)/$$task/status 2>/dev/null || echo 'no status')"; \
+	for run in frame_counter:prove frame_counter:cover frame_counter:place frame_counter:place_cover \
+	           timing_word:prove timing_word:cover; do \
+	  proof=$${run%%:*}; task=$${run#*:}; dir=$(LINK_PROOF)/$${proof}_$$task; \
+	  rm -rf $$dir; \
+	  ( cd formal/$$proof && timeout 1200 sby -f -d $$dir $$proof.sby $$task ) > $$dir.log 2>&1 || status=1; \
+	  grep -q "^PASS" $$dir/status 2>/dev/null || status=1; \
+	  echo "$$proof $$task: $$(head -c 200 $$dir/status 2>/dev/null || echo 'no status')"; \
 	done; \
 	exit $$status

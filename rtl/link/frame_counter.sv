@@ -11,6 +11,7 @@ module frame_counter (
   input  logic        timing_locked,
   input  logic        timing_word_valid,
   input  logic [15:0] timing_word,
+  input  logic [1:0]  timing_frame,
   input  logic        accept_word_valid,
   input  logic [15:0] accept_word,
   input  logic [31:0] orbit_length,
@@ -49,26 +50,42 @@ module frame_counter (
 
   // ---------------------------------------------------------------- boundary
   // The counter steps every four capture cycles on its own, and the timing
-  // word only places the count after each lock. The first word after a lock
-  // that falls in the last cycle of a frame loads bits 1:0 from its f. A
-  // first word one cycle late with the f of the current frame keeps the
-  // frame as it is, when the lock has moved the word one bit past the edge
-  // of the capture cycle chosen at start-up (word_late). Any other first word
-  // holds its frame at the last cycle up to four cycles after that word,
-  // where the next word is due, so a realignment makes one frame 4 to 7
+  // word only places the count after each lock. Without word_late the first
+  // word after a lock must fall in the last cycle of a frame, where it loads
+  // bits 1:0 from its f. Any other first word holds its frame at the last
+  // cycle up to four cycles after that word, where the next word is due and
+  // realigns. With word_late the lock has moved the word one bit past the
+  // edge of the capture cycle chosen at start-up, so the frame must begin a
+  // cycle before its word. A first word in cycle 0 of a frame with its own f
+  // is then in place. Any other holds its frame up to three cycles after
+  // that word and ends it there with the f that follows, so the next word
+  // lands in cycle 0 of its frame. A realignment thus makes one frame 4 to 7
   // cycles long and never shortens one. The hold ends on time when the lock
   // falls, and no fall of the lock moves the boundary. The output slot
   // lookup then always sees a frame number that stays for at least four
   // cycles, and the Gray copy for the core at least three.
-  logic [1:0] timing_frame;
+  //
+  // Each boundary copy is one LUT level, so the frame ends, the lock terms
+  // and the next low bits with their wrap are registered a cycle ahead. The
+  // f comes registered from the timing receiver's frame check.
   logic       late_allowed;
   logic       holding;
+  logic       late_hold;
   logic [3:0] hold_timer;
   logic       resync;
   logic       resync_pending;
 
-  assign timing_frame = l1t_pkg::word_frame(timing_word);
-  assign resync       = word_valid && timing_word[RESYNC_BIT];
+  logic       frame_end;
+  logic       plain_end;
+  logic       late_end;
+  logic       free_end;
+  logic       armed;
+  logic       late_armed;
+  logic       word_realigns;
+  logic [1:0] following_low;
+  logic       following_wraps;
+
+  assign resync = word_valid && timing_word[RESYNC_BIT];
 
   // The frame boundary is decoded in five copies, one for the control bits
   // and one for each half of the count and of its Gray copy. The boundary
@@ -90,14 +107,18 @@ module frame_counter (
   // only the count, and the Gray register can sit near the core.
   for (genvar c = 0; c < COPIES; c++) begin : g_step
     frame_step_decode #(.LATE_REALIGN (c >= 3)) decode (
-      .timing_locked     (locked),
       .timing_word_valid (timing_word_valid),
       .timing_frame      (timing_frame),
-      .aligned           (aligned),
-      .holding           (holding),
+      .frame_end         (frame_end),
       .hold_end          (hold_timer[3]),
-      .frame_cycle       (frame_cycle),
+      .free_end          (free_end),
+      .late_end          (late_end),
+      .armed             (armed),
+      .late_armed        (late_armed),
+      .word_realigns     (word_realigns),
       .frame_low         (frame_number[1:0]),
+      .following_low     (following_low),
+      .following_wraps   (following_wraps),
       .last              (step[c]),
       .realign           (step_realign[c]),
       .next_low          (step_low[c]),
@@ -141,61 +162,111 @@ module frame_counter (
     end
   end
 
-  // next Gray code, low half from copy 3 and high half from copy 4
+  // The Gray copies step only where no word realigns, so their next code is
+  // registered a cycle ahead from the count, which by then has held for three
+  // cycles. A resync word in that cycle still counts.
   logic [31:0] next_gray;
   logic [1:0]  gray_realign;
 
-  always_comb begin
-    if (resync_pending)
-      next_gray = 32'd0;
-    else begin
-      next_gray[15:0]  = step_wraps[3]
-                       ? {upper_next_gray[13:0], upper_next[0] ^ step_low[3][1], step_low[3][1] ^ step_low[3][0]}
-                       : {upper_same_gray[13:0], frame_number[2] ^ step_low[3][1], step_low[3][1] ^ step_low[3][0]};
-      next_gray[31:16] = step_wraps[4] ? upper_next_gray[29:14] : upper_same_gray[29:14];
-    end
+  always_ff @(posedge clk_capture) begin
+    if (resync_pending || resync)
+      next_gray <= 32'd0;
+    else if (following_wraps)
+      next_gray <= {upper_next_gray, upper_next[0] ^ following_low[1], following_low[1] ^ following_low[0]};
+    else
+      next_gray <= {upper_same_gray, frame_number[2] ^ following_low[1], following_low[1] ^ following_low[0]};
   end
 
-  // A first word lands in place, one cycle late by the allowed bit, or
-  // elsewhere, where it starts the hold
+  // first word after a lock
+  logic first_word;
   logic word_in_place;
   logic word_credited;
+  logic word_placed;
+  logic hold_start;
+  logic late_start;
 
-  assign word_in_place = frame_cycle == 2'd3 && !holding;
+  assign first_word    = locked && !aligned && word_valid;
+  assign word_in_place = frame_end && !late_allowed;
   assign word_credited = late_allowed && frame_cycle == 2'd0 && !holding
                       && timing_frame == frame_number[1:0];
+  assign word_placed   = first_word && (plain_end || word_in_place || word_credited);
+  assign hold_start    = first_word && !word_placed && !holding;
+  assign late_start    = hold_start && late_allowed;
+
+  // next state of the decode terms
+  logic       locked_next;
+  logic       aligned_next;
+  logic       holding_next;
+  logic       late_hold_next;
+  logic [3:0] hold_timer_next;
+  logic [1:0] frame_cycle_next;
+  logic       frame_end_next;
+  logic       plain_end_next;
+  logic       armed_next;
+
+  always_comb begin
+    locked_next     = timing_locked && !standby;
+    aligned_next    = locked && (aligned || word_placed);
+    holding_next    = hold_start || (holding && !hold_timer[3]);
+    late_hold_next  = late_start || (late_hold && !hold_timer[3]);
+    hold_timer_next = late_start ? 4'b0010 : hold_start ? 4'b0001 : {hold_timer[2:0], 1'b0};
+
+    if (frame_last)               frame_cycle_next = '0;
+    else if (frame_cycle != 2'd3) frame_cycle_next = frame_cycle + 2'd1;
+    else                          frame_cycle_next = frame_cycle;
+
+    frame_end_next = frame_cycle_next == 2'd3 && !holding_next;
+    plain_end_next = hold_timer_next[3] && !late_hold_next;
+    armed_next     = locked_next && !aligned_next;
+  end
 
   always_ff @(posedge clk_capture or posedge rst_capture) begin
     if (rst_capture) begin
-      locked         <= 1'b0;
-      late_allowed   <= 1'b0;
-      frame_number   <= '0;
-      frame_gray     <= '0;
-      gray_realign   <= '0;
-      frame_cycle    <= '0;
-      aligned        <= 1'b0;
-      holding        <= 1'b0;
-      hold_timer     <= '0;
-      resync_pending <= 1'b0;
+      locked          <= 1'b0;
+      late_allowed    <= 1'b0;
+      frame_number    <= '0;
+      following_low   <= 2'd1;
+      following_wraps <= 1'b0;
+      frame_gray      <= '0;
+      gray_realign    <= '0;
+      frame_cycle     <= '0;
+      aligned         <= 1'b0;
+      holding         <= 1'b0;
+      late_hold       <= 1'b0;
+      hold_timer      <= '0;
+      frame_end       <= 1'b0;
+      plain_end       <= 1'b0;
+      late_end        <= 1'b0;
+      free_end        <= 1'b0;
+      armed           <= 1'b0;
+      late_armed      <= 1'b0;
+      word_realigns   <= 1'b0;
+      resync_pending  <= 1'b0;
     end else begin
-      locked       <= timing_locked && !standby;
+      locked       <= locked_next;
       late_allowed <= word_late;
+      aligned      <= aligned_next;
+      holding      <= holding_next;
+      late_hold    <= late_hold_next;
+      hold_timer   <= hold_timer_next;
+      frame_cycle  <= frame_cycle_next;
 
-      hold_timer <= {hold_timer[2:0], 1'b0};
-      if (hold_timer[3]) holding <= 1'b0;
+      frame_end     <= frame_end_next;
+      plain_end     <= plain_end_next;
+      late_end      <= hold_timer_next[3] && late_hold_next;
+      free_end      <= frame_end_next || plain_end_next;
+      armed         <= armed_next;
+      late_armed    <= armed_next && word_late;
+      word_realigns <= armed_next && ((frame_end_next && !word_late) || plain_end_next);
 
-      if (!locked) begin
-        aligned <= 1'b0;
-      end else if (!aligned && word_valid) begin
-        if (hold_timer[3] || word_in_place || word_credited) begin
-          aligned <= 1'b1;
-        end else if (!holding) begin
-          holding       <= 1'b1;
-          hold_timer[0] <= 1'b1;
-        end
+      if (step[1]) begin
+        frame_number[15:0] <= next_frame[15:0];
+        following_low      <= next_frame[1:0] + 2'd1;
+        following_wraps    <= next_frame[1:0] == 2'd3;
+      end else if (late_start) begin
+        following_low      <= timing_frame + 2'd1;
+        following_wraps    <= timing_frame + 2'd1 <= frame_number[1:0];
       end
-
-      if (step[1]) frame_number[15:0]  <= next_frame[15:0];
       if (step[2]) frame_number[31:16] <= next_frame[31:16];
 
       gray_realign <= step_realign[4:3];
@@ -205,13 +276,8 @@ module frame_counter (
       if (step[4])              frame_gray[31:16] <= next_gray[31:16];
       else if (gray_realign[1]) frame_gray[31:16] <= frame_number[31:16] ^ {1'b0, frame_number[31:17]};
 
-      if (frame_last) begin
-        frame_cycle    <= '0;
-        resync_pending <= resync;
-      end else begin
-        if (frame_cycle != 2'd3) frame_cycle <= frame_cycle + 2'd1;
-        if (resync)              resync_pending <= 1'b1;
-      end
+      if (frame_last)  resync_pending <= resync;
+      else if (resync) resync_pending <= 1'b1;
     end
   end
 
@@ -287,40 +353,43 @@ endmodule
 module frame_step_decode #(
   parameter bit LATE_REALIGN = 1'b0
 ) (
-  input  logic       timing_locked,
   input  logic       timing_word_valid,
-  // The late copies leave the f open
+  // The late copies use only the frame ends and the lock
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0] timing_frame,
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic       aligned,
-  input  logic       holding,
+  input  logic       frame_end,
   input  logic       hold_end,
-  input  logic [1:0] frame_cycle,
+  input  logic       free_end,
+  input  logic       late_armed,
   input  logic [1:0] frame_low,
+  input  logic [1:0] following_low,
+  input  logic       following_wraps,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic       late_end,
+  input  logic       armed,
+  input  logic       word_realigns,
   output logic       last,
   output logic       realign,
   output logic [1:0] next_low,
   output logic       wraps
 );
 
-  logic boundary;
   logic realigning;
 
-  assign boundary   = (frame_cycle == 2'd3 && !holding) || hold_end;
-  assign realigning = timing_locked && timing_word_valid && !aligned;
-  assign realign    = boundary && realigning;
+  // A late first word in the last cycle of a frame does not end it
+  assign realigning = armed && timing_word_valid;
+  assign realign    = late_end || (timing_word_valid && word_realigns);
 
+  // The next number wraps its low bits when they do not rise
   if (LATE_REALIGN) begin : g_late
-    assign last     = boundary && !realigning;
-    assign next_low = frame_low + 2'd1;
+    assign last     = free_end && !realigning;
+    assign next_low = '0;
+    assign wraps    = 1'b0;
   end else begin : g_now
-    assign last     = boundary;
-    assign next_low = realigning ? timing_frame : frame_low + 2'd1;
+    assign last     = (frame_end && !(late_armed && timing_word_valid)) || hold_end;
+    assign next_low = realigning ? timing_frame : following_low;
+    assign wraps    = realigning ? timing_frame <= frame_low : following_wraps;
   end
-
-  assign wraps = !(( next_low[1] && !frame_low[1]) ||
-                   ( next_low[1] == frame_low[1] && next_low[0] && !frame_low[0]));
 
 endmodule
 /* verilator lint_on DECLFILENAME */

@@ -181,6 +181,7 @@ module l1t_top
   logic        timing_locked;
   logic        timing_word_valid;
   logic [15:0] timing_word;
+  logic [1:0]  timing_word_frame;
   logic [3:0]  timing_bit_offset;
   logic        accept_locked;
   logic        accept_word_valid;
@@ -207,7 +208,7 @@ module l1t_top
     .last_slot_gray    (),
     .word_valid        (timing_word_valid),
     .word              (timing_word),
-    .word_frame        (),
+    .word_frame        (timing_word_frame),
     .check_error_count (),
     .loss_count        (),
     .retrain_count     (),
@@ -276,6 +277,7 @@ module l1t_top
     .timing_locked       (timing_locked),
     .timing_word_valid   (timing_word_valid),
     .timing_word         (timing_word),
+    .timing_frame        (timing_word_frame),
     .accept_word_valid   (accept_word_valid && accept_locked),
     .accept_word         (accept_word),
     .orbit_length        (orbit_length),

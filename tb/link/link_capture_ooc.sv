@@ -92,6 +92,7 @@ module link_capture_ooc
   logic [1:0]       timing_locked;
   logic [1:0]       timing_valid;
   logic [1:0][15:0] timing_word;
+  logic [1:0][1:0]  timing_frame;
   logic [1:0][3:0]  timing_bit_offset;
   logic [1:0]       timing_offset;
 
@@ -111,7 +112,7 @@ module link_capture_ooc
       .last_slot_gray    (),
       .word_valid        (timing_valid[t]),
       .word              (timing_word[t]),
-      .word_frame        (),
+      .word_frame        (timing_frame[t]),
       .check_error_count (),
       .loss_count        (),
       .retrain_count     (),
@@ -148,6 +149,7 @@ module link_capture_ooc
     .timing_locked       (timing_locked[0]),
     .timing_word_valid   (timing_valid[0]),
     .timing_word         (timing_word[0]),
+    .timing_frame        (timing_frame[0]),
     .accept_word_valid   (timing_valid[1]),
     .accept_word         (timing_word[1]),
     .orbit_length        (orbit_length),

@@ -123,12 +123,13 @@ module output_path_tb;
   logic        timing_locked, accept_locked;
   logic        timing_valid,  accept_valid_word;
   logic [15:0] timing_word,   accept_word;
+  logic [1:0]  timing_frame;
 
   link_receiver #(.TIMING_LANE (1'b1)) timing_receiver (
     .clk_edge (clk_edge), .clk_capture (clk_capture), .rst_capture (rst_capture),
     .lane (timing_lane), .retrain_request (1'b0), .locked (timing_locked),
     .slot_payload (), .last_slot_gray (), .word_valid (timing_valid), .word (timing_word),
-    .word_frame (), .check_error_count (), .loss_count (), .retrain_count (),
+    .word_frame (timing_frame), .check_error_count (), .loss_count (), .retrain_count (),
     .delay_tap (), .bit_offset ()
   );
 
@@ -160,6 +161,7 @@ module output_path_tb;
     .timing_locked       (timing_locked),
     .timing_word_valid   (timing_valid),
     .timing_word         (timing_word),
+    .timing_frame        (timing_frame),
     .accept_word_valid   (accept_valid_word),
     .accept_word         (accept_word),
     .orbit_length        (32'(ORBIT)),

@@ -427,3 +427,59 @@ before. The whole image was not placed, hold was not examined, and `make
 link-sim-icarus` and `make link-drift` were not run. The top-level testbench
 ran on the first form (runs/top-testbench, section 6), whose outputs the
 kept form equals in every cycle by the proof above.
+
+## 11. Board Frame Counter with the Late-Word Realignment
+
+The board frame counter now places the boundary one capture cycle before a
+late first word wherever the count stands against it (specification, section
+8.2). A late word anywhere but the first cycle of a frame with its own f holds
+the frame up to three cycles after the word and ends it with the following f.
+The first form of the change only added those terms to the decode of the
+boundary, the next low bits and the realignment strobe. The capture fabric
+then lost 3 to 15 MHz on every seed, and the worst paths of seeds 1, 2 and 4
+ran through the counter (`make link-timing`, clk_capture 170.21 MHz, working
+tree on c18b3b0 with each form).
+
+```
+Info:      logic  0.21  4.60 Source counter.frame_number_TRELLIS_FF_Q_1_CE_PFUMX_Z_ALUT_LUT4_Z.F
+Info:      logic  0.15  4.75 Source counter.frame_number_TRELLIS_FF_Q_1_CE_PFUMX_Z_BLUT_LUT4_Z.OFX
+Info:    routing  1.10  5.85 Net counter.frame_number_TRELLIS_FF_Q_1_CE (54,71) -> (51,75)
+Info:      setup  0.00  5.85 Source counter.frame_number_TRELLIS_FF_Q_9.CE
+```
+
+Yosys folds the wrap of the low bits into the enable of the upper count, so
+the enable held the parity tree that decodes f from the timing word, the
+choice of the next low bits and their compare. Two changes followed. The
+counter takes f from the timing receiver's registered word_frame (second
+form), which the receiver forms from its frame check and which equals the f
+decoded from the word on every word strobe (`make link-proof`, task
+timing_word, proved by induction). The third form also registers, a cycle
+ahead, the end of a free frame together with the end of a normal hold, the
+realignment strobe's lock terms, the next low bits with their wrap and the
+next Gray code. Every boundary copy is then one LUT behind registers, and the
+Gray copies no longer pass through the wrap of the count.
+
+| Seed | c18b3b0 (MHz) | First form | Second form | Third form (kept) |
+|---|---:|---:|---:|---:|
+| 1 | 184.40 | 180.83 | 176.83 | 189.18 |
+| 2 | 186.57 | 171.06 | 172.15 | 190.55 |
+| 3 | 187.55 | 186.95 | 185.08 | 184.20 |
+| 4 | 184.37 | 186.60 | 180.90 | 181.69 |
+
+With the kept form no counter path is the worst of any seed. Seeds 1, 3 and
+4 end in a scan engine's clear of run_length (5.29 to 5.50 ns), and seed 2 in
+a scan engine's late_ready compare (5.25 ns). The receiver group gives 180.34,
+199.92, 191.35 and 216.83 MHz with every form, as before. The fabric packs to
+9,619 TRELLIS_COMB cells and 7,395 flip-flops out of context (9,662 and 7,364
+at c18b3b0).
+
+The registered next Gray code first ignored a resync word in the cycle before
+the step. The new Gray property of the frame counter proof (the Gray copy
+equals the Gray code of the count whenever the count held for a cycle) failed
+at step 22 on it, where a resync word two cycles before the boundary left the
+Gray copy at the old number's successor while the count went to 0. The resync
+word of that cycle now clears the registered code as well.
+
+The whole image and the bring-up image were not timed with the counter
+alone; their runs are in runs/full-pnr and runs/bringup. Hold was not
+examined.

@@ -97,7 +97,31 @@ The worst routed delay of each clock crossing in the final run is below. These p
 | clk_capture_right | clk_capture_left | 1.37 |
 | clk_core | clk_capture_left | 1.09 |
 
-## 4. Not checked
+## 4. Run at the Shortened Periods
+
+The bring-up image was placed and routed again from the tree of the board
+frame counter change (section 11 of runs/block-timing), with `make bringup-pnr`
+at seeds 1 to 4. It holds no link receiver and no frame counter
+(flow/bringup.f), so that change does not reach it, and the run stands for
+the present clock targets of the specification (nominal period less 39 ps)
+and the present constraint file. Every clock passes on every seed, and
+nextpnr reports no hold violation.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---:|---:|---:|---:|---:|
+| clk_capture_left | 127.63 | 152.35 | 163.64 | 180.64 | 172.98 |
+| clk_capture_right | 127.63 | 189.50 | 173.97 | 170.24 | 182.78 |
+| clk_control | 63.66 | 200.64 | 233.97 | 241.31 | 241.20 |
+| clk_core | 95.61 | 661.81 | 644.75 | 661.81 | 642.67 |
+| clk_monitor | 93.01 | 262.47 | 257.80 | 253.16 | 279.96 |
+| reference_clock | 127.63 | 610.87 | 641.03 | 610.87 | 635.32 |
+| standby_clock | 127.63 | 710.23 | 739.64 | 739.64 | 710.23 |
+
+The image packs to 254 TRELLIS_COMB cells and 203 flip-flops (270 and 213 in
+the tables of section 3, which come from the earlier constraint file and
+targets). Each run took about 10 s.
+
+## 5. Not checked
 
 - The edge clocks through a switch to the standby reference and back were not measured, because no board was used. The switch and monitor alone were simulated in Icarus and Verilator with the reference stopped high, stopped low, and stopped high with an Ethernet reset while on the standby clock. Loss was declared 224 ns and 244 ns after the stop, and no pulse at the PLL input was shorter than half a reference period (3,937 ps). The same check failed, as it should, on a copy of the switch without the forced clear of the reference gate, which stayed stuck on the reference.
 - The bring-up image was also simulated in Verilator with the behavioural PLL, ECLKSYNCB and CLKDIVF models. Both sides started, and the capture clock period stayed between 7.22 ns and 8.20 ns through a 40 us reference stop and the return. The PLL model did not report lock on the standby clock during the stop, so this figure shows the model, not the device. Icarus cannot run that image, because the PLL model uses unpacked array parameters.
