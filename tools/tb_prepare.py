@@ -170,13 +170,20 @@ class Policy:
 
 
 # ---------------------------------------------------------------- scenario
+TRAFFIC_KEYS = ("frames", "long_frames", "preamble", "seed", "background", "tracks", "layer_loss", "unused_bits",
+                "marker_period", "startup_core_reset", "resync_strict", "phy_clock_ppm")
+
+
 class Scenario:
-    def __init__(self, path, long_run, overrides, max_frames=MAX_FRAMES):
+    def __init__(self, path, long_run, overrides, max_frames=MAX_FRAMES, traffic_overrides=None):
         with open(path, "rb") as handle:
             self.text = tomllib.load(handle)
         self.path = Path(path)
         self.name = self.text.get("name", self.path.stem)
-        traffic = self.text.get("traffic", {})
+        traffic = dict(self.text.get("traffic", {}), **(traffic_overrides or {}))
+        unknown = sorted(set(traffic) - set(TRAFFIC_KEYS))
+        if unknown:
+            raise ScenarioError("unknown traffic keys " + ", ".join(unknown))
         self.frames = int(traffic.get("long_frames" if long_run else "frames", traffic.get("frames", 300)))
         self.preamble = int(traffic.get("preamble", 1024))
         self.seed = int(traffic.get("seed", 1))
@@ -1021,13 +1028,22 @@ def main():
     parser.add_argument("--long", action="store_true", help="use the release frame count")
     parser.add_argument("--max-frames", type=int, default=MAX_FRAMES, help="stimulus frames the testbench holds")
     parser.add_argument("--set", action="append", default=[], metavar="KEY=VALUE")
+    parser.add_argument("--traffic", action="append", default=[], metavar="KEY=VALUE",
+                        help="replace a key of the traffic table, the value written as in TOML")
     parser.add_argument("--corrupt-expected", action="store_true",
                         help="flip one bit of one expected word, to show that the checker fails")
     args = parser.parse_args()
 
     overrides = dict(item.split("=", 1) for item in args.set)
     try:
-        scenario = Scenario(args.scenario, args.long, overrides, args.max_frames)
+        traffic = {}
+        for item in args.traffic:
+            key, _, value = item.partition("=")
+            try:
+                traffic[key] = tomllib.loads(f"value = {value}")["value"]
+            except tomllib.TOMLDecodeError as error:
+                raise ScenarioError(f"--traffic {item}: {error}") from error
+        scenario = Scenario(args.scenario, args.long, overrides, args.max_frames, traffic)
         summary = prepare(scenario, args.out, args.corrupt_expected)
     except (ScenarioError, RegisterError, tables.TableError, geometry.GeometryError, KeyError) as error:
         print(f"tb_prepare: {args.scenario}: {error}", file=sys.stderr)

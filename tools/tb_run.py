@@ -234,9 +234,14 @@ def expand(case_dir, pattern, long_run):
             sweep = text["long_sweep"]
             variants = [[f"+pll_phase={p}", f"+clkdivf_phase={c}"]
                         for p in range(int(sweep["pll_phase"])) for c in range(int(sweep["clkdivf_phase"]))]
-        traffic = text.get("traffic", {})
-        frames = traffic.get("long_frames", traffic.get("frames", 300)) if long_run else traffic.get("frames", 300)
-        cost = int(traffic.get("preamble", 1024)) + int(frames)
+        # A variant may replace keys of the traffic table, one table per
+        # variant, which stimulus preparation then applies.
+        traffic_sets = text.get("traffic_sets", [{}] * len(variants))
+        swept = long_run and "long_sweep" in text
+        if not isinstance(traffic_sets, list) or len(traffic_sets) != len(variants) or \
+                not all(isinstance(t, dict) for t in traffic_sets) or (swept and "traffic_sets" in text):
+            raise ValueError(f"{path.name}: traffic_sets must be a list of one table per variant "
+                             f"({len(variants)} here), and a long sweep takes none")
 
         # A scenario that moves the timing word names its own latency group,
         # one for all its variants or one per variant.
@@ -251,11 +256,14 @@ def expand(case_dir, pattern, long_run):
             label = name if len(variants) == 1 else f"{name}_{index}"
             if pattern and not re.search(pattern, label):
                 continue
+            traffic = dict(text.get("traffic", {}), **traffic_sets[index])
+            frames = traffic.get("long_frames", traffic.get("frames", 300)) if long_run else traffic.get("frames", 300)
+            cost = int(traffic.get("preamble", 1024)) + int(frames)
             # Long sweeps number their variants differently, so only the
             # scenario's own entry applies to them.
             keys = [name] if long_run and len(variants) > 1 else [label, name]
             runs.append({"label": label, "family": name, "keys": keys, "path": path, "cost": cost,
-                         "group": groups[index],
+                         "group": groups[index], "traffic": traffic_sets[index],
                          "plusargs": DEFAULT_PLUSARGS + list(text.get("plusargs", [])) + list(plusargs)})
     # Longest runs first, so that the last wave of the pool is short.
     return sorted(runs, key=lambda run: -run["cost"])
@@ -264,6 +272,16 @@ def expand(case_dir, pattern, long_run):
 def new_result(label, family, keys=None, group=DEFAULT_GROUP):
     return {"name": label, "family": family, "keys": keys or [label, family], "ran": False, "passed": False,
             "latency": None, "reason": "", "seconds": 0.0, "group": group}
+
+
+def toml_value(value):
+    if isinstance(value, bool):
+        return "true" if value else "false"
+    if isinstance(value, (int, float)):
+        return repr(value)
+    if isinstance(value, list):
+        return "[" + ", ".join(toml_value(v) for v in value) + "]"
+    return '"' + str(value).replace("\\", "\\\\").replace('"', '\\"') + '"'
 
 
 def prepare_scenario(run, out, long_run, corrupt, settings=()):
@@ -277,6 +295,8 @@ def prepare_scenario(run, out, long_run, corrupt, settings=()):
         command.append("--corrupt-expected")
     for setting in settings:
         command += ["--set", setting]
+    for key, value in run.get("traffic", {}).items():
+        command += ["--traffic", f"{key}={toml_value(value)}"]
     done = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     (directory / "prepare.log").write_text(done.stdout + done.stderr)
     if done.returncode != 0:

@@ -485,9 +485,135 @@ module tb_top;
     end
     aligned_before = dut.frame_aligned === 1'b1;
   endtask
+
+  // ---------------------------------------------------------------- timing words
+  // The counter sees the lock only off the standby clock. The first timing
+  // word after each such lock is printed with the place where the counter
+  // stood when it arrived. From the next word on, every word must complete
+  // where the frame rule puts it: in the last capture cycle of the frame
+  // before its own, or in capture cycle 0 of its own frame when a start at
+  // offset 0 is followed by a lock at offset 3 (one bit late).
+  localparam int MAX_WORD_REPORTS = 10;
+
+  bit  counter_lock_before;
+  bit  standby_before;
+  int  lock_words;
+  int  word_faults;
+  int  return_stage;
+  int  relock_cycle;
+  int  return_relock_cycle [$];
+  int  return_relock_late [$];
+
+  function automatic logic [1:0] timing_word_f(input logic [15:0] word);
+    return {word[15] ^ (^word[6:0]), word[14] ^ (^word[13:7])};
+  endfunction
+
+  task automatic timing_word_cycle();
+    bit         counter_lock;
+    bit         judged;
+    bit         late;
+    logic [1:0] f;
+    logic [1:0] low;
+    int         cycle;
+    int         want_cycle;
+    logic [1:0] want_low;
+    string      where;
+    string      late_text;
+
+    counter_lock = dut.timing_locked === 1'b1 && dut.lost_capture !== 1'b1;
+
+    // A return is relocked once the receiver has been seen unlocked off the
+    // standby clock, since the return strobe resets it.
+    if (standby_before && dut.lost_capture === 1'b0) return_stage = 1;
+    if (return_stage == 1 && dut.timing_locked !== 1'b1) return_stage = 2;
+    standby_before = dut.lost_capture === 1'b1;
+
+    // Words before board frame 0 are counted but not judged, because the
+    // start-up resync renumbers the counter there.
+    if (counter_lock && counter_lock_before && dut.timing_word_valid === 1'b1) begin
+      f     = timing_word_f(dut.timing_word);
+      low   = dut.frame_number[1:0];
+      cycle = int'(dut.frame_cycle);
+      late  = dut.start_at_cycle_end === 1'b1 && dut.timing_bit_offset[1:0] == 2'd3;
+      judged = $realtime > decisions.frame_origin(0) + 4.0 * FRAME_PS;
+      late_text = "";
+      if (late) late_text = ", one bit late";
+      if (judged && lock_words == 0) begin
+        where = "";
+        if (return_stage == 2) where = $sformatf(", first lock after reference return %0d", return_relock_cycle.size());
+        $display("[%t] first timing word after the lock: f %0d at bit offset %0d%s, counter in capture cycle %0d of board frame %0d (bits 1:0 %0d)%s",
+                 $realtime, f, dut.timing_bit_offset[1:0], late_text, cycle, dut.frame_number, low, where);
+        if (return_stage == 2) begin
+          return_relock_cycle.push_back(cycle);
+          return_relock_late.push_back(int'(late));
+          return_stage = 0;
+        end
+      end else if (judged) begin
+        want_cycle = late ? 0 : 3;
+        want_low   = late ? f : f - 2'd1;
+        if (fault_demo == "word_place" && lock_words == 100) low += 2'd1;
+
+        // The second word may end the hold of a realignment, in the last
+        // cycle of a frame whose number the load then replaces, so the
+        // frame number is judged from the third word on.
+        if (cycle != want_cycle || (lock_words >= 2 && low != want_low)) begin
+          word_faults++;
+          if (word_faults <= MAX_WORD_REPORTS)
+            fail($sformatf("board frame %0d: timing word %0d of the lock (f %0d, bit offset %0d%s) completed in capture cycle %0d of a frame with bits 1:0 %0d, the frame rule puts it in cycle %0d of a frame with bits %0d",
+                           dut.frame_number, lock_words + 1, f, dut.timing_bit_offset[1:0], late_text, cycle,
+                           low, want_cycle, want_low));
+        end
+      end
+      lock_words++;
+    end
+    if (!counter_lock) lock_words = 0;
+    counter_lock_before = counter_lock;
+  endtask
+
+  always @(negedge dut.clk_capture_left) timing_word_cycle();
+
+  function automatic logic start_at_end();
+    return dut.start_at_cycle_end;
+  endfunction
+
+  // +relock_cycle=c states that the first timing word after each reference
+  // return arrives one bit late with the counter in capture cycle c, so a
+  // stimulus that drifts out of that case fails.
+  task automatic timing_word_summary();
+    if (word_faults != 0)
+      fail($sformatf("%0d timing words in all completed away from the place that the frame rule gives", word_faults));
+    else
+      $display("timing words: every word after the first of each lock completed where the frame rule puts it");
+    if (standby_step_bits != 0 && (standby_steps == 0 || standby_steps != return_loss.size()))
+      fail($sformatf("+standby_timing_step_bits: the timing pair moved at %0d of %0d reference losses", standby_steps,
+                     return_loss.size()));
+    if (relock_cycle < 0) return;
+    if (return_loss.size() == 0) fail("+relock_cycle: the scenario has no reference return");
+    foreach (return_loss[r])
+      if (r >= return_relock_cycle.size())
+        fail($sformatf("reference return %0d: the counter took no timing word after the relock", r));
+      else if (return_relock_late[r] == 0)
+        fail($sformatf("reference return %0d: the first timing word after the relock came in time with the counter in capture cycle %0d, the scenario states one bit late in cycle %0d",
+                       r, return_relock_cycle[r], relock_cycle));
+      else if (return_relock_cycle[r] != relock_cycle)
+        fail($sformatf("reference return %0d: the first timing word after the relock came one bit late with the counter in capture cycle %0d, the scenario states cycle %0d",
+                       r, return_relock_cycle[r], relock_cycle));
+      else
+        $display("reference return %0d: first timing word after the relock one bit late in capture cycle %0d, as stated",
+                 r, relock_cycle);
+  endtask
 `else
   int lock_fall_frame [$];
   int lock_first_frame [$];
+  int relock_cycle;
+
+  task automatic timing_word_summary();
+    if (relock_cycle >= 0) fail("+relock_cycle needs the counter probes, absent in this build");
+  endtask
+
+  function automatic logic start_at_end();
+    return 1'bx;
+  endfunction
 `endif
 
   function automatic bit in_reference_window(input real at_ps);
@@ -1044,6 +1170,40 @@ module tb_top;
     timing_steps += timing_step_bits;
     $display("[%t] %s: timing pair moved %0d bit times later during the reset, %0d in all", $realtime, text,
              timing_step_bits, timing_steps);
+  endtask
+
+  // +standby_timing_step_bits=n moves the timing pair alone n bit times
+  // later once the board runs on the standby clock after a reference stop,
+  // so the relock after the return finds the word that many bits later.
+  localparam real STANDBY_STEP_FRAMES  = 100.0;
+  localparam real STANDBY_WAIT_FRAMES  = 64.0;
+
+  int standby_step_bits;
+  int standby_steps;
+
+  task automatic step_timing_on_standby(input int frame);
+`ifndef TB_GATE
+    real deadline_ps;
+    deadline_ps = $realtime + STANDBY_WAIT_FRAMES * FRAME_PS;
+    while (dut.on_standby !== 1'b1 && $realtime < deadline_ps) #(REFERENCE_PS);
+    if (dut.on_standby !== 1'b1) begin
+      fail($sformatf("reference stop at frame %0d: the board did not switch to the standby clock within %.0f frames, timing pair left in place",
+                     frame, STANDBY_WAIT_FRAMES));
+      return;
+    end
+    #(STANDBY_STEP_FRAMES * FRAME_PS);
+    if (dut.on_standby !== 1'b1) begin
+      fail($sformatf("reference stop at frame %0d: the board left the standby clock before the timing pair moved", frame));
+      return;
+    end
+    skew_ps[TIMING_LANE] += standby_step_bits * BIT_PS;
+    timing_steps += standby_step_bits;
+    standby_steps++;
+    $display("[%t] reference stop at frame %0d: timing pair moved %0d bit times later on the standby clock, %0d in all",
+             $realtime, frame, standby_step_bits, timing_steps);
+`else
+    fail("+standby_timing_step_bits needs the standby probe, absent in this build");
+`endif
   endtask
 
   // ---------------------------------------------------------------- first cycle from the pins
@@ -2066,6 +2226,7 @@ module tb_top;
     logic [31:0] data;
     bit          timed_out;
     string       text;
+    logic        start_record;
 
     text = $sformatf("status at frame %0d", frame - preamble);
     host_access(1'b0, ADDRESS_CLOCK_STATUS, 32'd0, 0.0, status, data, timed_out);
@@ -2085,6 +2246,10 @@ module tb_top;
         if (data[5:4] > 2'd1)
           fail($sformatf("%s: timing word at bit offset %0d after the start-up alignment, 0 or 1 expected", text,
                          data[5:4]));
+        start_record = start_at_end() ^ (fault_demo == "start_record");
+        if (start_record !== 1'bx && start_record != (data[5:4] == 2'd0))
+          fail($sformatf("%s: timing word at bit offset %0d after the start-up alignment, but the sequencer records %s",
+                         text, data[5:4], start_record ? "an end at offset 0" : "no end at offset 0"));
         startup_offset_taken = 1'b1;
         startup_offset       = int'(data[5:4]);
       end else if (startup_offset_taken && timing_steps != 0) begin
@@ -2186,6 +2351,10 @@ module tb_top;
           reference_state = int'(a[0]) != REFERENCE_RUN && reference_stop != REFERENCE_RUN ? reference_stop
                                                                                            : int'(a[0]);
           $display("[%t] reference state %0d", $realtime, reference_state);
+          if (int'(a[0]) != REFERENCE_RUN && standby_step_bits != 0)
+            fork
+              step_timing_on_standby(frame - preamble);
+            join_none
         end
         "reset": begin
           automatic int     domain   = int'(a[0]);
@@ -2261,6 +2430,9 @@ module tb_top;
     if (reference_phase_bad) fail($sformatf("+reference_phase_ps must lie from 0 to %.0f", REFERENCE_PS));
     if (!$value$plusargs("reset_cycle=%d", reset_cycle)) reset_cycle = -1;
     if (!$value$plusargs("reset_timing_step_bits=%d", timing_step_bits)) timing_step_bits = 0;
+    if (!$value$plusargs("standby_timing_step_bits=%d", standby_step_bits)) standby_step_bits = 0;
+    if (!$value$plusargs("relock_cycle=%d", relock_cycle)) relock_cycle = -1;
+    if (relock_cycle > 3) fail($sformatf("+relock_cycle=%0d names no capture cycle of a board frame", relock_cycle));
     if (reset_cycle > 3) fail($sformatf("+reset_cycle=%0d names no capture cycle of a board frame", reset_cycle));
     if (reference_phase_ps != 0 || skew_ps[TIMING_LANE] != 0.0)
       $display("reference delayed %0d ps, timing pair delayed %.0f ps", reference_phase_ps, skew_ps[TIMING_LANE]);
@@ -2303,6 +2475,7 @@ module tb_top;
     return_summary();
     framing_summary();
     relock_summary();
+    timing_word_summary();
     if (timing_steps != 0 && decisions.have_offset)
       $display("timing pair moved %0d bit times later: from the first bit of the timing word as now sent the latency reads %.4f frames, the run's %.4f less %0d bit times, with the decisions unchanged against the data lanes",
                timing_steps, (decisions.offset_ps - timing_steps * BIT_PS) / FRAME_PS + LATENCY,

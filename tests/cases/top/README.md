@@ -28,8 +28,11 @@ The keys of the `[traffic]` table are listed below.
 
 A scenario runs once, or once for each list of testbench arguments in
 `plusarg_sets` (`short_plusarg_sets` replaces it in the short run), as
-variants numbered from 0. Besides the PLL and divider start phases of the
-simulation models, the arguments below change a variant's stimulus.
+variants numbered from 0. `traffic_sets`, a list of one table per variant,
+replaces keys of the `[traffic]` table for each variant (for example
+`phy_clock_ppm`), and a long sweep takes none. Besides the PLL and divider
+start phases of the simulation models, the arguments below change a
+variant's stimulus.
 
 | Argument                     | Effect                                                   |
 |------------------------------|----------------------------------------------------------|
@@ -39,6 +42,8 @@ simulation models, the arguments below change a variant's stimulus.
 | `+reference_stop=high`, `low` | the level at which every reference stop of the scenario holds the reference |
 | `+reset_cycle=c`             | every capture-left reset of the scenario is requested so that the reset controller takes it at the control edge that falls in capture cycle c (0 to 3) of a board frame |
 | `+reset_timing_step_bits=n`  | the timing pair moves n bit times later while each capture-left reset is held |
+| `+standby_timing_step_bits=n` | the timing pair moves n bit times later 100 frames after the board has switched to the standby clock at each reference stop |
+| `+relock_cycle=c`            | states that the first timing word after each reference return arrives one bit late, at offset 3 after a start at offset 0, with the board frame counter in capture cycle c (0 to 3) of a board frame, and the run fails when it does not |
 
 The control edges fall in only two of the four capture cycles of a board
 frame, so `+reset_cycle` needs a control divider start phase
@@ -229,10 +234,13 @@ testbench prints the offset at which the alignment first found the word,
 two bits away when the slip bit is set. Every later reading must lie within
 one bit of the start-up offset, counted around the capture cycle (3 is one
 bit from 0), because a relock may take the neighbouring eye. After
-`+reset_timing_step_bits` has moved the timing pair, the reading must be
-the start-up offset less the bits moved, modulo 4, or the run does not test
-the relock it states. A run without a start-up reading prints the offset
-only.
+`+reset_timing_step_bits` or `+standby_timing_step_bits` has moved the
+timing pair, the reading must be the start-up offset less the bits moved,
+modulo 4, or the run does not test the relock it states. A run without a
+start-up reading prints the offset only. On the RTL build the start-up
+reading must also agree with the sequencer's record of an end at offset 0,
+which tells the board frame counter that a lock at offset 3 is one bit
+late.
 
 ## 4. Readout and Monitoring
 
@@ -365,6 +373,26 @@ reference-loss windows (from a frame before the loss to the end of the
 return window), and on the RTL build every board frame must last four
 capture cycles, except the realignment after a reference return. Each
 break is reported with the last good word before it.
+
+On the RTL build the testbench also follows every timing word that the
+board frame counter can take, those of a locked timing receiver off the
+standby clock from board frame 0 on. For the first word of each lock it
+prints the word's f and bit offset and the capture cycle and frame number
+at which the counter stood when the word arrived. Every later word of the
+lock must complete in the capture cycle that the frame rule of the
+specification (section 8.2) gives, and from the third word on in the frame
+that it gives as well, as listed below. The second word may end the hold of
+a realignment in a frame whose number is then replaced. A start at offset 0
+is read from the sequencer's record.
+
+| Start-up offset | Offset of the lock | Capture cycle | Frame number bits 1:0 |
+|-----------------|--------------------|---------------|-----------------------|
+| 0               | 3 (one bit late)   | 0             | f of the word         |
+| any             | any other          | 3             | f of the word less 1  |
+
+With `+relock_cycle=c` the first word after each reference return must be
+one bit late and find the counter in capture cycle c, and a return after
+which the counter takes no word fails.
 
 On the RTL build the testbench prints every fall of the timing lock from
 board frame 0 on, with the capture cycle of the board frame in which it
