@@ -278,7 +278,13 @@ module decision_checker #(
   // Only the realignment after a return may break the framing, once on
   // every lane in the same frame. It lengthens one word by the capture
   // cycles that the board came back away from the timing words, and the
-  // words after it are on the run's grid again.
+  // words after it are on the run's grid again. A board that came back 1
+  // to 3 cycles behind lengthens the word by 4 less that number, so the
+  // new run skips exactly one frame number.
+  function automatic int skipped_numbers(input int cycles);
+    return (cycles >= -3 && cycles <= -1) ? 1 : 0;
+  endfunction
+
   function automatic void close_window(input real end_ps);
     lane_break_t list [$];
     int          taken [$];
@@ -289,12 +295,14 @@ module decision_checker #(
     int          r;
     int          board;
     int          cycles;
+    int          skip;
     int          last_old;
     int          first_new;
     real         offset_before;
     real         offset_after;
     string       where;
     string       lost_text;
+    string       skip_text;
 
     in_window = 1'b0;
     lost_text = ", word lock lost";
@@ -350,16 +358,23 @@ module decision_checker #(
           last_old  += 4;
           first_new += 4;
         end
+        if (fault_demo == "break_skip") first_new += 1;
+        if (fault_demo == "break_no_skip") first_new -= 1;
+
+        // The lengthened word lies from the word before the new run, or the
+        // one before the skipped number, up to the last good word.
+        skip = skipped_numbers(cycles);
+        skip_text = skip != 0 ? $sformatf(", where a board back %0d capture cycles behind skips one number", -cycles) : "";
         if (cycles < return_cycles_min[r] || cycles > return_cycles_max[r] || cycles % 4 == 0)
           fail_framing($sformatf("%s, %.1f ps from the run's latency before it, where the board may come back %s capture cycles away and not 0",
                          where, offset_before, cycle_range(r)));
         else if (offset_after > TOLERANCE_PS || offset_after < -TOLERANCE_PS)
           fail_framing($sformatf("%s, %.1f ps from the run's latency after it", where, offset_after));
-        else if (first_new - 1 > last_old)
-          fail_framing($sformatf("%s, renumbered: the old run ends by board frame %0d and the new one begins at %0d", where,
-                         last_old, first_new));
+        else if (first_new - 1 - skip > last_old)
+          fail_framing($sformatf("%s, renumbered: the old run ends by board frame %0d and the new one begins at %0d%s", where,
+                         last_old, first_new, skip_text));
         else begin
-          if (first_new - 1 > frame_low[r]) frame_low[r] = first_new - 1;
+          if (first_new - 1 - skip > frame_low[r]) frame_low[r] = first_new - 1 - skip;
           if (last_old < frame_high[r]) frame_high[r] = last_old;
           cycles_at[r] = cycles;
           lanes_at[r]++;
@@ -369,15 +384,21 @@ module decision_checker #(
     end
 
     // A board that came back away from the timing words must realign in
-    // the window, on every lane in one frame.
+    // the window, on every lane in one frame. A good word of the skipped
+    // number on all four lanes leaves the skip undecided, and that fails.
     foreach (return_switch_ps[i]) begin
       if (return_switch_ps[i] < window_start_ps || return_switch_ps[i] >= end_ps) continue;
-      if (lanes_at[i] == 4 && frame_low[i] <= frame_high[i]) begin
+      skip = skipped_numbers(cycles_at[i]);
+      if (lanes_at[i] == 4 && skip != 0 && frame_low[i] < frame_high[i])
+        fail_framing($sformatf("frames %0d to %0d: at the realignment after the reference return every output lane sent a good word of board frame %0d, the number before the new run, which a board back %0d capture cycles behind skips",
+                       window_first, window_last, frame_low[i] + 1, -cycles_at[i]));
+      else if (lanes_at[i] == 4 && frame_low[i] <= frame_high[i]) begin
         realignments++;
-        $display("[%t] frames %0d to %0d: realignment after the reference return, the word of board frame %0d%s lengthened by %0d capture cycles on every output lane",
+        $display("[%t] frames %0d to %0d: realignment after the reference return, the word of board frame %0d%s lengthened by %0d capture cycles on every output lane%s",
                  $realtime, window_first, window_last, frame_low[i],
                  frame_high[i] > frame_low[i] ? $sformatf(" (or up to %0d)", frame_high[i]) : "",
-                 ((cycles_at[i] % 4) + 4) % 4);
+                 ((cycles_at[i] % 4) + 4) % 4,
+                 skip != 0 ? $sformatf(", board frame %0d skipped", frame_low[i] + 1) : "");
       end else if (lanes_at[i] == 4)
         fail_framing($sformatf("frames %0d to %0d: the output lanes broke their framing in different frames at the realignment after the reference return",
                        window_first, window_last));

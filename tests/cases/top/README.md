@@ -24,7 +24,7 @@ The keys of the `[traffic]` table are listed below.
 | `marker_period`      | frames between frame-zero markers                         | 1282    |
 | `startup_core_reset` | reset the core 4 frames after the resync                  | false   |
 | `resync_strict`      | require a valid decision for every frame from frame 0     | false   |
-| `phy_clock_ppm`      | frequency offset of the PHY's reference output, which the standby PLL follows | 0 |
+| `phy_clock_ppm`      | frequency offset of the PHY's reference output, which the standby PLL follows, within the ±100 ppm of a PHY crystal | 0 |
 
 A scenario runs once, or once for each list of testbench arguments in
 `plusarg_sets` (`short_plusarg_sets` replaces it in the short run), as
@@ -327,7 +327,9 @@ gives the range of k (1 to 2 at 100 ppm and 3,000 frames, only 0 without
 an offset). The board frame counter must count on by itself until the
 switch back, and then realign once, when the timing receiver locks again.
 When k is not 0, that realignment lengthens one word by k capture cycles,
-taken modulo a frame.
+taken modulo a frame. A board ahead of the timing words (k from 1 to 3)
+goes on with the next frame number, and one behind them (k from -1 to -3)
+lengthens the word by 4 + k cycles and skips one number.
 The decoders record every framing break of the four output lanes: the last
 good word before it, the first good word after it and the first word of
 the unbroken run that it resumed on. A word cut by the move of the word
@@ -344,7 +346,17 @@ frame:
   run's latency (within half a bit), with k not 0 and, modulo a frame,
   within the range,
 - the first good word after it at the run's latency, and the frame numbers
-  of the new run following on from the old one.
+  of the new run following on from the old one for k above 0, or skipping
+  exactly one number for k from -1 to -3.
+
+With a skip the bracket begins two numbers before the first word of the new
+run, and a lane on which more than one number is missing fails. The skipped
+number must also be missing from the old run of at least one lane, because
+a board that skips no number sends a good word there. Every lane sends the
+no-decision word around the realignment, so a word cut in the frame of the
+skipped number passes the check bits on all four lanes or on none. Where it
+passes, the check cannot tell the skip and fails the run. The printed
+realignment names the lengthened word and the skipped number.
 
 A break is required when the range excludes 0. The checker and the second
 decoder group words 64 frames late, so that a break has ended before its
