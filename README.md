@@ -36,7 +36,7 @@ testbench, the two whole-image Verilator runs. The third runs the unit
 acceptance benches and the planted-fault checks, and the fourth the
 generated-file check, the document markup check, the frame-format search, the
 model self-tests, the pin plan check, the hold probe, the board frame counter
-proof (`make link-proof`, SymbiYosys) and the block benches
+and timing word proofs (`make link-proof`, SymbiYosys) and the block benches
 (clock sources, ring assembly, readout, monitoring, peak finder, resolver,
 control block). Each check's log is kept in build/ci/. The
 last line reads `N passed, M failed`. `.ci/run` installs the Debian packages
@@ -80,23 +80,23 @@ Figures name the commit and run they come from. Run records are in runs/.
 | Frame format | No false lock at any wrong bit offset with the crossed parity groups; the uncrossed grouping locks 8,192 constant payloads at offset 8 and fails the check | 366a9a2, runs/frame-format |
 | Model performance | Single-track efficiency 1.000 without background, 0.9955 at 2 % and 0.9755 at 5 % occupancy (the design before the fit revision: 0.9635 and 0.885); no road fires from a noisy layer alone; a layer turned by 0.4 to 0.8 chip regains all five votes of every true road with refitted tables | 7c5f17b, runs/model-performance |
 | Protocol models | `make model`: register messages 3,136,972 states in 24 s, commit pipeline with the select banks, the flip, the copy and both resets 144,538,182 states in 164 s, no error; each of the 14 flipped design choices of `make model-variants` fails with its named error | 6db7733, runs/murphi-models |
-| Top-level testbench | 55 of 57 short scenario runs pass against the model with register access from the RGMII pins, 2 listed misses (3.2); every PLL start phase, skew, bit errors, dropouts, stuck lanes, resets of each domain with the first access that can arrive, commits in each core cycle, select edits under commits, three tracks in one unit, far-ahead commits, commits with a link held down, control and core resets during the select copy and the flips, core resets with decisions waiting in the output slots, the reference lost high and low with every valid decision after the return timed, a standby clock 100 ppm fast with the timing and data lanes running through one and two losses of 3,000 frames at each start-up bit offset (framing through the loss, one realignment after each return, latency kept), a capture-left reset in each of the four capture cycles of a board frame, four start-up phases that the alignment finds at offset 0 or 2, a timing pair moved one bit later during a capture-left reset (relock at offset 3, frame kept), with every board frame of every scenario checked at four capture cycles and no output framing break, readout accepts, a full event FIFO, ring-edge accepts, a pausing host, rate counters, playback and spy | 666ad0f with the first receiver form of 615dad9, `make tb-top-short`; 615dad9 in the CI dry run; runs/top-testbench, sections 2b, 5 and 6 |
+| Top-level testbench | 62 of 64 short scenario runs pass against the model with register access from the RGMII pins, 2 listed misses (3.2); every PLL start phase, skew, bit errors, dropouts, stuck lanes, resets of each domain with the first access that can arrive, commits in each core cycle, select edits under commits, three tracks in one unit, far-ahead commits, commits with a link held down, control and core resets during the select copy and the flips, core resets with decisions waiting in the output slots, the reference lost high and low with every valid decision after the return timed, a standby clock 100 ppm fast with the timing and data lanes running through one and two losses of 3,000 frames at each start-up bit offset (framing through the loss, one realignment after each return, latency kept), a capture-left reset in each of the four capture cycles of a board frame, four start-up phases that the alignment finds at offset 0 or 2, a timing pair moved one bit later during a capture-left reset (relock at offset 3, frame kept), a relock one bit late after a 7,000-frame loss on a standby clock 13 to 89 ppm fast or slow with the counter in each capture cycle against the first late word, the board back ahead of the words or behind them, with every board frame of every scenario checked at four capture cycles and no output framing break, readout accepts, a full event FIFO, ring-edge accepts, a pausing host, rate counters, playback and spy | e745adc with the testbench of 83b7f70, `tools/tb_run.py`; runs/top-testbench, sections 2b, 5, 6 and 7 |
 | Register access from the pins | Every register request of the top-level scenarios is a UDP datagram at the RGMII receive pins through the MAC and the session sequencer, and every reply is decoded at the transmit pins with its FCS, IPv4 checksum and fields checked; a request with its reply takes about 42 frames | 498b660, runs/top-testbench |
 | Readout at the pins | 30 kHz long run: 320 accepts over 10.14 ms of board time, every record of every event equal to the model, 11.87 MB/s of events (13.95 MB/s on the wire), no drop, busy never set; a full event FIFO (34 events sent, 28 dropped whole and counted), accepts at the ring edges (6 sent, 4 ignored and counted) and a host that disables sending | 498b660 and d6ed489, `make tb-top-long`, runs/top-testbench |
 | Status read-back | CLOCK_STATUS and LATENCY read back after every reset of every reset scenario, 55 reads, each equal to the specification (divider phase 1, write latency 13 = L - 3); the start-up divider phase is 0 or 1 in every scenario and 0 in the four start states of startup_timing_phases | 498b660 and 666ad0f, runs/top-testbench, section 6 |
-| Latency | L = 16 frames from board frame N to its decision, within the 32-frame limit. Pin to pin the specification gives about 18.10 to 18.23 frames, and every top-level run is held to 18.095 to 18.235. The testbench measures 18.2292 frames at the default phases (bit offset 1 after the start-up alignment, 48 runs) and 18.1117 to 18.1667 frames at offset 0 (start states of startup_timing_phases and the timing pair 1 or 3 bits late), against 18.2367 to 18.2917 for the same start states on 7ce123b, which left them at offset 2. Every valid decision after each capture-left reset, each relock at offset 3 and each reference return leaves at the run's figure (with the standby clock 100 ppm fast, 761 and 763 a return); after the timing pair moves one bit later the figure measured from the moved word reads one bit less. Words from a loss to the end of the retrain after the return are not timed otherwise. | 0f57b84, 53c4a1a and 666ad0f, `make tb-top-short`; runs/top-testbench, sections 2b, 5 and 6 |
-| Board frame counter | `make link-proof`: every frame lasts 4 to 7 capture cycles and a frame begun aligned lasts exactly 4, whatever the timing lock and standby level do, proved by k-induction under the receiver's word timing; a lock fall in the last cycle of an aligned frame, a realignment hold and a standby change are reached by the cover task; the counter of 7ce123b fails both properties | 666ad0f, runs/frame-counter-proof |
+| Latency | L = 16 frames from board frame N to its decision, within the 32-frame limit. Pin to pin the specification gives about 18.10 to 18.23 frames, and every top-level run is held to 18.095 to 18.235. The testbench measures 18.2292 frames at the default phases (bit offset 1 after the start-up alignment, 48 runs) and 18.1117 to 18.1667 frames at offset 0 (start states of startup_timing_phases and the timing pair 1 or 3 bits late), against 18.2367 to 18.2917 for the same start states on 7ce123b, which left them at offset 2. Every valid decision after each capture-left reset, each relock at offset 3 and each reference return leaves at the run's figure (with the standby clock 100 ppm fast, 761 and 763 a return; with a relock one bit late after a return on a standby clock 13 to 89 ppm fast or slow, 761 to 798 a return at 18.1667, against 18.4167 on c18b3b0); after the timing pair moves one bit later the figure measured from the moved word reads one bit less. Words from a loss to the end of the retrain after the return are not timed otherwise. | 0f57b84, 53c4a1a, 666ad0f and e745adc, `make tb-top-short`; runs/top-testbench, sections 2b, 5, 6 and 7 |
+| Board frame counter | `make link-proof`: every frame lasts 4 to 7 capture cycles, a frame begun aligned lasts exactly 4 and the Gray copy follows the count, whatever the timing lock and standby level do; with consecutive f, no resync and a steady word_late, the counter is aligned after the second word of a lock and every aligned word completes where specification 8.2 puts it, wherever the count stood against the first word; the timing receiver's word_frame equals the f decoded from every word; all proved by k-induction, with cover tasks reaching a late first word in each cycle of a frame; the counter of 7ce123b fails the frame length properties and that of c18b3b0 the placement | e745adc, runs/frame-counter-proof |
 | Retrain | Worst relock of a whole three-lane receiver group 600 frames (limit 1,000, design target 700); every lane locked within 827 frames of a start with a capture phase slip | b03f4b9, `make link-sim` |
 | Unit and block benches | Unit benches 8 of 8; road mappers 9 core-dev cases with 0 mismatches; peak finders 0 differences over three seeds; ring assembly 4 cases with 0 failures; resolver 651 decisions with 0 mismatches; control block 1,714 checks and Ethernet 602 (interframe gap after a reset, receive errors in the preamble and start delimiter); spy freeze frame at every trigger phase; clock sources 101 checks at each of three oscillator offsets; readout 5 scenarios and monitoring 99,648 ring frames with 0 faults | 9fe89f5, d12ffea, 676fadc, 326e8d8, 28275eb |
 | Unit budgets met | Road mappers 21,456 cells and 56 EBR (budget 23,000), peak finders 7,903 (8,000), receivers 7,848 (8,000), readout 1,194 and 19 EBR (2,000), monitoring 2,636 and 31 EBR (3,200), clocking and status 1,290 (1,500), all in the image; flip-flops 62.7 % (75 %) | 326e8d8, `make fit-check` |
-| Block timing out of context | Each block a third above its clock's shortest cycle (core 127.5 MHz, capture 170.2, control 84.9, Ethernet 167.5): mapper 173.4 to 185.9 MHz, ring builder with the playback switch 149.9 to 176.8, core frame timer 142.0 to 154.9, resolver 128.4 to 133.2 on four seeds (run at 127); capture fabric 184.4 to 187.6 MHz at 170.2 on four seeds of four (receiver group 180.3 to 216.8); Ethernet transmitter 176.8 to 181.0, control block 101.4 to 105.3, readout every clock on four seeds; monitoring 130.8 to 145.4 MHz on the core clock and 107.5 to 122.3 on the control clock, 2,779 cells | 9fe89f5, d12ffea, 326e8d8, 28275eb, 859e711 (monitoring), 615dad9 (capture fabric); runs/block-timing, sections 6, 8 and 10 |
+| Block timing out of context | Each block a third above its clock's shortest cycle (core 127.5 MHz, capture 170.2, control 84.9, Ethernet 167.5): mapper 173.4 to 185.9 MHz, ring builder with the playback switch 149.9 to 176.8, core frame timer 142.0 to 154.9, resolver 128.4 to 133.2 on four seeds (run at 127); capture fabric 181.7 to 190.6 MHz at 170.2 on four seeds of four (receiver group 180.3 to 216.8); Ethernet transmitter 176.8 to 181.0, control block 101.4 to 105.3, readout every clock on four seeds; monitoring 130.8 to 145.4 MHz on the core clock and 107.5 to 122.3 on the control clock, 2,779 cells | 9fe89f5, d12ffea, 326e8d8, 28275eb, 859e711 (monitoring), e745adc (capture fabric); runs/block-timing, sections 6, 8, 10 and 11 |
 | Core clock in the whole image | clk_core 101.82 MHz against 95.25 on seed 1 with the first timing fixes, also above its shortest-cycle target of 95.61; capture right (137.04 MHz against 127.63), control (67.09 against 63.66), monitor, reference and standby met; crossings 4.59, 5.88 and 2.95 ns against 26, 26 and 31.5 ns; no hold violation reported (the other two clocks miss, 3.2) | tree 207ca73 with the changes of 9fe89f5, before the readout and monitoring units; runs/full-pnr, section 6 |
-| Gate-level smoke test | `make tb-gate`: the scenario gate_tracks_background on the synthesized netlist with the project's I/O, clock and block RAM models passes, 60 frames checked against the model | e9511f2, runs/top-testbench |
+| Gate-level smoke test | `make tb-gate`: the scenario gate_tracks_background on the synthesized netlist with the project's I/O, clock and block RAM models passes, 60 frames checked against the model | e9511f2, and again on the netlist of e745adc; runs/top-testbench |
 | Clock sources | Reference loss detected in 1.97 to 11.56 frames and framed no-decision words sent with the Ethernet link up, down or at 100 Mb/s; loss monitor on the on-chip oscillator | 542d5f8, `make clock-source-sim` |
 | Clock targets | Every clock constrained and checked at its nominal period less 39 ps (specification, section 15.1): reference, PLL input, capture and standby clocks 127.632162 MHz, clk_core 95.605149, clk_control 63.657648, rgmii_rxc 125.612360, clk_monitor 93.0; the place-and-route check accepts a clock only at its target or up to 0.1 % faster | 85f0f5e, `make fit-check`; runs/pnr-report |
 | Interface timing budgets | Serial lanes in and out, RGMII transmit and MDIO budgeted with each figure marked by its source (doc/interface_timing.rst) | 207ca73 |
-| Planted faults | 4 of 4 planted faults caught by their checks | 22163be, CI dry run, runs/planted-faults |
-| CI | `bash .ci/run` on a clean clone with an empty HOME: 21 passed, 0 failed in 633 s (aim 20 min), the fit check reporting its listed miss (68,154 cells); its short top-level run gave 55 passed and the 2 listed misses on the RTL of 615dad9, the frame counter proof and cover passed, the planted faults 4 of 4 caught | 615dad9, CI dry run |
+| Planted faults | 4 of 4 planted faults caught by their checks | 22163be and 7346879, CI dry run, runs/planted-faults |
+| CI | `bash .ci/run` on a clean clone with an empty HOME: 21 passed, 0 failed in 921 s (aim 20 min), the fit check reporting its listed miss (68,155 cells); its short top-level run gave 62 passed and the 2 listed misses, the frame counter and timing word proofs and covers passed, the planted faults 4 of 4 caught | 7346879, CI dry run |
 
 ### 3.2 Known Issues
 
@@ -106,7 +106,9 @@ Figures name the commit and run they come from. Run records are in runs/.
    the output-slot write stage, 68,018 and 52,536 at 53c4a1a, where the
    spy's take flag added 28 cells to the monitoring unit, and 68,154 and
    52,578 at 615dad9, where the data receivers' registered frame check added
-   144 cells (receivers 7,992 against their 8,000). The fit check lists this
+   144 cells (receivers 7,992 against their 8,000), and 68,155 and 52,621 at
+   e745adc, where the board frame counter registers its boundary terms a
+   cycle ahead. The fit check lists this
    as a miss up to 68,200 cells (flow/targets.toml). The resolver takes 13,044 cells
    against its 4,000 after three attempts (13,804 at 56f3185, a 15,504-cell
    version not committed, and d12ffea). Until a frame's three picks are known
@@ -158,7 +160,8 @@ Figures name the commit and run they come from. Run records are in runs/.
    pass to 106,000 by the fourteenth. So every clock has had one attempt at
    most, none has a routed figure at the shortened periods, and none is a
    listed miss yet. The bring-up image meets every clock at the shortened
-   periods (runs/full-pnr, section 8).
+   periods (runs/full-pnr, section 8), again on four seeds of e745adc
+   (runs/bringup, section 4).
 6. nextpnr-ecp5 checks hold only within one clock and between clocks it
    derives through logic, and gets the sign of that related-clock delay
    wrong (runs/hold-check). Crossings, pins and fast corners are not covered.
@@ -256,28 +259,40 @@ Figures name the commit and run they come from. Run records are in runs/.
     the image does not bring the count out to a register, so a host cannot
     read it.
 25. A lock on the neighbouring eye has been produced only by moving the
-    timing pair one bit later during a capture-left reset
-    (reset_capture_left_late_word, relock at offset 3 after a start at 0,
-    frame kept). Not simulated: a relock at offset 1 after a start at 0 or at
-    offset 0 or 2 after a start at 1, a timing pair moved earlier, and a
-    capture-left reset during the start-up slip. No scenario makes the relock
-    after a slip take the other eye, so the second read of the offset and the
-    limit of three slips have not been exercised; a board left at offset 2 or
-    3 by that limit would have no late-word credit and a latency above 18.23
-    frames. The frame counter proof assumes the receiver's word timing and
-    does not cover the late-word credit.
+    timing pair one bit later, during a capture-left reset
+    (reset_capture_left_late_word) or on the standby clock
+    (reference_loss_late_word). Not simulated: a relock at offset 1 after a
+    start at 0 or at offset 0 or 2 after a start at 1, a timing pair moved
+    earlier, a capture-left reset during the start-up slip, and a late first
+    word in the first cycle of a frame with another f, which only the frame
+    counter proof reaches. No scenario makes the relock after a slip take the
+    other eye, so the second read of the offset and the limit of three slips
+    have not been exercised; a board left at offset 2 or 3 by that limit
+    would have a latency above 18.23 frames. The placement proof assumes
+    consecutive f, no resync and a steady word_late during a lock, which are
+    taken from the word format and the top level and not proved.
 26. Not simulated at the top level: a switch back while the timing receiver
     is locked to the drifting words (it was unlocked at every switch back
-    traced), a standby clock slow against the reference, a loss long enough
-    to drift a whole frame (about 10,000 frames at 100 ppm), and the readout
-    enabled through a loss. Accepts that arrive while the board runs on the
-    standby clock are not taken and not counted.
+    traced), a loss long enough to drift a whole frame (about 10,000 frames
+    at 100 ppm), and the readout enabled through a loss. The counter only
+    steps forward, so a board back a whole frame or more ahead of the words
+    would realign the boundary and f but keep a count a multiple of 4 above
+    the machine's until the next resync, with frame-zero marker errors and
+    accepts taken for the wrong frames (worked out, not run). Accepts that
+    arrive while the board runs on the standby clock are not taken and not
+    counted.
 27. The scenario skewed_links places links at the ends of the completion
     window of specification section 3.4 (0.5 frame early, 1.5 frames late)
     in the timing pair's capture gearing, where they pass. That is wider
     than the pin allowance of 5.5 bit times before to 19.5 after, which holds
     for every gearing, and the ends of the pin allowance at the least
     favourable gearing have not been simulated.
+28. The realignment check of the top-level testbench cannot see a skipped
+    frame number at the pins when the lengthened frame's number is 3 mod 4,
+    or 0 mod 4 with the board back 2 or 3 capture cycles behind, because
+    every output lane sends the no-decision word around the realignment.
+    There it would fail a correct board (worked out from the lane words, not
+    simulated). The scenarios realign at 1 or 2 mod 4 only.
 
 ### 3.3 Arithmetic against the customer's estimate
 

@@ -506,3 +506,82 @@ each RTL run does before board frame 0, which was not confirmed there, so
 at offset 0; a step of the timing pair earlier instead of later; a
 capture-left reset during the start-up slip; and a start at offset 1 whose
 relock takes offset 2.
+
+## 7. Late Relock After a Drifting Reference Loss
+
+With the start-up at offset 0 and a standby clock off the reference
+frequency, the board frame counter drifts against the timing words during a
+loss. When the relock after the return took the neighbouring eye (offset 3,
+one bit late), the counter of c18b3b0 credited the first word only in capture
+cycle 0 of a frame that already carried the word's f. Anywhere else the word
+started the ordinary hold, which moved the boundary onto the word, one cycle
+later than the start-up chose, and every decision after the return left 0.25
+frame late. The counter of e745adc places the boundary one cycle before a late
+first word wherever the count stands (runs/frame-counter-proof).
+
+The scenario reference_loss_late_word starts at offset 0, stops the
+reference for 7,000 frames from frame 800 while the lanes run on, and moves
+the timing pair one bit later on the standby clock, so the relock after the
+return is one bit late. A PHY clock offset per variant (`traffic_sets`, all
+within the 100 ppm of a PHY crystal) brings the board back ahead of the
+words or behind them, so that the first late word finds the counter in each
+capture cycle. `+relock_cycle` states the cycle and fails the run when it is
+not reached. On the RTL build the testbench also checks every later word of
+each lock against the frame rule of specification 8.2 (tests/cases/top,
+section 5). Each variant was run with the same testbench on e745adc and on
+the rtl tree of c18b3b0.
+
+| Variant | PHY clock | Back at switch, capture cycles | Counter at the first late word | Realignment on e745adc | e745adc | c18b3b0 |
+|---|---:|---:|---|---|---|---|
+| 0 | -13 ppm | -0.14 | cycle 0, own f | none | PASS, 18.1667 | PASS, 18.1667 |
+| 1 | +36 ppm | 0.79 | cycle 1 | frame 9050 lasts 5 cycles | PASS, 18.1667 | FAIL, 18.4167 |
+| 2 | +59 ppm | 1.70 | cycle 2 | frame 9050 lasts 6 cycles | PASS, 18.1667 | FAIL, 18.4167 |
+| 3 | +89 ppm | 2.88 | cycle 3 | frame 9050 lasts 7 cycles | PASS, 18.1667 | FAIL, 18.4167 |
+| 4 | -36 ppm | -1.05 | cycle 3, frame before | frame 9049 lasts 7 cycles, 9050 skipped | PASS, 18.1667 | FAIL, 18.4167 |
+| 5 | -59 ppm | -1.96 | cycle 2, frame before | frame 9049 lasts 6 cycles, 9050 skipped | PASS, 18.1667 | FAIL, 18.4167 |
+| 6 | -87 ppm | -3.07 | cycle 1, frame before | frame 9049 lasts 5 cycles, 9050 skipped | PASS, 18.1667 | FAIL, 18.4167 |
+
+Every decision after the return was timed, 761 to 798 per variant. The
+latency of each column is that of every one of them, and the run's figure
+before the loss is 18.1667 frames. On c18b3b0 the failing variants also
+reported 1,086 timing words out of place each, for example:
+
+```
+FAIL board frame 9050: timing word 2 of the lock (f 3, bit offset 3, one bit late) completed in capture cycle 3 of a frame with bits 1:0 2, the frame rule puts it in cycle 0 of a frame with bits 3
+```
+
+The first form of the scenario held the loss for 3,000 frames and needed
+-190 to +150 ppm for the same distances. On e745adc its variants 4 to 6, the
+board back behind the words, realigned at the right latency but skipped one
+frame number, and the realignment check, which required the new run of
+numbers to follow on, failed them. Specification 15.1 now states the skip
+(no frame is shortened, so a board back 1 to 3 cycles behind lengthens the
+frame by 4 less that number and skips one number), and the check requires
+exactly one skipped number behind and none ahead.
+
+Each new check was seen to fail once.
+
+| Check | Failing input | Message |
+|---|---|---|
+| word placement, capture cycle | c18b3b0, variants 1 to 6 | timing word 2 of the lock ... completed in capture cycle 3 |
+| word placement, frame bits | `+fault_demo=word_place`, variant 0 | timing word 101 ... bits 1:0 3 ... bits 2 |
+| stated relock cycle | cycles rotated by one in a copy of the scenario | came one bit late with the counter in capture cycle 0, the scenario states cycle 1 |
+| relock after the return | run cut to 5,000 frames | the counter took no timing word after the relock |
+| one skipped number behind | `+fault_demo=break_skip`, variants 1 and 3 to 6 | the old run ends by board frame 9049 and the new one begins at 9052 |
+| skip required behind | `+fault_demo=break_no_skip`, variants 4 to 6 | every output lane sent a good word of board frame 9049, the number before the new run, which a board back 2 capture cycles behind skips |
+| start-up record | `+fault_demo=start_record` | the sequencer records no end at offset 0 |
+
+The short set on e745adc with the checker of 83b7f70 (`tools/tb_run.py`,
+3 workers, 667 s build, 827 s wall) gave 62 passed, 0 failed and the known
+misses drifting_phase and reference_loss_drift. `make tb-gate` passed on the
+netlist of e745adc (1 of 1, 18.5 minutes with the build).
+
+Not checked: a relock that takes the neighbouring eye without a step of the
+timing pair (the receiver model relocks at offset 0 otherwise); a late first
+word in cycle 0 of a frame with another f, which needs a board back a whole
+frame away (only the frame counter proof reaches it); and realignments at
+other frame numbers. The skip check cannot tell a skipped number at the pins
+when the lengthened frame's number is 3 mod 4, or 0 mod 4 with the board 2 or
+3 cycles behind, because every lane sends the no-decision word around the
+realignment; there it fails a correct board (worked out from the lane words,
+not simulated). Every variant here realigns at 9049 or 9050.
